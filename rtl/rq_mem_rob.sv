@@ -1,0 +1,21 @@
+// Reorder buffer memory wrapper
+
+module rq_mem_rob (
+  input  logic         clk_core,
+  input  logic         enable,
+  input  logic         write_en,
+  input  logic [5:0]   addr,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk_core),
+    .ce_in   (enable),
+    .we_in   (write_en),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

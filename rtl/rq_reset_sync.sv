@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module rq_reset_sync (
+  input  logic clk,
+  input  logic reset_n_in,
+  input  logic scan_mode,
+  output logic reset
+);
+
+  logic meta_n_q;
+  logic sync_n_q;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      meta_n_q <= 1'b0;
+      sync_n_q <= 1'b0;
+    end else begin
+      meta_n_q <= 1'b1;
+      sync_n_q <= meta_n_q;
+    end
+  end
+
+  // Let the pin drive reset in scan mode so that the chains control it
+  assign reset = scan_mode ? !reset_n_in : !sync_n_q;
+
+endmodule
