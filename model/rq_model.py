@@ -1,0 +1,339 @@
+# Regulation reference model
+
+from dataclasses import dataclass, field
+
+SUBWINDOW_CYCLES = 256
+WINDOW_SUBWINDOWS = 8
+WINDOW_CYCLES = SUBWINDOW_CYCLES * WINDOW_SUBWINDOWS
+ID_VALUE = 0x52510A00
+
+# Register addresses
+ADDRESS_ID = 0x000
+ADDRESS_CONTROL = 0x001
+ADDRESS_STATUS = 0x002
+ADDRESS_SUBWINDOW = 0x003
+ADDRESS_GEOMETRY = 0x004
+MASTER_BASE = 0x100
+WORD_MODE = 0
+WORD_TARGET = 1
+WORD_LATENCY = 2
+WORD_GAIN = 3
+WORD_QUANT = 4
+WORD_STATIC = 5
+WORD_OUTPUT = 8
+WORD_INTEGRATOR = 9
+WORD_WINDOW_BEATS = 10
+WORD_WINDOW_COUNT = 11
+WORD_WINDOW_LATENCY = 12
+
+# Accumulator and window widths
+SUB_BITS = {"beats": 10, "requests": 9, "completions": 9, "latency": 20}
+SUM_BITS = {"beats": 13, "requests": 12, "completions": 12, "latency": 23}
+LATENCY_CYCLES_MAX = (1 << 12) - 1
+
+
+def slot_cycles(masters):
+    return SUBWINDOW_CYCLES // masters
+
+
+def close_phase(master, masters):
+    return master * slot_cycles(masters)
+
+
+def master_address(master, word):
+    return MASTER_BASE + 16 * master + word
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def saturate_s16(value):
+    return clamp(value, -32768, 32767)
+
+
+@dataclass
+class Settings:
+    frame: int = 0
+    frame_select: int = 0
+    override: int = 0
+    latency_enable: int = 0
+    target: int = 0
+    latency_target: int = 0
+    latency_shift: int = 0
+    gain_mult: int = 0
+    gain_shift: int = 0
+    urgency_base: int = 0
+    urgency_shift: int = 8
+    limit_base: int = 32
+    limit_shift: int = 8
+    static_urgency: int = 0
+    static_limit: int = 32
+
+    def words(self):
+        """Register words of the per-master block, by word index."""
+        return {
+            WORD_MODE: self.frame | (self.frame_select << 1) | (self.override << 3) | (self.latency_enable << 4),
+            WORD_TARGET: self.target,
+            WORD_LATENCY: self.latency_target | (self.latency_shift << 16),
+            WORD_GAIN: self.gain_mult | (self.gain_shift << 8),
+            WORD_QUANT: (self.urgency_base | (self.urgency_shift << 8)
+                         | (self.limit_base << 16) | (self.limit_shift << 24)),
+            WORD_STATIC: self.static_urgency | (self.static_limit << 8),
+        }
+
+    def check(self):
+        limits = {"frame": 1, "frame_select": 3, "override": 1, "latency_enable": 1,
+                  "target": 8191, "latency_target": 1023, "latency_shift": 15,
+                  "gain_mult": 15, "gain_shift": 15, "urgency_base": 15, "urgency_shift": 15,
+                  "limit_base": 63, "limit_shift": 15, "static_urgency": 15, "static_limit": 63}
+        for name, high in limits.items():
+            value = getattr(self, name)
+            assert 0 <= value <= high, f"{name} = {value} out of range"
+
+
+RESET_SETTINGS = Settings()
+
+
+@dataclass
+class Entry:
+    beats: int = 0
+    requests: int = 0
+    completions: int = 0
+    latency: int = 0
+
+    @classmethod
+    def from_traffic(cls, reads, writes, latency_cycles):
+        """Two-beat reads and writes, each read completing with the given latency."""
+        latency_cycles = min(latency_cycles, LATENCY_CYCLES_MAX)
+        return cls(2 * (reads + writes), reads + writes, reads, reads * latency_cycles)
+
+    def fields(self):
+        return {"beats": self.beats, "requests": self.requests,
+                "completions": self.completions, "latency": self.latency}
+
+
+class Regulator:
+    """One master's regulator and its share of the loop filter, at sub-window level."""
+
+    def __init__(self, master, masters):
+        self.master = master
+        self.masters = masters
+        self.close_phase = close_phase(master, masters)
+        self.reset()
+
+    def reset(self):
+        self.armed = True
+        self.history = [None] * WINDOW_SUBWINDOWS
+        self.pointer = 0
+        self.fill = 0
+        self.sums = Entry()
+        self.restart_phase = 0
+        self.integrator = 0
+        self.saturated = 0
+        self.hold = 0
+        self.filter_urgency = 0
+        self.filter_limit = 32
+        self.last = {}
+
+    def arm(self):
+        self.armed = True
+
+    def frame_start(self, phase):
+        """Restart the window; traffic after this point belongs to the new window."""
+        self.sums = Entry()
+        self.fill = 0
+        self.restart_phase = phase % SUBWINDOW_CYCLES
+
+    def close(self, settings, entry):
+        if self.armed:
+            self._restart_close(settings)
+            return
+        for name, value in entry.fields().items():
+            assert 0 <= value < (1 << SUB_BITS[name]), f"sub-window {name} {value} overflows"
+
+        # Steps 1 and 2: slide the window
+        full = self.fill == WINDOW_SUBWINDOWS
+        oldest = self.history[self.pointer] if full else Entry()
+        filled = self.fill
+        new_sums = {}
+        for name in SUB_BITS:
+            new_sums[name] = getattr(self.sums, name) + getattr(entry, name) - getattr(oldest, name)
+            assert 0 <= new_sums[name] < (1 << SUM_BITS[name]), f"window {name} out of range"
+        self.sums = Entry(**new_sums)
+        self.history[self.pointer] = entry
+        self.pointer = (self.pointer + 1) % WINDOW_SUBWINDOWS
+        self.fill = min(filled + 1, WINDOW_SUBWINDOWS)
+
+        # Step 3: span of the window
+        first_length = (self.close_phase - self.restart_phase) % SUBWINDOW_CYCLES or SUBWINDOW_CYCLES
+        span = WINDOW_CYCLES if full else first_length + SUBWINDOW_CYCLES * filled
+
+        # Steps 4 to 7: target and error
+        target_now = (settings.target * span) >> 11
+        bandwidth_error = target_now - self.sums.beats
+        latency_excess = self.sums.latency - settings.latency_target * self.sums.completions
+        latency_term = (latency_excess >> settings.latency_shift) if settings.latency_enable else 0
+        error = saturate_s16(bandwidth_error + latency_term)
+
+        # Step 8: gain and integrator
+        increment = (error * settings.gain_mult) >> settings.gain_shift
+        raw = self.integrator + increment
+        self.integrator = saturate_s16(raw)
+        self.saturated = int(raw != self.integrator)
+
+        # Steps 9 and 10: quantize and hold off after a raise
+        urgency, limit = self._quantize(settings, self.integrator)
+        if self.hold:
+            self.hold = 0
+        else:
+            self.hold = int(urgency > self.filter_urgency or limit > self.filter_limit)
+            self.filter_urgency = urgency
+            self.filter_limit = limit
+        self.last = {"span": span, "target_now": target_now, "error": error, "increment": increment}
+
+    def _restart_close(self, settings):
+        self.armed = False
+        self.sums = Entry()
+        self.fill = 0
+        self.restart_phase = self.close_phase
+        self.integrator = 0
+        self.saturated = 0
+        self.hold = 0
+        self.filter_urgency, self.filter_limit = self._quantize(settings, 0)
+        self.last = {}
+
+    @staticmethod
+    def _quantize(settings, integrator):
+        urgency = clamp(settings.urgency_base + (integrator >> settings.urgency_shift), 0, 15)
+        limit = clamp(settings.limit_base + (integrator >> settings.limit_shift), 1, 32)
+        return urgency, limit
+
+    def in_use(self, settings, enable):
+        """Urgency and limit on urgency_flat and limit_flat."""
+        if not enable or settings.override:
+            return settings.static_urgency, clamp(settings.static_limit, 1, 32)
+        return self.filter_urgency, self.filter_limit
+
+    def state(self, settings, enable):
+        urgency, limit = self.in_use(settings, enable)
+        return {
+            "urgency": urgency, "limit": limit,
+            "filter_urgency": self.filter_urgency, "filter_limit": self.filter_limit,
+            "integrator": self.integrator, "saturated": self.saturated, "hold": self.hold,
+            "fill": self.fill, "beats": self.sums.beats, "requests": self.sums.requests,
+            "completions": self.sums.completions, "latency": self.sums.latency,
+        }
+
+    def registers(self, settings, enable):
+        """Read-only words of the per-master block."""
+        state = self.state(settings, enable)
+        return {
+            WORD_OUTPUT: (state["urgency"] | (state["limit"] << 8) | (self.filter_urgency << 16)
+                          | (self.filter_limit << 24) | (self.hold << 30) | (self.saturated << 31)),
+            WORD_INTEGRATOR: self.integrator & 0xFFFFFFFF,
+            WORD_WINDOW_BEATS: self.sums.beats | (self.fill << 16),
+            WORD_WINDOW_COUNT: self.sums.requests | (self.sums.completions << 16),
+            WORD_WINDOW_LATENCY: self.sums.latency,
+        }
+
+
+def check_read_order(admitted, delivered):
+    """Check AXI order per master.
+
+    admitted: (master, read_id, beats) in admission order.
+    delivered: (master, read_id, last) for each beat, in delivery order.
+    Returns a list of messages, empty when the order holds. Beats of different
+    masters may interleave freely.
+    """
+    pending = {}
+    for master, read_id, beats in admitted:
+        pending.setdefault(master, []).append([read_id, beats])
+    errors = []
+    for index, (master, read_id, last) in enumerate(delivered):
+        queue = pending.get(master, [])
+        if not queue:
+            errors.append(f"beat {index}: master {master} has no read outstanding")
+            continue
+        head = queue[0]
+        if head[0] != read_id:
+            errors.append(f"beat {index}: master {master} delivered id {read_id:#x}, expected {head[0]:#x}")
+            continue
+        head[1] -= 1
+        if bool(last) != (head[1] == 0):
+            errors.append(f"beat {index}: master {master} id {read_id:#x} has last = {int(bool(last))}")
+        if head[1] == 0:
+            queue.pop(0)
+    for master, queue in pending.items():
+        if queue:
+            errors.append(f"master {master}: {len(queue)} reads never completed")
+    return errors
+
+
+def self_test():
+    """Check the model against hand-worked cases."""
+    print("model self-test")
+
+    # Check a restart close and pro-rating over the first sub-windows
+    settings = Settings(target=2048, gain_mult=1, urgency_shift=4, limit_base=8, limit_shift=4)
+    regulator = Regulator(1, 16)
+    regulator.close(settings, Entry())
+    assert (regulator.filter_urgency, regulator.filter_limit) == (0, 8)
+    assert regulator.fill == 0 and regulator.integrator == 0
+    regulator.close(settings, Entry.from_traffic(64, 64, 40))
+    assert regulator.last["span"] == 256 and regulator.last["target_now"] == 256
+    assert regulator.sums.beats == 256 and regulator.integrator == 0
+
+    # Check that an under-served master rises and is then held off
+    regulator.close(settings, Entry())
+    assert regulator.last["target_now"] == 512 and regulator.integrator == 256
+    assert (regulator.filter_urgency, regulator.filter_limit, regulator.hold) == (15, 24, 1)
+    regulator.close(settings, Entry())
+    assert regulator.integrator == 256 + 512
+    assert (regulator.filter_urgency, regulator.filter_limit, regulator.hold) == (15, 24, 0)
+    regulator.close(settings, Entry())
+    assert regulator.filter_limit == 32 and regulator.hold == 1
+
+    # Check that the oldest entry leaves only after eight sub-windows
+    regulator = Regulator(0, 16)
+    regulator.close(settings, Entry())
+    for index in range(9):
+        regulator.close(settings, Entry.from_traffic(index + 1, 0, 10))
+    assert regulator.fill == 8
+    assert regulator.sums.requests == sum(range(2, 10)), regulator.sums
+
+    # Check saturation and floor rounding of a negative error
+    regulator = Regulator(2, 16)
+    strong = Settings(target=8191, gain_mult=15)
+    regulator.close(strong, Entry())
+    for _ in range(3):
+        regulator.close(strong, Entry())
+    assert regulator.integrator == 32767 and regulator.saturated == 1
+    weak = Settings(target=0, gain_mult=1, gain_shift=2)
+    regulator = Regulator(3, 16)
+    regulator.close(weak, Entry())
+    regulator.close(weak, Entry.from_traffic(0, 1, 0))
+    assert regulator.last["error"] == -2 and regulator.integrator == -1
+
+    # Check a frame restart part-way through a sub-window
+    regulator = Regulator(4, 16)
+    frame = Settings(frame=1, target=256)
+    regulator.close(frame, Entry())
+    regulator.close(frame, Entry.from_traffic(4, 0, 10))
+    regulator.frame_start(regulator.close_phase + 100)
+    regulator.close(frame, Entry.from_traffic(2, 0, 10))
+    assert regulator.last["span"] == 156 and regulator.last["target_now"] == 19
+    assert regulator.sums.beats == 4 and regulator.fill == 1
+
+    # Check the static path and the order checker
+    assert Regulator(5, 16).in_use(Settings(static_limit=0, static_urgency=3), 0) == (3, 1)
+    admitted = [(1, 0x10, 2), (1, 0x11, 1), (2, 0x20, 1)]
+    good = [(1, 0x10, 0), (2, 0x20, 1), (1, 0x10, 1), (1, 0x11, 1)]
+    bad = [(1, 0x11, 1), (1, 0x10, 0), (1, 0x10, 1), (2, 0x20, 1)]
+    assert check_read_order(admitted, good) == []
+    assert check_read_order(admitted, bad) != []
+    print("model self-test passed")
+
+
+if __name__ == "__main__":
+    self_test()
