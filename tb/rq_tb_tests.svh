@@ -1,0 +1,1327 @@
+// Reedsport-QOS testbench runs
+
+  localparam int SLOT = 256 / MASTERS;
+  localparam int HEAD_WAIT_BOUND = 32;
+
+  function automatic int phase_of(longint at);
+    return int'((at - phase0_cycle) % 256);
+  endfunction
+
+  function automatic longint round_of(longint at);
+    return (at - phase0_cycle) / 256;
+  endfunction
+
+  function automatic longint next_phase(int target);
+    longint at;
+    at = cycle + longint'((target - phase_of(cycle) + 256) % 256);
+    if (at <= cycle)
+      at += 256;
+    return at;
+  endfunction
+
+  task automatic wait_until(longint at);
+    while (cycle < at && !finished)
+      @(negedge clk_core);
+  endtask
+
+  task automatic phase(string text);
+    note($sformatf("phase: %s", text));
+  endtask
+
+  task automatic restore_statics();
+    for (int m = 0; m < MASTERS; m++)
+      if (urgency_now(m) != 0 || static_limit[m] != LIMIT_MAX)
+        set_static(m, 0, LIMIT_MAX);
+  endtask
+
+  // Sustained 50/50 workload with the loop filter on
+  task automatic test_workload();
+    longint start;
+    longint stop;
+    longint requests;
+    longint write_beats;
+    longint read_beats;
+    longint window;
+
+    phase("workload: traffic starts, loop filter programmed under load");
+    profile_quiet();
+    r_latency_min = 6;
+    r_latency_max = 6;
+    b_latency_min = 3;
+    b_latency_max = 3;
+    gen_mode = GEN_WORKLOAD;
+    qos_checked = 1'b0;
+    // Set each target a little above the master's share of two beats per cycle
+    for (int m = 0; m < MASTERS; m++) begin
+      reg_write(master_reg(m, K_TARGET), 32'(4096 / MASTERS + 8));
+      reg_write(master_reg(m, K_GAIN), 32'h0000_0201);
+      reg_write(master_reg(m, K_QUANT), 32'h0318_0402);
+    end
+    reg_write(REG_CONTROL, 32'h1);
+    wait_cycles(500);
+
+    phase("workload: measuring 10000 cycles");
+    start = cycle;
+    requests = count_sch_ar + count_sch_aw;
+    write_beats = count_sch_w;
+    read_beats = count_noc_r;
+    wait_cycles(10000);
+    stop = cycle;
+    window = stop - start;
+    requests = count_sch_ar + count_sch_aw - requests;
+    write_beats = count_sch_w - write_beats;
+    read_beats = count_noc_r - read_beats;
+
+    phase("workload: draining");
+    gen_mode = GEN_OFF;
+    wait_idle(3000, "workload drain");
+    $display("FIGURE req_per_kcycle %0d", requests * 1000 / window);
+    $display("FIGURE wbeat_per_kcycle %0d", write_beats * 1000 / window);
+    $display("FIGURE rbeat_per_kcycle %0d", read_beats * 1000 / window);
+    $display("FIGURE rd_next_latency_max %0d", next_latency_max);
+    if (count_next_beats == 0)
+      fail("workload measured no next-in-order beat");
+    note($sformatf("workload window %0d cycles from %0d: %0d requests, %0d write beats, %0d read beats", window, start, requests, write_beats, read_beats));
+  endtask
+
+  // Random traffic with backpressure, errors and tag reuse
+  task automatic random_phase(string name, int cycles, int ready_pct, int gap_pct, int error_pct);
+    phase(name);
+    gen_mode = GEN_RANDOM;
+    gen_low_master = 0;
+    gen_high_master = MASTERS - 1;
+    gen_len_two_pct = 50;
+    gen_read_pct = 50;
+    ar_gap_pct = gap_pct;
+    aw_gap_pct = gap_pct;
+    w_gap_pct = gap_pct;
+    rready_pct = ready_pct;
+    bready_pct = ready_pct;
+    sch_arready_pct = ready_pct;
+    sch_awready_pct = ready_pct;
+    sch_wready_pct = ready_pct;
+    r_mode = R_RANDOM;
+    r_gap_pct = gap_pct;
+    r_latency_min = 0;
+    r_latency_max = 60;
+    r_error_pct = error_pct;
+    r_interleave = chance(70);
+    b_mode = B_RANDOM;
+    b_latency_min = 0;
+    b_latency_max = 30;
+    b_error_pct = error_pct;
+    wait_cycles(cycles);
+  endtask
+
+  task automatic test_random();
+    int master;
+    int limits [6] = '{1, 2, 3, 5, 8, 32};
+
+    phase("random: static urgencies and limits");
+    for (int k = 0; k < 6; k++) begin
+      master = rnd_range(0, MASTERS - 1);
+      set_static(master, rnd_range(0, 15), limits[rnd_range(0, 5)]);
+    end
+    random_phase("random: moderate backpressure", 1500, 75, 15, 15);
+    random_phase("random: heavy backpressure", 1500, 30, 30, 25);
+    random_phase("random: scheduler bursts, NoC sinks slow", 600, 100, 0, 10);
+    rready_pct = 40;
+    bready_pct = 40;
+    phase("random: urgency changes under traffic");
+    for (int k = 0; k < 4; k++) begin
+      master = rnd_range(0, MASTERS - 1);
+      set_static(master, rnd_range(0, 15), static_limit[master]);
+    end
+    wait_cycles(600);
+
+    phase("random: draining");
+    gen_mode = GEN_OFF;
+    rready_pct = 100;
+    bready_pct = 100;
+    sch_arready_pct = 100;
+    sch_awready_pct = 100;
+    sch_wready_pct = 100;
+    wait_idle(6000, "random drain");
+    if (count_error_resp == 0)
+      fail("random run returned no error response");
+  endtask
+
+  // Reorder: out-of-order returns, long bursts, ROB retirement, rready drops
+  task automatic test_reorder();
+    int first [32];
+    int line [4];
+    longint base;
+    longint head_ready;
+    int head_wait;
+    int wait_max;
+    int follow_latency;
+    int follow_max;
+    int follow_checked;
+    longint drops;
+
+    phase("reorder: out-of-order and interleaved returns to four masters");
+    profile_quiet();
+    gen_mode = GEN_RANDOM;
+    gen_low_master = 0;
+    gen_high_master = 3;
+    gen_len_two_pct = 80;
+    gen_read_pct = 85;
+    r_mode = R_RANDOM;
+    r_latency_min = 1;
+    r_latency_max = 40;
+    r_interleave = 1'b1;
+    wait_cycles(1500);
+    gen_mode = GEN_OFF;
+    wait_idle(3000, "out-of-order phase");
+
+    // Head line complete in the ROB while thirty later lines are written to the same ROB
+    phase("reorder: long out-of-order burst to each master");
+    profile_quiet();
+    r_mode = R_DIRECTED;
+    wait_max = 0;
+    drops = count_rready_drops;
+    for (int master = 0; master < MASTERS; master++) begin
+      base = count_sch_ar;
+      for (int k = 0; k < 32; k++)
+        first[k] = new_read(master, 1);
+      wait_sch_reads(base + 32, 400, "burst reads");
+      directed_returns.push_back(2 * first[1]);
+      directed_returns.push_back(2 * first[1] + 1);
+      directed_returns.push_back(2 * first[0]);
+      directed_returns.push_back(2 * first[0] + 1);
+      for (int k = 31; k >= 2; k--) begin
+        directed_returns.push_back(2 * first[k]);
+        directed_returns.push_back(2 * first[k] + 1);
+      end
+      wait_idle(2000, "long burst");
+      head_ready = reads[first[0]].t_del[1];
+      if (reads[first[1]].t_ret[1] > head_ready)
+        head_ready = reads[first[1]].t_ret[1];
+      head_wait = int'(reads[first[1]].t_del[1] - head_ready);
+      if (head_wait > wait_max)
+        wait_max = head_wait;
+      if (head_wait > HEAD_WAIT_BOUND)
+        fail($sformatf("master %0d: complete head line waited %0d cycles behind ROB writes", master, head_wait));
+    end
+    $display("FIGURE rob_head_wait_max %0d", wait_max);
+    note($sformatf("bursts: head lines waited at most %0d cycles, %0d sch_rready drops", wait_max, count_rready_drops - drops));
+
+    // Swapped pairs keep each head line in the ROB while the next pair writes it, over every line
+    phase("reorder: swapped pairs to each master, two laps of its ROB, noc_rready at 60%");
+    profile_quiet();
+    r_mode = R_DIRECTED;
+    rready_pct = 60;
+    for (int master = 0; master < MASTERS; master++)
+      for (int block = 0; block < 4; block++) begin
+        base = count_sch_ar;
+        for (int k = 0; k < 16; k++)
+          first[k] = new_read(master, 1);
+        wait_sch_reads(base + 16, 200, "pair reads");
+        for (int k = 0; k < 16; k += 2) begin
+          directed_returns.push_back(2 * first[k + 1]);
+          directed_returns.push_back(2 * first[k + 1] + 1);
+          directed_returns.push_back(2 * first[k]);
+          directed_returns.push_back(2 * first[k] + 1);
+        end
+        wait_idle(400, "swapped pairs");
+      end
+    rready_pct = 100;
+
+    // ROB retirement interleaved with next-in-order returns
+    phase("reorder: ROB retirement against next-in-order returns, gap 0 to 7");
+    follow_max = 0;
+    follow_checked = 0;
+    for (int gap = 0; gap < 8; gap++) begin
+      base = count_sch_ar;
+      for (int k = 0; k < 4; k++)
+        line[k] = new_read(7, 1);
+      wait_sch_reads(base + 4, 200, "retirement reads");
+      directed_returns.push_back(2 * line[1]);
+      directed_returns.push_back(2 * line[1] + 1);
+      directed_returns.push_back(2 * line[0]);
+      directed_returns.push_back(2 * line[0] + 1);
+      if (gap > 0)
+        directed_returns.push_back(-gap);
+      for (int k = 2; k < 4; k++) begin
+        directed_returns.push_back(2 * line[k]);
+        directed_returns.push_back(2 * line[k] + 1);
+      end
+      wait_idle(300, "retirement order");
+      note($sformatf("gap %0d: line 1 delivered at %0d and %0d, line 2 returned at %0d and delivered at %0d", gap,
+                     reads[line[1]].t_del[0], reads[line[1]].t_del[1], reads[line[2]].t_ret[0], reads[line[2]].t_del[0]));
+
+      // Line 1 was in flight from the ROB when line 2 came back, so line 2 follows it by edge 5
+      base = reads[line[2]].t_ret[0];
+      if (reads[line[1]].t_del[1] > base && reads[line[1]].t_del[1] <= base + 4) begin
+        follow_checked++;
+        if (reads[line[2]].t_del[0] > base + 5)
+          fail($sformatf("gap %0d: line 2 returned at %0d behind ROB reads in flight, delivered at %0d", gap, base, reads[line[2]].t_del[0]));
+      end
+      for (int k = 2; k < 4; k++)
+        for (int beat = 0; beat < 2; beat++) begin
+          follow_latency = int'(reads[line[k]].t_del[beat] - reads[line[k]].t_ret[beat]);
+          if (follow_latency > follow_max)
+            follow_max = follow_latency;
+        end
+    end
+    $display("FIGURE rob_follow_latency_max %0d", follow_max);
+    if (follow_checked < 3)
+      fail($sformatf("only %0d returns met ROB reads in flight", follow_checked));
+
+    // Single-cycle noc_rready drops
+    phase("reorder: single-cycle noc_rready drops on in-order returns");
+    profile_quiet();
+    gen_mode = GEN_RANDOM;
+    gen_low_master = 0;
+    gen_high_master = MASTERS - 1;
+    gen_len_two_pct = 100;
+    gen_read_pct = 100;
+    r_mode = R_INORDER;
+    r_latency_min = 3;
+    r_latency_max = 3;
+    r_gap_pct = 35;
+    rready_drop_min = 8;
+    rready_drop_max = 20;
+    stall_bound_checked = 1'b1;
+    wait_cycles(2000);
+    gen_mode = GEN_OFF;
+    wait_idle(2000, "rready drops");
+    stall_bound_checked = 1'b0;
+    rready_drop_min = 0;
+    $display("FIGURE rd_next_stall_latency_max %0d", next_stall_latency_max);
+    $display("FIGURE reorder_rd_next_latency_max %0d", next_latency_max);
+  endtask
+
+  // Static limits and tag exhaustion
+  function automatic int reads_at_scheduler(int from, int count);
+    int seen;
+    seen = 0;
+    for (int k = from; k < from + count; k++)
+      if (reads[k].t_sch >= 0)
+        seen++;
+    return seen;
+  endfunction
+
+  function automatic int writes_at_scheduler(int from, int count);
+    int seen;
+    seen = 0;
+    for (int k = from; k < from + count; k++)
+      if (writes[k].t_sch >= 0)
+        seen++;
+    return seen;
+  endfunction
+
+  task automatic expect_count(string what, int seen, int expected);
+    if (seen != expected)
+      fail($sformatf("%s: %0d, expected %0d", what, seen, expected));
+    else
+      note($sformatf("%s: %0d as expected", what, seen));
+  endtask
+
+  task automatic test_limits();
+    int read_first;
+    int write_first;
+    int accepted;
+
+    phase("limits: master 0 at limit 1 on AR, master 5 writes pass on AW");
+    profile_quiet();
+    set_static(0, 0, 1);
+    r_mode = R_HOLD;
+    b_mode = B_HOLD;
+    read_first = read_total;
+    for (int k = 0; k < 3; k++)
+      void'(new_read(0, 1));
+    write_first = write_total;
+    for (int k = 0; k < 6; k++)
+      void'(new_write(5, 1));
+    wait_cycles(150);
+    expect_count("master 0 reads at the scheduler, limit 1", reads_at_scheduler(read_first, 3), 1);
+    expect_count("master 5 writes at the scheduler", writes_at_scheduler(write_first, 6), 6);
+    expect_count("master 0 outstanding", outstanding[0], 1);
+    r_mode = R_INORDER;
+    b_mode = B_INORDER;
+    wait_idle(600, "limit 1");
+    if (outstanding_max[0] != 1)
+      fail($sformatf("master 0 reached %0d outstanding, limit 1", outstanding_max[0]));
+
+    phase("limits: master 1 at limit 2 on AW, W held back, master 6 reads pass");
+    set_static(1, 0, 2);
+    r_mode = R_HOLD;
+    b_mode = B_HOLD;
+    write_first = write_total;
+    for (int k = 0; k < 4; k++)
+      void'(new_write(1, 1));
+    read_first = read_total;
+    for (int k = 0; k < 8; k++)
+      void'(new_read(6, 1));
+    wait_cycles(150);
+    expect_count("master 1 writes at the scheduler, limit 2", writes_at_scheduler(write_first, 4), 2);
+    expect_count("master 6 reads at the scheduler", reads_at_scheduler(read_first, 8), 8);
+    accepted = 0;
+    for (int k = write_first + 2; k < write_first + 4; k++)
+      accepted += writes[k].w_noc;
+    expect_count("W beats taken for writes waiting at the limit", accepted, 0);
+    r_mode = R_INORDER;
+    b_mode = B_INORDER;
+    wait_idle(600, "limit 2");
+
+    phase("limits: master 2 at limit 32 with reads and writes together");
+    r_mode = R_HOLD;
+    b_mode = B_HOLD;
+    read_first = read_total;
+    for (int k = 0; k < 30; k++)
+      void'(new_read(2, 1));
+    write_first = write_total;
+    for (int k = 0; k < 6; k++)
+      void'(new_write(2, 0));
+    wait_cycles(250);
+    expect_count("master 2 outstanding, limit 32", outstanding[2], 32);
+    r_mode = R_INORDER;
+    b_mode = B_INORDER;
+    wait_idle(1200, "limit 32");
+    set_static(0, 0, LIMIT_MAX);
+    set_static(1, 0, LIMIT_MAX);
+
+    phase("limits: all 128 tags in use, the next reads wait");
+    r_mode = R_HOLD;
+    read_first = read_total;
+    for (int k = 0; k < 144; k++)
+      void'(new_read(k % MASTERS, k % 2));
+    wait_cycles(400);
+    expect_count("reads at the scheduler with every tag busy", reads_at_scheduler(read_first, 144), 128);
+    wait_cycles(100);
+    expect_count("reads at the scheduler 100 cycles later", reads_at_scheduler(read_first, 144), 128);
+
+    phase("limits: tags return one by one and the waiting reads resume");
+    r_mode = R_RANDOM;
+    r_latency_min = 0;
+    r_latency_max = 0;
+    r_gap_pct = 60;
+    r_interleave = 1'b0;
+    wait_idle(3000, "tag exhaustion");
+    expect_count("reads completed after tag exhaustion", reads_at_scheduler(read_first, 144), 144);
+
+    // The read's own request leaves the window while it is held, so only its completion remains
+    phase("limits: a read held past the range of the latency count");
+    r_mode = R_DIRECTED;
+    read_first = new_read(3, 0);
+    wait_cycles(4300);
+    directed_returns.push_back(2 * read_first);
+    wait_idle(200, "long read");
+    wait_until(next_phase(SLOT * 3 + 16));
+    reg_expect(master_reg(3, K_WINDOW_LATENCY), 32'h007F_FFFF, 32'd4095, "latency of a read held 4300 cycles");
+    reg_expect(master_reg(3, K_WINDOW_COUNT), 32'h0FFF_0FFF, 32'h0001_0000, "window count of a read held 4300 cycles");
+  endtask
+
+  // Register port
+  task automatic check_master_resets(int master);
+    reg_expect(master_reg(master, K_MODE), '1, 32'h0, "MODE reset");
+    reg_expect(master_reg(master, K_TARGET), '1, 32'h0, "TARGET reset");
+    reg_expect(master_reg(master, K_LATENCY), '1, 32'h0, "LATENCY reset");
+    reg_expect(master_reg(master, K_GAIN), '1, 32'h0, "GAIN reset");
+    reg_expect(master_reg(master, K_QUANT), '1, 32'h0820_0800, "QUANT reset");
+    reg_expect(master_reg(master, K_STATIC), '1, 32'h0000_2000, "STATIC reset");
+    reg_expect(master_reg(master, K_OUTPUT), '1, 32'h2000_2000, "OUTPUT reset");
+    reg_expect(master_reg(master, K_INTEGRATOR), '1, 32'h0, "INTEGRATOR reset");
+    reg_expect(master_reg(master, K_WINDOW_BEATS), 32'hFFF0_FFFF, 32'h0, "WINDOW_BEATS reset");
+    reg_expect(master_reg(master, K_WINDOW_COUNT), '1, 32'h0, "WINDOW_COUNT reset");
+    reg_expect(master_reg(master, K_WINDOW_LATENCY), '1, 32'h0, "WINDOW_LATENCY reset");
+  endtask
+
+  task automatic check_unused(logic [9:0] address);
+    reg_write(address, 32'hFFFF_FFFF);
+    reg_expect(address, '1, 32'h0, "unused address");
+  endtask
+
+  localparam logic [31:0] WRITABLE_MASK [6] = '{32'h0000_001F, 32'h0000_1FFF, 32'h000F_03FF, 32'h0000_0F0F, 32'h0F3F_0F0F, 32'h0000_3F0F};
+  localparam logic [31:0] WRITABLE_RESET [6] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0820_0800, 32'h0000_2000};
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] again;
+    longint started;
+    int masters [3];
+    logic [31:0] written [16][6];
+
+    phase("registers: global reset values");
+    reg_expect(REG_ID, '1, ID_VALUE, "ID");
+    reg_expect(REG_CONTROL, '1, 32'h0, "CONTROL reset");
+    reg_expect(REG_STATUS, '1, 32'h0, "STATUS reset");
+    reg_expect(REG_GEOMETRY, 32'h0000_1F1F, {19'h0, 5'(SLOT), 3'h0, 5'(MASTERS)}, "GEOMETRY");
+    started = cycle;
+    reg_read(REG_SUBWINDOW, data);
+    if (int'(data[7:0]) != phase_of(started) && ((int'(data[7:0]) - phase_of(started) + 256) % 256) > cycle - started)
+      fail($sformatf("SUBWINDOW phase %0d outside the access, which started at phase %0d", data[7:0], phase_of(started)));
+    if (longint'(data[23:8]) < round_of(started) || longint'(data[23:8]) > round_of(cycle))
+      fail($sformatf("SUBWINDOW count %0d, expected %0d", data[23:8], round_of(started)));
+
+    phase("registers: per-master reset values");
+    masters = '{0, 7, MASTERS - 1};
+    foreach (masters[k])
+      check_master_resets(masters[k]);
+    for (int m = 0; m < MASTERS; m++)
+      for (int k = 0; k < 6; k++)
+        reg_expect(master_reg(m, k), '1, WRITABLE_RESET[k], "writable register reset");
+
+    reg_write(REG_CONTROL, 32'hFFFF_FFFD);
+    reg_expect(REG_CONTROL, '1, 32'h1, "CONTROL enable");
+    reg_write(REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, '1, 32'h0, "CONTROL cleared");
+
+    // Write every writable register of every master, then read them all, so that a write that
+    // lands on another register or master shows
+    phase("registers: write and read back every master under traffic");
+    profile_quiet();
+    gen_mode = GEN_RANDOM;
+    gen_read_pct = 50;
+    gen_len_two_pct = 50;
+    ar_gap_pct = 85;
+    aw_gap_pct = 85;
+    r_mode = R_RANDOM;
+    r_latency_min = 2;
+    r_latency_max = 20;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int m = 0; m < MASTERS; m++)
+        for (int k = 0; k < 6; k++) begin
+          written[m][k] = pass == 0 ? rnd() & WRITABLE_MASK[k] : ~written[m][k] & WRITABLE_MASK[k];
+          if (k == K_STATIC)
+            set_static(m, int'(written[m][k][3:0]), int'(written[m][k][13:8]));
+          else
+            reg_write(master_reg(m, k), pass == 0 ? written[m][k] | ~WRITABLE_MASK[k] : written[m][k]);
+        end
+      for (int m = 0; m < MASTERS; m++)
+        for (int k = 0; k < 6; k++)
+          reg_expect(master_reg(m, k), '1, written[m][k], "write and read back");
+    end
+    foreach (masters[k]) begin
+      set_static(masters[k], 7, 3);
+      reg_expect(master_reg(masters[k], K_OUTPUT), 32'h0000_3F0F, 32'h0000_0307, "OUTPUT in use");
+    end
+    for (int m = 0; m < MASTERS; m++)
+      reg_write(master_reg(m, K_MODE), 32'h0);
+
+    phase("registers: read-only and unused addresses");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, '1, ID_VALUE, "ID after a write");
+    reg_write(master_reg(0, K_OUTPUT), 32'h0);
+    reg_expect(master_reg(0, K_OUTPUT), 32'h0000_3F0F, 32'h0000_0307, "OUTPUT after a write");
+    check_unused(10'h005);
+    check_unused(10'h0FF);
+    check_unused(10'h3FF);
+    check_unused(master_reg(3, 6));
+    check_unused(master_reg(3, 7));
+    check_unused(master_reg(3, 13));
+    check_unused(master_reg(3, 15));
+    if (MASTERS < 16)
+      check_unused(master_reg(MASTERS, K_STATIC));
+    reg_expect(master_reg(3, K_STATIC), '1, written[3][K_STATIC], "STATIC beside unused addresses");
+
+    phase("registers: restart bit clears itself");
+    reg_write(REG_CONTROL, 32'h2);
+    wait_cycles(300);
+    reg_expect(REG_CONTROL, '1, 32'h0, "CONTROL after a restart");
+
+    // A0 has no clear-on-read bit, so a STATUS read is seen only by its effect on later reads
+    phase("registers: saturate master 3 and read STATUS twice");
+    reg_write(master_reg(3, K_TARGET), 32'h1FFF);
+    reg_write(master_reg(3, K_GAIN), 32'h0000_000F);
+    wait_cycles(256 * 6);
+    reg_read(REG_STATUS, data);
+    reg_read(REG_STATUS, again);
+    if (data[3] !== 1'b1 || again[3] !== 1'b1)
+      fail($sformatf("STATUS %08h then %08h, master 3 saturated expected in both", data, again));
+    if (data[31:16] !== 16'h0 || again[31:16] !== 16'h0)
+      fail("STATUS upper half is not zero");
+    reg_expect(master_reg(3, K_OUTPUT), 32'h8000_0000, 32'h8000_0000, "OUTPUT saturated");
+    reg_expect(master_reg(3, K_INTEGRATOR), '1, 32'h0000_7FFF, "INTEGRATOR at its bound");
+    reg_write(master_reg(3, K_GAIN), 32'h0);
+    wait_cycles(600);
+    reg_expect(REG_STATUS, 32'h0000_0008, 32'h0, "STATUS after the gain is cleared");
+    reg_write(master_reg(3, K_TARGET), 32'h0);
+
+    phase("registers: draining");
+    gen_mode = GEN_OFF;
+    wait_idle(3000, "register traffic");
+    restore_statics();
+  endtask
+
+  // Resets, each alone, in mid-traffic
+  task automatic traffic_on();
+    profile_quiet();
+    gen_mode = GEN_RANDOM;
+    gen_read_pct = 50;
+    gen_len_two_pct = 50;
+    r_mode = R_RANDOM;
+    r_latency_min = 1;
+    r_latency_max = 25;
+    rready_pct = 85;
+    b_mode = B_RANDOM;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    int waited;
+    int read_index;
+    int write_index;
+
+    phase("resets: core reset with a register write held across it");
+    set_static(4, 9, 4);
+    traffic_on();
+    wait_cycles(400);
+    @(posedge clk_reg);
+    reg_req <= 1'b1;
+    reg_we <= 1'b1;
+    reg_addr <= master_reg(2, K_TARGET);
+    reg_wdata <= 32'h0000_0123;
+    #1.0;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    flush_models();
+    gen_mode = GEN_OFF;
+    for (int k = 0; k < 60; k++) begin
+      @(negedge clk_core);
+      if (reg_ack === 1'b1)
+        fail("reg_ack rose during core reset");
+    end
+    read_index = new_read(1, 1);
+    write_index = new_write(1, 1);
+    rst_core_n = 1'b1;
+    phase0_cycle = cycle + 2;
+    urgency_reset(cycle);
+    reset_limits();
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 400) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail("register write held across core reset did not complete");
+    reg_req <= 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 400) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    @(negedge clk_core);
+    wait_idle(400, "first transfers after core reset");
+    if (reads[read_index].t_noc < 0 || writes[write_index].t_noc < 0)
+      fail("first transfers after core reset were not taken");
+    reg_expect(master_reg(2, K_TARGET), '1, 32'h0000_0123, "write held across core reset");
+    reg_expect(master_reg(4, K_STATIC), '1, 32'h0000_2000, "STATIC after core reset");
+    reg_expect(master_reg(4, K_OUTPUT), '1, 32'h2000_2000, "OUTPUT after core reset");
+    reg_write(master_reg(2, K_TARGET), 32'h0);
+
+    phase("resets: register reset alone in mid-access");
+    set_static(4, 6, 5);
+    traffic_on();
+    wait_cycles(200);
+    @(posedge clk_reg);
+    reg_req <= 1'b1;
+    reg_we <= 1'b1;
+    reg_addr <= master_reg(7, K_TARGET);
+    reg_wdata <= 32'h0000_00BB;
+    @(posedge clk_reg);
+    #0.7;
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    #0.1;
+    if (reg_ack !== 1'b0)
+      fail("reg_ack is not low in register reset");
+    repeat (2) @(posedge clk_reg);
+    #0.9;
+    rst_reg_n = 1'b1;
+    reg_write(master_reg(6, K_TARGET), 32'h0000_0055);
+    reg_expect(master_reg(6, K_TARGET), '1, 32'h0000_0055, "first access after register reset");
+    reg_read(master_reg(7, K_TARGET), data);
+    if (data !== 32'h0 && data !== 32'h0000_00BB)
+      fail($sformatf("abandoned write left TARGET %08h", data));
+    note($sformatf("abandoned write %s taken effect", data == 32'hBB ? "had" : "had not"));
+    reg_expect(master_reg(4, K_STATIC), '1, 32'h0000_0506, "STATIC kept through register reset");
+    wait_cycles(200);
+    gen_mode = GEN_OFF;
+    wait_idle(3000, "traffic through register reset");
+    reg_write(master_reg(6, K_TARGET), 32'h0);
+    reg_write(master_reg(7, K_TARGET), 32'h0);
+
+    // Master 1 had traffic, then every master idles long enough for the clock gates to close
+    phase("resets: core reset with every master idle");
+    profile_quiet();
+    for (int k = 0; k < 8; k++)
+      void'(new_read(1, 1));
+    wait_idle(400, "traffic before the idle reset");
+    wait_cycles(600);
+    reg_read(master_reg(1, K_WINDOW_BEATS), data);
+    if (data[12:0] == 13'h0)
+      fail("master 1 window is empty before the idle reset");
+    core_reset_pulse(20);
+    wait_cycles(20);
+    reg_expect(master_reg(1, K_WINDOW_BEATS), '1, 32'h0, "window beats after the idle reset");
+    reg_expect(master_reg(1, K_WINDOW_COUNT), '1, 32'h0, "window count after the idle reset");
+    reg_expect(master_reg(4, K_STATIC), '1, 32'h0000_2000, "STATIC after the idle reset");
+
+    // Odd beat counts reach every bit of the window sums
+    phase("resets: window sums after one-beat and two-beat requests");
+    wait_until(phase0_cycle + 256 + SLOT * (MASTERS - 1) + 16);
+    for (int m = 0; m < MASTERS; m++) begin
+      for (int k = 0; k <= m % 4; k++)
+        void'(new_read(m, 0));
+      if (m % 2 == 1)
+        void'(new_write(m, 1));
+    end
+    wait_idle(600, "window traffic");
+    wait_cycles(280);
+    for (int m = 0; m < MASTERS; m++)
+      reg_expect(master_reg(m, K_WINDOW_BEATS), 32'h0000_1FFF, 32'(m % 4 + 1 + 2 * (m % 2)), "window beats");
+    reg_expect(master_reg(1, K_WINDOW_COUNT), 32'h0FFF_0FFF, 32'h0002_0003, "window count of master 1");
+
+    // The reset synchronizers are bypassed, so each reset acts straight from its pin
+    phase("resets: both resets with scan_mode high");
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    core_reset_pulse(10);
+    wait_cycles(4);
+    @(posedge clk_reg);
+    #0.5;
+    rst_reg_n = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    #0.5;
+    rst_reg_n = 1'b1;
+    reg_write(master_reg(5, K_TARGET), 32'h0000_01AB);
+    reg_expect(master_reg(5, K_TARGET), '1, 32'h0000_01AB, "register access with scan_mode high");
+    reg_expect(master_reg(4, K_STATIC), '1, 32'h0000_2000, "STATIC after a reset with scan_mode high");
+    traffic_on();
+    wait_cycles(300);
+    gen_mode = GEN_OFF;
+    wait_idle(3000, "traffic with scan_mode high");
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    core_reset_pulse(10);
+    wait_cycles(20);
+  endtask
+
+  // DR-5: urgency changes while the request waits at the head
+  task automatic test_urgency();
+    int held;
+    int waiting;
+    int old_urgency;
+    int new_urgency;
+    int master;
+
+    phase("urgency: raise and lower under a read waiting at its limit");
+    profile_quiet();
+    for (int trial = 0; trial < 4; trial++) begin
+      master = 2 + trial;
+      old_urgency = rnd_range(0, 15);
+      new_urgency = (old_urgency + rnd_range(1, 15)) % 16;
+      set_static(master, old_urgency, 1);
+      r_mode = R_DIRECTED;
+      held = new_read(master, 1);
+      wait_until(cycle + 60);
+      waiting = new_read(master, 0);
+      wait_cycles(40);
+      if (reads[waiting].t_noc < 0)
+        fail("the waiting read was not taken into the slice");
+      set_static(master, new_urgency, 1);
+      wait_cycles(URGENCY_SETTLE + 4);
+      if (reads[waiting].t_sch >= 0)
+        fail("the waiting read passed its limit");
+      directed_returns.push_back(2 * held);
+      directed_returns.push_back(2 * held + 1);
+      directed_returns.push_back(2 * waiting);
+      wait_idle(300, "urgency read");
+      if (reads[waiting].qos !== 4'(new_urgency))
+        fail($sformatf("master %0d read admitted with ARQOS %0d, urgency %0d before admission", master, reads[waiting].qos, new_urgency));
+      else
+        note($sformatf("master %0d: ARQOS %0d -> %0d as written", master, old_urgency, new_urgency));
+    end
+
+    phase("urgency: raise and lower under a write waiting at its limit");
+    r_mode = R_INORDER;
+    for (int trial = 0; trial < 4; trial++) begin
+      master = 6 + trial;
+      old_urgency = rnd_range(0, 15);
+      new_urgency = (old_urgency + rnd_range(1, 15)) % 16;
+      set_static(master, old_urgency, 1);
+      b_mode = B_HOLD;
+      held = new_write(master, 1);
+      wait_cycles(60);
+      waiting = new_write(master, 1);
+      wait_cycles(40);
+      set_static(master, new_urgency, 1);
+      wait_cycles(URGENCY_SETTLE + 4);
+      if (writes[waiting].t_sch >= 0)
+        fail("the waiting write passed its limit");
+      b_mode = B_INORDER;
+      wait_idle(300, "urgency write");
+      if (writes[waiting].qos !== 4'(new_urgency))
+        fail($sformatf("master %0d write admitted with AWQOS %0d, urgency %0d before admission", master, writes[waiting].qos, new_urgency));
+      else
+        note($sformatf("master %0d: AWQOS %0d -> %0d as written", master, old_urgency, new_urgency));
+    end
+
+    phase("urgency: changes of every master under random traffic");
+    profile_quiet();
+    gen_mode = GEN_RANDOM;
+    gen_read_pct = 50;
+    r_mode = R_RANDOM;
+    r_latency_min = 2;
+    r_latency_max = 30;
+    sch_arready_pct = 60;
+    sch_awready_pct = 60;
+    for (int k = 0; k < 12; k++) begin
+      master = rnd_range(0, MASTERS - 1);
+      set_static(master, rnd_range(0, 15), rnd_range(1, 32));
+      wait_cycles(rnd_range(10, 80));
+    end
+    gen_mode = GEN_OFF;
+    sch_arready_pct = 100;
+    sch_awready_pct = 100;
+    wait_idle(3000, "urgency traffic");
+  endtask
+
+  // Model vectors
+  int cases_run = 0;
+  string case_words [$];
+  int case_reg_address [$];
+  int case_reg_data [$];
+  int traffic_fields [$][6];
+  int frame_fields [$][3];
+  int expect_fields [$][14];
+
+  function automatic void split_list(string text, ref string parts [$]);
+    string part;
+    part = "";
+    for (int k = 0; k < text.len(); k++) begin
+      if (text[k] == ",") begin
+        if (part.len() > 0)
+          parts.push_back(part);
+        part = "";
+      end else begin
+        part = {part, text.substr(k, k)};
+      end
+    end
+    if (part.len() > 0)
+      parts.push_back(part);
+  endfunction
+
+  task automatic load_case(string file, output bit usable, output int rounds, output bit restart, output int control);
+    int handle;
+    string text;
+    string word;
+    int values [14];
+    int count;
+    int status;
+    usable = 1'b1;
+    rounds = 0;
+    restart = 1'b0;
+    control = 0;
+    case_reg_address.delete();
+    case_reg_data.delete();
+    traffic_fields.delete();
+    frame_fields.delete();
+    expect_fields.delete();
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open vector file %s", file));
+      usable = 1'b0;
+      return;
+    end
+    while (!$feof(handle)) begin
+      text = "";
+      status = $fgets(text, handle);
+      if (status == 0 || text.len() == 0 || text[0] == "#" || text[0] == "\n")
+        continue;
+      word = "";
+      void'($sscanf(text, "%s", word));
+      if (word == "case") begin
+        count = $sscanf(text, "case %s %d", word, values[0]);
+        rounds = values[0];
+        note($sformatf("vector case %s, %0d rounds", word, rounds));
+      end else if (word == "masters") begin
+        count = $sscanf(text, "masters %d %d", values[0], values[1]);
+        if (values[0] != MASTERS || values[1] != SLOT) begin
+          note($sformatf("case made for %0d masters, design has %0d: skipped", values[0], MASTERS));
+          usable = 1'b0;
+        end
+      end else if (word == "offset") begin
+        count = $sscanf(text, "offset %d", values[0]);
+      end else if (word == "reg") begin
+        count = $sscanf(text, "reg %h %h", values[0], values[1]);
+        if (count != 2)
+          fail($sformatf("%s: bad line %s", file, text));
+        case_reg_address.push_back(values[0]);
+        case_reg_data.push_back(values[1]);
+        if (values[0] == int'(REG_CONTROL))
+          control = values[1];
+      end else if (word == "restart") begin
+        restart = 1'b1;
+      end else if (word == "traffic") begin
+        count = $sscanf(text, "traffic %d %d %d %d %d %d", values[0], values[1], values[2], values[3], values[4], values[5]);
+        if (count != 6)
+          fail($sformatf("%s: bad line %s", file, text));
+        traffic_fields.push_back('{values[0], values[1], values[2], values[3], values[4], values[5]});
+      end else if (word == "frame") begin
+        count = $sscanf(text, "frame %d %d %d", values[0], values[1], values[2]);
+        if (count != 3)
+          fail($sformatf("%s: bad line %s", file, text));
+        frame_fields.push_back('{values[0], values[1], values[2]});
+      end else if (word == "expect") begin
+        count = $sscanf(text, "expect %d %d %d %d %d %d %d %d %d %d %d %d %d %d", values[0], values[1], values[2], values[3],
+                        values[4], values[5], values[6], values[7], values[8], values[9], values[10], values[11], values[12], values[13]);
+        if (count != 14)
+          fail($sformatf("%s: bad line %s", file, text));
+        expect_fields.push_back(values);
+      end else if (word == "end") begin
+        break;
+      end else begin
+        fail($sformatf("%s: unknown line %s", file, text));
+      end
+    end
+    $fclose(handle);
+  endtask
+
+  function automatic int expected_limit(int round, int master);
+    foreach (expect_fields[k])
+      if (expect_fields[k][0] == round && expect_fields[k][1] == master)
+        return expect_fields[k][3];
+    return -1;
+  endfunction
+
+  // Requests of the case, issued two cycles apart so that timed returns never collide
+  task automatic issue_case_traffic(longint round0);
+    longint at [$];
+    int kind [$];
+    int who [$];
+    longint start;
+    longint next;
+    int pick;
+    int master;
+    int limit;
+    for (int k = 0; k < traffic_fields.size(); k++) begin
+      start = round0 + 256 * traffic_fields[k][0] + SLOT * traffic_fields[k][1] + traffic_fields[k][5];
+      for (int i = 0; i < traffic_fields[k][2] || i < traffic_fields[k][3]; i++) begin
+        if (i < traffic_fields[k][2]) begin
+          at.push_back(start + 4 * i);
+          kind.push_back(0);
+          who.push_back(k);
+        end
+        if (i < traffic_fields[k][3]) begin
+          at.push_back(start + 4 * i + 2);
+          kind.push_back(1);
+          who.push_back(k);
+        end
+      end
+    end
+    while (at.size() > 0 && !finished) begin
+      pick = 0;
+      for (int k = 1; k < at.size(); k++)
+        if (at[k] < at[pick])
+          pick = k;
+      next = at[pick];
+      wait_until(next);
+      master = traffic_fields[who[pick]][1];
+      timed_latency[master] = traffic_fields[who[pick]][4];
+
+      // Hold the master to the model's limit for this round
+      limit = expected_limit(traffic_fields[who[pick]][0], master);
+      if (limit > 0) begin
+        limit_pending[master] = limit;
+        if (limit >= limit_bound[master])
+          limit_bound[master] = limit;
+      end
+      if (kind[pick] == 0)
+        void'(new_read(traffic_fields[who[pick]][1], 1));
+      else
+        void'(new_write(traffic_fields[who[pick]][1], 1));
+      at.delete(pick);
+      kind.delete(pick);
+      who.delete(pick);
+    end
+  endtask
+
+  // Expected state after a close, one register of it
+  task automatic check_expect_field(int k, int field, string name);
+    logic [31:0] data;
+    int master;
+    int round;
+    master = expect_fields[k][1];
+    round = expect_fields[k][0];
+    case (field)
+      0: begin
+        reg_read(master_reg(master, K_OUTPUT), data);
+        if (int'(data[3:0]) != expect_fields[k][2] || int'(data[13:8]) != expect_fields[k][3] || int'(data[19:16]) != expect_fields[k][4]
+            || int'(data[29:24]) != expect_fields[k][5] || int'(data[31]) != expect_fields[k][7] || int'(data[30]) != expect_fields[k][8])
+          fail($sformatf("%s round %0d master %0d: OUTPUT %08h, expected urgency %0d limit %0d filter %0d %0d saturated %0d hold %0d", name,
+                         round, master, data, expect_fields[k][2], expect_fields[k][3], expect_fields[k][4], expect_fields[k][5],
+                         expect_fields[k][7], expect_fields[k][8]));
+      end
+      1: begin
+        reg_read(master_reg(master, K_WINDOW_BEATS), data);
+        if (int'(data[12:0]) != expect_fields[k][10] || int'(data[19:16]) != expect_fields[k][9])
+          fail($sformatf("%s round %0d master %0d: WINDOW_BEATS %08h, expected beats %0d fill %0d", name, round, master, data,
+                         expect_fields[k][10], expect_fields[k][9]));
+      end
+      2: begin
+        reg_read(master_reg(master, K_INTEGRATOR), data);
+        if (int'(data) != expect_fields[k][6])
+          fail($sformatf("%s round %0d master %0d: INTEGRATOR %0d, expected %0d", name, round, master, int'(data), expect_fields[k][6]));
+      end
+      3: begin
+        reg_read(master_reg(master, K_WINDOW_COUNT), data);
+        if (int'(data[11:0]) != expect_fields[k][11] || int'(data[27:16]) != expect_fields[k][12])
+          fail($sformatf("%s round %0d master %0d: WINDOW_COUNT %08h, expected requests %0d completions %0d", name, round, master,
+                         data, expect_fields[k][11], expect_fields[k][12]));
+      end
+      default: begin
+        reg_read(master_reg(master, K_WINDOW_LATENCY), data);
+        if (int'(data[22:0]) != expect_fields[k][13])
+          fail($sformatf("%s round %0d master %0d: WINDOW_LATENCY %0d, expected %0d", name, round, master, data[22:0], expect_fields[k][13]));
+      end
+    endcase
+  endtask
+
+  // The state after a close holds until the next close, or until a frame start restarts the window
+  function automatic longint window_end(longint round0, int round, int master);
+    longint closing;
+    longint frame_at;
+    int mode;
+    closing = round0 + 256 * (round + 1) + SLOT * master;
+    mode = 0;
+    foreach (case_reg_address[k])
+      if (case_reg_address[k] == int'(master_reg(master, K_MODE)))
+        mode = case_reg_data[k];
+    if (mode[0])
+      foreach (frame_fields[k]) begin
+        frame_at = round0 + 256 * frame_fields[k][0] + frame_fields[k][2];
+        if (frame_fields[k][1] == mode[2:1] && frame_at > closing - 256 && frame_at < closing)
+          closing = frame_at;
+      end
+    return closing;
+  endfunction
+
+  // Read three registers a round, rotating over masters and fields, each while its value is stable
+  task automatic check_case_expects(longint round0, string name);
+    longint start [$];
+    longint stop [$];
+    int which [$];
+    int field [$];
+    int framed [$];
+    int chosen;
+    longint from;
+    int pick;
+    int round;
+    int master;
+    int slot;
+    int checked;
+    int skipped;
+    checked = 0;
+    skipped = 0;
+
+    // Frame masters get an integrator read every round, since their pro-rated target shows there
+    for (int m = 0; m < MASTERS; m++)
+      foreach (case_reg_address[k])
+        if (case_reg_address[k] == int'(master_reg(m, K_MODE)) && case_reg_data[k][0])
+          framed.push_back(m);
+
+    for (int k = 0; k < expect_fields.size(); k++) begin
+      round = expect_fields[k][0];
+      master = expect_fields[k][1];
+      slot = (master - 5 * round + 5 * 16 * MASTERS) % MASTERS;
+      chosen = -1;
+      if (slot == 0)
+        chosen = 0;
+      else if (slot == 4)
+        chosen = 2;
+      else if (framed.size() > 0 && master == framed[round % framed.size()])
+        chosen = 2;
+      else if (framed.size() == 0 && slot == 8)
+        chosen = round % 3 == 0 ? 1 : round % 3 == 1 ? 3 : 4;
+      if (chosen >= 0) begin
+        start.push_back(round0 + 256 * round + SLOT * master + 16);
+        which.push_back(k);
+        field.push_back(chosen);
+        stop.push_back(window_end(round0, round, master));
+      end
+    end
+    while (start.size() > 0 && !finished) begin
+      pick = 0;
+      for (int k = 1; k < start.size(); k++)
+        if (start[k] < start[pick])
+          pick = k;
+      from = start[pick];
+      wait_until(from);
+      if (cycle > stop[pick] - 110) begin
+        skipped++;
+      end else begin
+        check_expect_field(which[pick], field[pick], name);
+        checked++;
+      end
+      start.delete(pick);
+      which.delete(pick);
+      field.delete(pick);
+      stop.delete(pick);
+    end
+    note($sformatf("%s: %0d register reads compared, %0d left out for lack of time in their window", name, checked, skipped));
+    if (checked == 0)
+      fail($sformatf("%s: no expected value was compared", name));
+  endtask
+
+  task automatic run_case(string file);
+    bit usable;
+    bit restart;
+    int rounds;
+    int control;
+    longint round0;
+    longint closing;
+    int master;
+    int last_round;
+
+    load_case(file, usable, rounds, restart, control);
+    if (!usable)
+      return;
+    if (!restart) begin
+      fail($sformatf("%s has no restart line", file));
+      return;
+    end
+    cases_run++;
+    phase($sformatf("vectors: %s", file));
+    core_reset_pulse(10);
+    wait_cycles(20);
+    profile_quiet();
+    r_mode = R_TIMED;
+    qos_checked = 1'b1;
+    urgency_reset(cycle, -1);
+    for (int k = 0; k < case_reg_address.size(); k++)
+      reg_write(10'(case_reg_address[k]), case_reg_data[k]);
+
+    // Arm the restart early in a round so that it reaches the core before phase 200
+    while (phase_of(cycle) < 40 || phase_of(cycle) > 60)
+      @(negedge clk_core);
+    round0 = phase0_cycle + 256 * (round_of(cycle) + 1);
+    if (restart) begin
+      reg_write(REG_CONTROL, 32'(control | 2));
+      if (cycle >= round0 - 56)
+        fail("restart write reached the core too late in its round");
+    end
+    note($sformatf("round 0 of the case begins at cycle %0d", round0));
+
+    // Urgency of each master in the window after each expected close, unknown elsewhere
+    for (int k = 0; k < expect_fields.size(); k++) begin
+      master = expect_fields[k][1];
+      urgency_change(master, expect_fields[k][2], round0 + 256 * expect_fields[k][0] + SLOT * master + 11,
+                     round0 + 256 * expect_fields[k][0] + SLOT * master + 11);
+      urgency_change(master, -1, round0 + 256 * (expect_fields[k][0] + 1) + SLOT * master + 11,
+                     round0 + 256 * (expect_fields[k][0] + 1) + SLOT * master + 11);
+    end
+
+    frame_cycle.delete();
+    frame_line.delete();
+    for (int k = 0; k < frame_fields.size(); k++) begin
+      frame_cycle.push_back(round0 + 256 * frame_fields[k][0] + frame_fields[k][2]);
+      frame_line.push_back(frame_fields[k][1]);
+    end
+
+    fork
+      issue_case_traffic(round0);
+      check_case_expects(round0, file);
+    join
+    last_round = rounds;
+    closing = round0 + 256 * (last_round + 1);
+    wait_until(closing);
+    wait_idle(1000, file);
+    if (count_late_returns > 0)
+      fail($sformatf("%s: %0d reads returned after their due cycle", file, count_late_returns));
+    frame_cycle.delete();
+    frame_line.delete();
+    r_mode = R_INORDER;
+  endtask
+
+  task automatic test_vectors();
+    string list;
+    string files [$];
+    list = "";
+    if (!$value$plusargs("cases=%s", list))
+      fail("no +cases= list of vector files");
+    split_list(list, files);
+    if (files.size() == 0)
+      fail("the +cases= list is empty");
+    cases_run = 0;
+    foreach (files[k])
+      run_case(files[k]);
+    if (cases_run == 0)
+      fail("no vector case was made for this design's master count");
+  endtask
+
+  // Frame starts while masters idle, beyond the vectors
+  task automatic test_frame();
+    logic [31:0] data;
+    longint at;
+
+    test_vectors();
+
+    // A frame start that only an idle, gated master sees must still restart its window
+    phase("frame: frame start while master 2 idles");
+    core_reset_pulse(10);
+    wait_cycles(20);
+    profile_quiet();
+    reg_write(master_reg(2, K_MODE), 32'h0000_0003);
+    wait_until(phase0_cycle + 256 + SLOT * 2 + 20);
+    for (int k = 0; k < 16; k++)
+      void'(new_read(2, 1));
+    wait_idle(400, "master 2 traffic before its idle frame start");
+    wait_until(phase0_cycle + 256 * (round_of(cycle) + 2) + SLOT * 2 + 20);
+    reg_read(master_reg(2, K_WINDOW_BEATS), data);
+    if (data[12:0] != 13'd32)
+      fail($sformatf("master 2 window holds %0d beats before the frame start, expected 32", data[12:0]));
+    wait_cycles(400);
+    at = cycle + 5;
+    frame_cycle.push_back(at);
+    frame_line.push_back(1);
+    wait_cycles(30);
+    frame_cycle.delete();
+    frame_line.delete();
+    reg_expect(master_reg(2, K_WINDOW_BEATS), '1, 32'h0, "window after an idle frame start");
+    reg_write(master_reg(2, K_MODE), 32'h0);
+  endtask
+
+  // Counterexamples of the ordering models
+  task automatic wait_returned(int index, int beat, int limit, string what);
+    int waited;
+    waited = 0;
+    while (reads[index].t_ret[beat] < 0 && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (reads[index].t_ret[beat] < 0)
+      fail($sformatf("%s: read %0d beat %0d was not returned", what, index, beat));
+  endtask
+
+  task automatic test_model();
+    int line [4];
+    int other [2];
+    int head;
+    longint base;
+    longint drops;
+    longint timed_before;
+    int wait_max;
+    int untimed_max;
+
+    // A beat returned after noc_rready rises, behind its own beat that waited while it was low
+    phase("model: timed-beat counterexample, two masters with mixed lengths behind a full R queue");
+    profile_quiet();
+    r_mode = R_DIRECTED;
+    untimed_max = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      base = count_sch_ar;
+      line[0] = new_read(0, 1);
+      line[1] = new_read(0, 0);
+      other[0] = new_read(1, 0);
+      other[1] = new_read(1, 1);
+      wait_sch_reads(base + 4, 200, "counterexample reads");
+      rready_pct = 0;
+      wait_cycles(3 + trial);
+      directed_returns.push_back(2 * line[0]);
+      directed_returns.push_back(2 * line[0] + 1);
+      directed_returns.push_back(2 * line[1]);
+      directed_returns.push_back(2 * other[0]);
+      directed_returns.push_back(2 * other[1]);
+      wait_returned(other[1], 0, 100, "timed-beat counterexample");
+      timed_before = count_next_beats;
+      rready_pct = 100;
+      directed_returns.push_back(2 * other[1] + 1);
+      wait_idle(300, "timed-beat counterexample");
+      if (count_next_beats != timed_before)
+        fail("the beat behind its stalled predecessor was counted as timed");
+      head = int'(reads[other[1]].t_del[1] - reads[other[1]].t_ret[1]);
+      if (head > untimed_max)
+        untimed_max = head;
+    end
+    $display("FIGURE model_untimed_latency_max %0d", untimed_max);
+
+    // A later beat goes to the ROB while the master's head beat waits in the hold register
+    phase("model: hold register taken, the next beat of the master goes to the ROB");
+    for (int trial = 0; trial < 4; trial++) begin
+      base = count_sch_ar;
+      for (int k = 0; k < 4; k++)
+        line[k] = new_read(2, 1);
+      wait_sch_reads(base + 4, 200, "hold reads");
+      rready_pct = 0;
+      wait_cycles(2);
+      for (int k = 0; k < 2; k++) begin
+        directed_returns.push_back(2 * line[k]);
+        directed_returns.push_back(2 * line[k] + 1);
+      end
+      directed_returns.push_back(2 * line[2]);
+      if (trial > 0)
+        directed_returns.push_back(-trial);
+      directed_returns.push_back(2 * line[2] + 1);
+      wait_returned(line[2], 1, 100, "hold counterexample");
+      wait_cycles(4 - trial);
+      rready_pct = 100;
+      directed_returns.push_back(2 * line[3]);
+      directed_returns.push_back(2 * line[3] + 1);
+      wait_idle(300, "hold counterexample");
+    end
+
+    // A head line in the ROB must not starve behind in-order traffic at one beat per cycle
+    phase("model: head line in the ROB against in-order traffic at one beat per cycle");
+    held_master[1] = 1'b1;
+    wait_max = 0;
+    drops = count_rready_drops;
+    for (int trial = 0; trial < 4; trial++) begin
+      base = count_sch_ar;
+      line[0] = new_read(1, 1);
+      line[1] = new_read(1, 1);
+      wait_sch_reads(base + 2, 100, "master 1 reads");
+      gen_mode = GEN_RANDOM;
+      gen_low_master = 2;
+      gen_high_master = MASTERS - 1;
+      gen_read_pct = 100;
+      gen_len_two_pct = 100;
+      r_mode = R_INORDER;
+      r_latency_min = 2;
+      r_latency_max = 2;
+      wait_cycles(40);
+      directed_returns.push_back(2 * line[1]);
+      directed_returns.push_back(2 * line[1] + 1);
+      directed_returns.push_back(-(2 + trial));
+      directed_returns.push_back(2 * line[0]);
+      directed_returns.push_back(2 * line[0] + 1);
+      wait_cycles(200);
+      gen_mode = GEN_OFF;
+      wait_idle(2000, "starvation counterexample");
+      head = int'(reads[line[1]].t_del[1] - reads[line[0]].t_del[1]);
+      if (head > wait_max)
+        wait_max = head;
+    end
+    held_master[1] = 1'b0;
+    $display("FIGURE rob_starve_wait_max %0d", wait_max);
+    note($sformatf("head line in the ROB waited at most %0d cycles, %0d sch_rready drops", wait_max, count_rready_drops - drops));
+    if (wait_max > HEAD_WAIT_BOUND)
+      fail($sformatf("head line in the ROB waited %0d cycles behind in-order traffic", wait_max));
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "reorder": test_reorder();
+      "limits": test_limits();
+      "filter": test_vectors();
+      "frame": test_frame();
+      "registers": test_registers();
+      "resets": test_resets();
+      "urgency": test_urgency();
+      "model": test_model();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    gen_mode = GEN_OFF;
+    wait_idle(5000, "end of run");
+    for (int m = 0; m < MASTERS; m++)
+      if (outstanding[m] != 0)
+        fail($sformatf("master %0d ends with %0d lines outstanding", m, outstanding[m]));
+    if (sched_reads.size() != 0 || sched_writes.size() != 0 || b_expected.size() != 0)
+      fail("scheduler model ends with transfers open");
+  endtask
