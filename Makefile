@@ -1,0 +1,101 @@
+# Reedsport-QOS build
+
+include tools/tools.mk
+
+TOP := reedsport_qos
+SIGNOFF_CONFIG := signoff/reedsport_qos.toml
+FUNC_SDC := constraints/reedsport_qos.func.sdc
+SIGNOFF_JOBS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN_JSON) files)
+RTL_INCLUDES := $(shell python3 scripts/design_files.py $(DESIGN_JSON) inc)
+
+# Leave N_MASTERS empty for the RTL's own default
+N_MASTERS ?=
+
+.PHONY: all synth equiv equiv-synth early ci signoff model bench FORCE
+all: synth
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# Registers that the B0 change taps, kept by name
+SYNTH_KEEP := u_noc_slave.ar_entry_urgency_q* u_noc_slave.aw_entry_urgency_q* \
+    u_regulation.u_loop_filter.integrator_saturated_q u_regulation.u_regs.status_read_q
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@python3 scripts/content_stamp.py $@ $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
+	    "value:N_MASTERS=$(N_MASTERS)" "value:SYNTH_KEEP=$(SYNTH_KEEP)"
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	@echo "synthesis: $(TOP), $(SYNTH_THREADS) threads, log in $(SYNTH_DIR)/synth.log"
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/sources.f
+	@rm -rf $(SYNTH_DIR)/stages
+	@SYNTH_TOP=$(TOP) SYNTH_SOURCES=$(SYNTH_DIR)/sources.f SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	    SYNTH_PARAMETERS="$(if $(N_MASTERS),N_MASTERS=$(N_MASTERS))" SYNTH_KEEP="$(SYNTH_KEEP)" \
+	    SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	    $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@test -s $@
+	@python3 scripts/cell_count.py $@ > $(SYNTH_DIR)/cell_count.txt || { cat $(SYNTH_DIR)/cell_count.txt; rm $@; exit 1; }
+	@cat $(SYNTH_DIR)/cell_count.txt
+
+synth: $(SYNTH_NETLIST)
+
+# Layout stages through placement, with the targets place and check-targets
+include flow/flow.mk
+FLOW_PLACED_DEF ?= $(FLOW_DIR)/8_detail_place.def
+FLOW_LAST_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
+FLOW_CHECK ?= check-targets
+
+# Equivalence of the flow's last netlist with the RTL
+equiv: place
+	@$(EQUIV_RUN) build/equiv $(FLOW_LAST_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/sources.f
+
+equiv-synth: $(SYNTH_NETLIST)
+	@$(EQUIV_RUN) build/equiv-synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/sources.f
+
+# Constraints and taps on the placed layout
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_PLACED_DEF) --out build/signoff-early
+
+# Models and testbench, from their own fragments
+ifneq ($(wildcard mk/model.mk),)
+include mk/model.mk
+else
+model:
+	@echo "model: mk/model.mk is missing"; exit 1
+endif
+ifneq ($(wildcard mk/bench.mk),)
+include mk/bench.mk
+else
+bench:
+	@echo "bench: mk/bench.mk is missing"; exit 1
+endif
+
+# Continuous integration
+ci: CI_START := $(shell date +%s)
+ci:
+	@echo "ci: sign-off of lock, design and testbench"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-ci
+	@echo "ci: synthesis and layout through placement"
+	$(MAKE) place
+	@echo "ci: equivalence of the placed netlist"
+	$(MAKE) equiv
+	@echo "ci: early sign-off of the placed layout"
+	$(MAKE) early
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) $(FLOW_CHECK)
+	@echo "ci: took $$(( $$(date +%s) - $(CI_START) )) s"
+	@echo "ci: 5 passed, 0 failed"
+
+# Full sign-off from a clean checkout
+signoff: $(FLOW_FINAL)
+	@test -n "$(FLOW_FINAL)" || { echo "signoff: flow/flow.mk defines no final layout"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+FORCE:
