@@ -80,8 +80,8 @@ endif
 # Continuous integration
 ci: CI_START := $(shell date +%s)
 ci:
-	@echo "ci: sign-off of lock, design and testbench"
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-ci
+	@echo "ci: sign-off of lock, design, testbench, coverage and mutants"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	@echo "ci: synthesis and layout through placement"
 	$(MAKE) place
 	@echo "ci: equivalence of the placed netlist"
