@@ -204,33 +204,38 @@ module rq_loop_filter
   logic [11:0] old_sum_completions;
   logic [22:0] old_sum_latency;
 
+  // Select by comparison, so that a master index past N_MASTERS reads nothing
   always_ff @(posedge clk) begin
     if (close_valid) begin
       work_master <= close_master;
-      work_armed <= armed[close_master];
       work_phase <= phase;
-      work_pointer <= pointer[close_master];
-      work_fill <= fill[close_master];
-      work_restart_phase <= restart_phase[close_master];
-      new_beats <= sub_beats[close_master];
-      new_requests <= sub_requests[close_master];
-      new_completions <= sub_completions[close_master];
-      new_latency <= sub_latency[close_master];
-      old_sum_beats <= sum_beats[close_master];
-      old_sum_requests <= sum_requests[close_master];
-      old_sum_completions <= sum_completions[close_master];
-      old_sum_latency <= sum_latency[close_master];
-      work_integrator <= integrator[close_master];
-      work_target <= target[close_master];
-      work_latency_target <= latency_target[close_master];
-      work_latency_shift <= latency_shift[close_master];
-      work_latency_enable <= latency_enable[close_master];
-      work_gain_mult <= gain_mult[close_master];
-      work_gain_shift <= gain_shift[close_master];
-      work_urgency_base <= urgency_base[close_master];
-      work_urgency_shift <= urgency_shift[close_master];
-      work_limit_base <= limit_base[close_master];
-      work_limit_shift <= limit_shift[close_master];
+      for (int m = 0; m < N_MASTERS; m++) begin
+        if (close_master == 4'(m)) begin
+          work_armed <= armed[m];
+          work_pointer <= pointer[m];
+          work_fill <= fill[m];
+          work_restart_phase <= restart_phase[m];
+          new_beats <= sub_beats[m];
+          new_requests <= sub_requests[m];
+          new_completions <= sub_completions[m];
+          new_latency <= sub_latency[m];
+          old_sum_beats <= sum_beats[m];
+          old_sum_requests <= sum_requests[m];
+          old_sum_completions <= sum_completions[m];
+          old_sum_latency <= sum_latency[m];
+          work_integrator <= integrator[m];
+          work_target <= target[m];
+          work_latency_target <= latency_target[m];
+          work_latency_shift <= latency_shift[m];
+          work_latency_enable <= latency_enable[m];
+          work_gain_mult <= gain_mult[m];
+          work_gain_shift <= gain_shift[m];
+          work_urgency_base <= urgency_base[m];
+          work_urgency_shift <= urgency_shift[m];
+          work_limit_base <= limit_base[m];
+          work_limit_shift <= limit_shift[m];
+        end
+      end
     end
   end
 
@@ -243,9 +248,21 @@ module rq_loop_filter
   logic [63:0] history_read_data;
   // verilator lint_on UNUSEDSIGNAL
 
+  logic [2:0]  close_pointer;
+
   assign history_enable = close_valid || (step[14] && !work_armed);
   assign history_write = !close_valid;
-  assign history_address = close_valid ? {close_master, pointer[close_master]} : {work_master, work_pointer};
+
+  always_comb begin
+    close_pointer = '0;
+    for (int m = 0; m < N_MASTERS; m++) begin
+      if (close_master == 4'(m)) begin
+        close_pointer = pointer[m];
+      end
+    end
+  end
+
+  assign history_address = close_valid ? {close_master, close_pointer} : {work_master, work_pointer};
   assign history_write_data = {16'd0, new_latency, new_completions, new_requests, new_beats};
 
   rq_mem_hist u_mem_hist (
@@ -394,21 +411,27 @@ module rq_loop_filter
     end
   end
 
-  // Shift by the gain (step 10)
-  logic signed [20:0] increment;
+  // Shift by the gain and clip the increment to 18 bits (step 10). Past that
+  // range the integrator clips whatever its value, so the result is the same.
+  logic signed [20:0] gain_shifted;
+  logic               increment_overflow;
+  logic signed [17:0] increment;
+
+  assign gain_shifted = gained >>> work_gain_shift;
+  assign increment_overflow = (gain_shifted[20:17] != {4{gain_shifted[17]}});
 
   always_ff @(posedge clk) begin
     if (step[10]) begin
-      increment <= gained >>> work_gain_shift;
+      increment <= increment_overflow ? {gain_shifted[20], {17{!gain_shifted[20]}}} : gain_shifted[17:0];
     end
   end
 
   // Integrate with saturation (step 11)
-  logic signed [21:0] integrator_sum;
+  logic signed [18:0] integrator_sum;
   logic signed [15:0] next_integrator;
   logic               integrator_saturated_q;
 
-  assign integrator_sum = 22'(work_integrator) + 22'(increment);
+  assign integrator_sum = 19'(work_integrator) + 19'(increment);
 
   always_ff @(posedge clk) begin
     if (step[11]) begin
@@ -421,7 +444,7 @@ module rq_loop_filter
     if (reset) begin
       integrator_saturated_q <= 1'b0;
     end else begin
-      integrator_saturated_q <= step[13] && !work_armed && (integrator_sum != 22'(next_integrator));
+      integrator_saturated_q <= step[13] && !work_armed && (integrator_sum != 19'(next_integrator));
     end
   end
 

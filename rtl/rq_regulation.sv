@@ -36,11 +36,12 @@ module rq_regulation
 );
 
 
-  // Decode the events into one register per master after their crossing
+  // Decode the events into registers of each master after their crossing,
+  // so that no event register fans out to every regulator
   logic [N_MASTERS-1:0] admit_hit;
   logic [N_MASTERS-1:0] latency_hit;
-  logic                 admit_len_q;
-  logic [11:0]          latency_cycles_q;
+  logic [N_MASTERS-1:0] admit_len_q;
+  logic [11:0]          latency_cycles_q [N_MASTERS];
 
   for (genvar m = 0; m < N_MASTERS; m++) begin : g_event
     always_ff @(posedge clk_core) begin
@@ -52,11 +53,11 @@ module rq_regulation
         latency_hit[m] <= latency_valid && (latency_master == 4'(m));
       end
     end
-  end
 
-  always_ff @(posedge clk_core) begin
-    admit_len_q <= admit_len;
-    latency_cycles_q <= latency_cycles;
+    always_ff @(posedge clk_core) begin
+      admit_len_q[m] <= admit_len;
+      latency_cycles_q[m] <= latency_cycles;
+    end
   end
 
   // Register port and registers
@@ -193,9 +194,9 @@ module rq_regulation
       .reset              (core_reset),
       .scan_en            (scan_en),
       .admit_hit          (admit_hit[m]),
-      .admit_len          (admit_len_q),
+      .admit_len          (admit_len_q[m]),
       .latency_hit        (latency_hit[m]),
-      .latency_cycles     (latency_cycles_q),
+      .latency_cycles     (latency_cycles_q[m]),
       .frame_pulse        (frame_pulse[m]),
       .phase              (phase),
       .restart_arm        (restart_arm),

@@ -53,7 +53,7 @@ module rq_return
   localparam int ROB_ADDR_W = LINE_W + 1;
   localparam int ROB_LINES = 1 << LINE_W;
   localparam int SLOTS = 2 * ROB_LINES;
-  localparam int DEPTH = 3;
+  localparam int SKID = 3;
   localparam int MIDDLE_END = WEST_BANKS + MIDDLE_BANKS;
   localparam logic [2:0] HOLDOFF = 3'd6;
 
@@ -83,12 +83,9 @@ module rq_return
   logic [RESP_W-1:0] side_resp_q [N_MASTERS][SLOTS];
 
   // ROB read pipeline, macro stage and corridor top
+  logic [ROB_ADDR_W-1:0] read_addr_q [N_MASTERS];
   logic                m_valid_q;
-  logic [MASTER_W-1:0] m_master_q;
-  logic [1:0]          m_corridor_q;
-  logic [3:0]          m_id_q;
-  logic [RESP_W-1:0]   m_resp_q;
-  logic                m_last_q;
+  logic [N_MASTERS-1:0] m_onehot_q;
   logic                t_valid_q;
   logic [MASTER_W-1:0] t_master_q;
   logic [1:0]          t_corridor_q;
@@ -106,18 +103,22 @@ module rq_return
   logic [DATA_W-1:0]   hold_data_q;
 
   // ROB write register
-  logic                write_valid_q;
-  logic [MASTER_W-1:0] write_master_q;
-  logic [ROB_ADDR_W-1:0]   write_addr_q;
-  logic [RESP_W-1:0]   write_resp_q;
-  logic [DATA_W-1:0]   write_data_q;
+  logic                  write_valid_q;
+  logic [MASTER_W-1:0]   write_master_q;
+  logic [ROB_ADDR_W-1:0] write_addr_q;
+  logic [RESP_W-1:0]     write_resp_q;
+  logic [DATA_W-1:0]     write_data_q;
 
-  // R output register and skid, entry 0 drives the port
-  logic                out_valid_q [DEPTH];
-  beat_t               out_q [DEPTH];
+  // R output register and skid
+  logic       out_valid_q;
+  beat_t      out_q;
+  beat_t      skid_q [SKID];
+  logic [1:0] skid_head_q;
+  logic [1:0] skid_tail_q;
+  logic [1:0] skid_count_q;
 
   // Arbiter and starvation state
-  logic [MASTER_W-1:0] last_grant_q;
+  logic [N_MASTERS-1:0] last_grant_q;
   logic [1:0]          lane_wait_q;
   logic [1:0]          skip_q [N_MASTERS];
   logic [2:0]          holdoff_q;
@@ -126,37 +127,36 @@ module rq_return
   logic                retire_valid_q;
   logic [MASTER_W-1:0] retire_master_q;
 
-  // Count the output queue
+  // Count the output queue. Decisions assume a delivery in this cycle when
+  // noc_rready was high in the last one, so noc_rready itself reaches only
+  // the output register and the skid pointers. The skid's third entry takes
+  // the beat that enters when that guess is wrong.
   logic       depart;
+  logic       expect_depart;
   logic [2:0] fill;
   logic [2:0] kept;
 
-  assign depart = out_valid_q[0] & noc_rready;
-  assign fill = 3'(out_valid_q[0]) + 3'(out_valid_q[1]) + 3'(out_valid_q[2]);
-  assign kept = fill - 3'(depart);
+  assign depart = out_valid_q & noc_rready;
+  assign expect_depart = out_valid_q & ~rready_low_q[0];
+  assign fill = 3'(out_valid_q) + 3'(skid_count_q);
+  assign kept = fill - 3'(expect_depart);
 
   // Collect per-master state
-  logic [N_MASTERS-1:0] busy;
-  logic [N_MASTERS-1:0] holding;
-  logic [N_MASTERS-1:0] writing;
-  logic [N_MASTERS-1:0] head_present;
-  logic [N_MASTERS-1:0] head_complete;
-  logic [N_MASTERS-1:0] head_len;
-  logic [N_MASTERS-1:0] head_last;
-  logic [ROB_ADDR_W-1:0]    head_addr [N_MASTERS];
-  logic [3:0]           head_id [N_MASTERS];
-  logic [RESP_W-1:0]    head_resp [N_MASTERS];
+  logic [N_MASTERS-1:0]  busy;
+  logic [N_MASTERS-1:0]  holding;
+  logic [N_MASTERS-1:0]  writing;
+  logic [N_MASTERS-1:0]  head_present;
+  logic [N_MASTERS-1:0]  head_complete;
+  logic [N_MASTERS-1:0]  head_len;
+  logic [ROB_ADDR_W-1:0] head_addr [N_MASTERS];
 
   always_comb begin
     for (int m = 0; m < N_MASTERS; m++) begin
-      busy[m] = (m_valid_q & (m_master_q == MASTER_W'(m))) | (t_valid_q & (t_master_q == MASTER_W'(m)));
+      busy[m] = (m_valid_q & m_onehot_q[m]) | (t_valid_q & (t_master_q == MASTER_W'(m)));
       holding[m] = hold_valid_q & (hold_master_q == MASTER_W'(m));
       writing[m] = write_valid_q & (write_master_q == MASTER_W'(m));
       head_addr[m] = {head_line_q[m], head_beat_q[m]};
       head_len[m] = side_len_q[m][head_line_q[m]];
-      head_id[m] = side_id_q[m][head_line_q[m]];
-      head_resp[m] = side_resp_q[m][head_addr[m]];
-      head_last[m] = head_beat_q[m] == head_len[m];
       head_present[m] = present_q[m][head_addr[m]];
       head_complete[m] = head_present[m] & (head_beat_q[m] | ~head_len[m] | present_q[m][{head_line_q[m], 1'b1}]);
     end
@@ -203,13 +203,15 @@ module rq_return
   assign to_hold = match & ~bypass & hold_free;
   assign to_rob = lookup_valid & ~bypass & ~to_hold;
 
-  // Arbitrate ROB reads, round robin
+  // Arbitrate ROB reads, round robin. The last grant is kept one-hot and the
+  // first request is found with a prefix OR, so the grant is a few gates past
+  // the presence lookup.
   logic [N_MASTERS-1:0] eligible;
   logic [N_MASTERS-1:0] after_last;
   logic [N_MASTERS-1:0] request_high;
   logic [N_MASTERS-1:0] request_pick;
+  logic [N_MASTERS-1:0] request_below;
   logic [N_MASTERS-1:0] grant;
-  logic [MASTER_W-1:0]  grant_master;
   logic                 stage_free;
   logic                 granted;
 
@@ -218,23 +220,29 @@ module rq_return
   always_comb begin
     for (int m = 0; m < N_MASTERS; m++) begin
       eligible[m] = head_present[m] & ~writing[m] & ~holding[m];
-      after_last[m] = MASTER_W'(m) > last_grant_q;
+    end
+  end
+
+  // Mark masters after the last grant, then every request below each master
+  always_comb begin
+    after_last = last_grant_q << 1;
+    for (int span = 1; span < N_MASTERS; span = span * 2) begin
+      after_last = after_last | (after_last << span);
     end
   end
 
   assign request_high = eligible & after_last;
   assign request_pick = (|request_high) ? request_high : eligible;
-  assign grant = stage_free ? (request_pick & (~request_pick + 1'b1)) : '0;
-  assign granted = |grant;
 
   always_comb begin
-    grant_master = '0;
-    for (int m = 0; m < N_MASTERS; m++) begin
-      if (grant[m]) begin
-        grant_master = MASTER_W'(m);
-      end
+    request_below = request_pick << 1;
+    for (int span = 1; span < N_MASTERS; span = span * 2) begin
+      request_below = request_below | (request_below << span);
     end
   end
+
+  assign grant = (request_pick & ~request_below) & {N_MASTERS{stage_free}};
+  assign granted = |grant;
 
   // Drive the banks
   always_comb begin
@@ -254,23 +262,37 @@ module rq_return
   assign rob_write_addr = write_addr_q;
   assign rob_write_data = write_data_q;
 
-  // Read the sideband of the granted head
-  logic [1:0]        grant_corridor;
-  logic [3:0]        grant_id;
-  logic [RESP_W-1:0] grant_resp;
-  logic              grant_last;
+  // Encode the macro stage's master and corridor
+  logic [MASTER_W-1:0] m_master;
+  logic [1:0]          m_corridor;
 
   always_comb begin
-    grant_corridor = '0;
-    grant_id = '0;
-    grant_resp = '0;
-    grant_last = 1'b0;
+    m_master = '0;
+    m_corridor = '0;
     for (int m = 0; m < N_MASTERS; m++) begin
-      if (grant[m]) begin
-        grant_corridor = corridor_of(m);
-        grant_id = head_id[m];
-        grant_resp = head_resp[m];
-        grant_last = head_last[m];
+      if (m_onehot_q[m]) begin
+        m_master = MASTER_W'(m);
+        m_corridor = corridor_of(m);
+      end
+    end
+  end
+
+  // Read the sideband of the beat in the macro stage. The arbiter only
+  // notes each master's read address; the sideband is looked up one cycle
+  // later, which is safe because a line's sideband stays until it retires.
+  logic [3:0]        read_id;
+  logic [RESP_W-1:0] read_resp;
+  logic              read_last;
+
+  always_comb begin
+    read_id = '0;
+    read_resp = '0;
+    read_last = 1'b0;
+    for (int m = 0; m < N_MASTERS; m++) begin
+      if (m_onehot_q[m]) begin
+        read_id = side_id_q[m][read_addr_q[m][ROB_ADDR_W-1:1]];
+        read_resp = side_resp_q[m][read_addr_q[m]];
+        read_last = read_addr_q[m][0] == side_len_q[m][read_addr_q[m][ROB_ADDR_W-1:1]];
       end
     end
   end
@@ -289,73 +311,104 @@ module rq_return
       t_valid_q <= m_go | (t_valid_q & ~t_go);
     end
     if (granted) begin
-      m_master_q <= grant_master;
-      m_corridor_q <= grant_corridor;
-      m_id_q <= grant_id;
-      m_resp_q <= grant_resp;
-      m_last_q <= grant_last;
+      m_onehot_q <= grant;
     end
     if (m_go) begin
-      t_master_q <= m_master_q;
-      t_corridor_q <= m_corridor_q;
-      t_id_q <= m_id_q;
-      t_resp_q <= m_resp_q;
-      t_last_q <= m_last_q;
+      t_master_q <= m_master;
+      t_corridor_q <= m_corridor;
+      t_id_q <= read_id;
+      t_resp_q <= read_resp;
+      t_last_q <= read_last;
+    end
+  end
+
+  // Note each master's read address
+  always_ff @(posedge clk_core) begin
+    for (int m = 0; m < N_MASTERS; m++) begin
+      if (grant[m]) begin
+        read_addr_q[m] <= head_addr[m];
+      end
     end
   end
 
   // Register each corridor's read merge at its top
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < 3; c++) begin
-      if (m_go & (m_corridor_q == 2'(c))) begin
+      if (m_go & (m_corridor == 2'(c))) begin
         corridor_top_q[c] <= corridor_data[c];
       end
     end
   end
 
   // Select the retire lane
-  beat_t lane;
-  beat_t arrival;
-  beat_t held;
+  beat_t             lane;
+  beat_t             arrival;
+  beat_t             held;
+  logic [DATA_W-1:0] top_data;
 
+  assign top_data = (t_corridor_q == 2'd0) ? corridor_top_q[0] : (t_corridor_q == 2'd1) ? corridor_top_q[1] : corridor_top_q[2];
   assign held = '{hold_master_q, hold_id_q, hold_resp_q, hold_last_q, hold_data_q};
   assign arrival = '{lookup_master, lookup_id, lookup_resp, lookup_last, lookup_data};
-  assign lane = t_valid_q ? '{t_master_q, t_id_q, t_resp_q, t_last_q, corridor_top_q[t_corridor_q]} : held;
+  assign lane = t_valid_q ? '{t_master_q, t_id_q, t_resp_q, t_last_q, top_data} : held;
 
-  // Shift the output queue, then append the lane and the bypass. The data
-  // selects depend on early terms only; bypass sets one valid bit late.
-  beat_t      shifted [DEPTH];
-  logic [2:0] lane_slot;
-  logic [2:0] bypass_slot;
+  // Append the lane, then the bypass beat, to the skid
+  logic [1:0] pushes;
+  logic       pop;
+  logic [1:0] lane_slot;
+  logic [1:0] bypass_slot;
 
-  always_comb begin
-    for (int s = 0; s < DEPTH - 1; s++) begin
-      shifted[s] = depart ? out_q[s + 1] : out_q[s];
-    end
-    shifted[DEPTH - 1] = out_q[DEPTH - 1];
-  end
+  function automatic logic [1:0] skid_step(logic [1:0] slot, logic [1:0] count);
+    logic [2:0] sum;
+    sum = 3'(slot) + 3'(count);
+    return (sum >= 3'(SKID)) ? 2'(sum - 3'(SKID)) : 2'(sum);
+  endfunction
 
-  assign lane_slot = kept;
-  assign bypass_slot = kept + 3'(lane_go);
+  assign pushes = 2'(lane_go) + 2'(bypass);
+  assign lane_slot = skid_tail_q;
+  assign bypass_slot = skid_step(skid_tail_q, 2'(lane_go));
 
   always_ff @(posedge clk_core) begin
-    for (int s = 0; s < DEPTH; s++) begin
-      if (3'(s) < kept) begin
-        out_q[s] <= shifted[s];
-      end else if (lane_go & (3'(s) == lane_slot)) begin
-        out_q[s] <= lane;
-      end else begin
-        out_q[s] <= arrival;
+    for (int s = 0; s < SKID; s++) begin
+      if (lane_go & (lane_slot == 2'(s))) begin
+        skid_q[s] <= lane;
+      end else if ((bypass_slot == 2'(s)) & ((3'(skid_count_q) + 3'(lane_go)) < 3'(SKID))) begin
+        skid_q[s] <= arrival;
       end
     end
   end
 
+  // Load the output register from the skid head, or straight from an arrival
+  // when the skid is empty. That arrival is still written to a skid slot,
+  // which is released in the same cycle.
+  logic out_free;
+
+  assign out_free = depart | ~out_valid_q;
+  assign pop = out_free & ((skid_count_q != '0) | (pushes != '0));
+
   always_ff @(posedge clk_core) begin
-    for (int s = 0; s < DEPTH; s++) begin
-      if (core_reset) begin
-        out_valid_q[s] <= 1'b0;
+    if (core_reset) begin
+      out_valid_q <= 1'b0;
+      skid_head_q <= '0;
+      skid_tail_q <= '0;
+      skid_count_q <= '0;
+    end else begin
+      if (out_free) begin
+        out_valid_q <= pop;
+      end
+      skid_head_q <= skid_step(skid_head_q, 2'(pop));
+      skid_tail_q <= skid_step(skid_tail_q, pushes);
+      skid_count_q <= skid_count_q + pushes - 2'(pop);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (out_free) begin
+      if (skid_count_q != '0) begin
+        out_q <= skid_q[skid_head_q];
+      end else if (lane_go) begin
+        out_q <= lane;
       end else begin
-        out_valid_q[s] <= (3'(s) < kept) | (lane_go & (3'(s) == lane_slot)) | (bypass & (3'(s) == bypass_slot));
+        out_q <= arrival;
       end
     end
   end
@@ -453,6 +506,8 @@ module rq_return
     end
   end
 
+  // Ask again only after the last drop's bubble has reached the decision,
+  // five edges after the request.
   assign drop = (holdoff_q == '0) & ((lane_wait_q == 2'd2) | any_skipped);
 
   always_ff @(posedge clk_core) begin
@@ -461,7 +516,7 @@ module rq_return
       holdoff_q <= '0;
       rready_drop_q <= 1'b0;
       rready_low_q <= '0;
-      last_grant_q <= MASTER_W'(N_MASTERS - 1);
+      last_grant_q <= {1'b1, {(N_MASTERS - 1){1'b0}}};
     end else begin
       if (lane_ready & ~lane_go) begin
         lane_wait_q <= (lane_wait_q == 2'd2) ? lane_wait_q : lane_wait_q + 1'b1;
@@ -476,7 +531,7 @@ module rq_return
       rready_drop_q <= drop;
       rready_low_q <= {rready_low_q[0], ~noc_rready};
       if (granted) begin
-        last_grant_q <= grant_master;
+        last_grant_q <= grant;
       end
     end
   end
@@ -497,9 +552,9 @@ module rq_return
     if (core_reset) begin
       retire_valid_q <= 1'b0;
     end else begin
-      retire_valid_q <= depart & out_q[0].last;
+      retire_valid_q <= depart & out_q.last;
     end
-    retire_master_q <= out_q[0].master;
+    retire_master_q <= out_q.master;
   end
 
   assign retire_valid = retire_valid_q;
@@ -507,10 +562,10 @@ module rq_return
   assign rready_drop = rready_drop_q;
 
   // Drive the R channel
-  assign noc_rvalid = out_valid_q[0];
-  assign noc_rid = {out_q[0].master, out_q[0].id};
-  assign noc_rdata = out_q[0].data;
-  assign noc_rresp = out_q[0].resp;
-  assign noc_rlast = out_q[0].last;
+  assign noc_rvalid = out_valid_q;
+  assign noc_rid = {out_q.master, out_q.id};
+  assign noc_rdata = out_q.data;
+  assign noc_rresp = out_q.resp;
+  assign noc_rlast = out_q.last;
 
 endmodule
