@@ -401,14 +401,20 @@ module rq_return
     end
   end
 
+  // Load the R output register, and keep RLAST low while no beat is shown
   always_ff @(posedge clk_core) begin
-    if (out_free) begin
+    if (core_reset) begin
+      out_q.last <= 1'b0;
+    end else if (out_free) begin
       if (skid_count_q != '0) begin
         out_q <= skid_q[skid_head_q];
       end else if (lane_go) begin
         out_q <= lane;
       end else begin
         out_q <= arrival;
+      end
+      if (!pop) begin
+        out_q.last <= 1'b0;
       end
     end
   end
