@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work against concrete cases: area and pins against the
+floorplan, timing budgets, clocks and power, and the design's own hazards. Every finding below
+was shown with a failing case, and the plan was fixed before the RTL was written. The last column
+names the test or run that covers the fix. Testbench runs are named as the sign-off command
+names them, from their plusargs, and a phase of a run by the line it prints. The ordering models
+are named by their file under ``model/murphi`` (``make model``), and the layout checks by their
+make target. A B0 test is open until the B0 work begins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A south W credit is busy for about six cycles (two crossing stages, the queue, the port
+       register and the credit's return), so four entries carry at most 0.67 beat per cycle.
+       AR and AW are capped the same way.
+     - Serious
+     - Each south queue has 8 slots, a port register and 8 credits against a 6-cycle round
+       trip (*Reedsport-QOS specification*, South queues and credits).
+     - ``test=workload``: ``bench_req_per_kcycle`` and ``bench_wbeat_per_kcycle`` at least 999
+       with the scheduler ready high. ``admit_credit.m``: no queue overflow, credits conserved.
+   * - DR-2
+     - Line L of master X is read from the ROB in cycles 0 and 1 while line M becomes next in
+       order at edge 0. M's first beat reaches R at edge 3, ahead of L's second beat.
+     - Serious
+     - The north tracks each master's ROB reads in flight, and a next-in-order beat waits in a
+       hold register behind them.
+     - ``return_path.m`` (order, with the three-edge ROB read), which catches the bug when it
+       is planted. ``test=reorder,seed=3``, phase "ROB retirement against next-in-order
+       returns", ``bench_rob_follow_latency_max``.
+   * - DR-3
+     - A one-cycle drop of ``noc_rready`` sends a next-in-order beat to the ROB, and it reaches R
+       at edge 7.
+     - Serious
+     - A skid in front of the R output register, with two entries for the bound and a third
+       for a beat that enters as ``noc_rready`` falls. The bound applies to timed beats, which
+       need ``noc_rready`` high.
+     - ``return_path.m`` (a timed beat late). ``test=reorder,seed=3``, phase "single-cycle
+       noc_rready drops", ``bench_rd_next_stall_latency_max``. ``test=model,seed=5``: the
+       model's counterexamples of a beat taken behind a full R queue while ``noc_rready`` was
+       low, and of a held beat whose successor goes to the ROB.
+   * - DR-4
+     - Line L returns early on tag 17 and goes to the ROB, tag 17 is reused by master Y, and at
+       retirement RID, RRESP and RLAST are stored nowhere.
+     - Serious
+     - Each line's NoC ID bits and length (at admission) and each beat's RRESP (with the beat)
+       are kept in flops beside the ROB.
+     - ``test=random,seed=1`` and ``test=random,seed=2``: error responses, out-of-order and
+       interleaved returns, tag reuse, with RID, RRESP and RLAST checked on every beat.
+   * - DR-5
+     - Master 2's AR becomes the head at urgency 0, pressure rises and the filter raises master 2
+       to urgency 4. A copy taken on arrival still reads 0, so the request and the urgent reads
+       behind it wait while pressure lasts.
+     - Serious
+     - Each slice entry's urgency flop is reloaded every cycle from the master's current
+       urgency, and AxQOS comes from the same flops.
+     - ``test=urgency,seed=4`` (A0: AxQOS follows an urgency change under a waiting
+       request). B0 pressure gate with an urgency change under pressure: open.
+   * - DR-6
+     - At 20 masters, slots of 16 cycles need 320 cycles of a 256-cycle sub-window, and a 4-bit
+       AxUSER names only 16 masters.
+     - Serious
+     - ``N_MASTERS`` is 12 to 16, with a slot of 256 / ``N_MASTERS`` cycles. The first synthesis
+       count set 12.
+     - ``runs/synthesis_count.rst``. Every testbench run at ``N_MASTERS`` = 12, with the
+       vectors generated for 12.
+   * - DR-7
+     - The history memory has no reset, so the first close after a reset or a frame restart
+       subtracts a stale or unknown entry, and AxQOS goes unknown in four-state simulation.
+     - Serious
+     - Each master counts sub-windows written since its reset or restart, and the oldest entry
+       counts as zero until eight are written.
+     - ``make reset-x`` and ``make reset-x-netlist``, four-state from an unknown start (no
+       control output unknown after reset), and ``make bench-sim``, the testbench in four
+       states. ``test=filter`` and ``test=frame``: window sums against the reference model,
+       with frame restarts.
+   * - DR-8
+     - A spare flop on master 7's gated leaf misses master 2's saturation while master 7 is
+       idle. On a ``clk_reg`` leaf its inputs arrive unsynchronized. B0 cannot mend either.
+     - Serious
+     - Every spare flop is clocked from the ``clk_core`` net ahead of any gate, with clusters
+       reserved beside ``rq_admit`` and ``rq_regs``.
+     - ``make check-targets`` (clock net of every spare flop). B0 crossings check: open.
+   * - DR-9
+     - A pressure flop by the south pin leaves 140 to 250 um of spare buffers inside the
+       admission cycle, 220 to 470 ps against a 60 ps reserve.
+     - Serious
+     - The pressure flop sits in the cluster beside ``rq_admit``, so the crossing falls in the
+       input path, and A0 keeps 60 ps of slack in the admit loop.
+     - Admit loop slack in ``runs/placement_trial.rst``. B0 timing from ``sch_pressure``: open.
+   * - DR-10
+     - With its gate off, an idle master's synchronous-reset flops see no edge, and a camera in
+       blanking misses its one-cycle ``frame_start``.
+     - Minor
+     - The gate enable covers the core reset, the restart arm, the selected frame start, the
+       close and write-back of the master's slot, and every event of the master.
+     - ``test=resets``, phase "core reset with every master idle". ``test=frame``, phase
+       "frame start while master 2 idles".
+   * - DR-11
+     - A STATUS read completes in the core, and ``rst_reg_n`` then drops the acknowledge, so the
+       retry may read a different value.
+     - Minor
+     - The specification states that an abandoned access may have taken effect in the core.
+     - ``test=resets``, phase "register reset alone in mid-access", with an access in the
+       first cycle after it.
+   * - DR-12
+     - Thirty out-of-order lines returned back to back keep one master's ROB written for about
+       60 cycles while its complete head line waits.
+     - Minor
+     - After two such skips ``sch_rready`` drops for one cycle. A retire lane that waits two
+       cycles for the R queue requests the same drop.
+     - ``return_path.m`` (starvation bound). ``test=reorder,seed=3``, phase "long
+       out-of-order burst to each master", ``bench_rob_head_wait_max``. ``test=model,seed=5``:
+       a head line in the ROB against in-order traffic, ``bench_rob_starve_wait_max``.
+   * - DR-13
+     - On a 40 um grid the centre of a square is 40 um from a cluster by wire, and one row of
+       clusters leaves band corners 38 um away.
+     - Minor
+     - Manhattan distance, a pitch of about 30 um, two rows of clusters in each band, and the
+       gaps between column pairs blocked.
+     - ``make check-targets`` (spare reach), seen to fail on ``tests/cases/targets_bad.def``
+       (``make check-targets-bad``).
+   * - DR-14
+     - Six macros, three 32 um corridors and two gaps make 299.5 um against a 302 um core.
+     - Minor
+     - The floorplan script derives the corridor width from the core width.
+     - ``make check-targets`` in CI (macro positions and orientation).

@@ -1,0 +1,788 @@
+Reedsport-QOS interface
+=======================
+
+Reedsport-QOS sits between the system NoC and the scheduler of one LPDDR5X-7500 channel. It
+takes read and write requests on an AXI4 slave port, admits each master's requests while its
+count of outstanding lines is below its limit, stamps every request with the master's urgency
+on AxQOS, and passes it to the scheduler on an AXI4 master port. Read data comes back from the
+scheduler in any order and leaves on the NoC port in AXI order. A regulator per master measures
+its traffic, and a shared loop filter turns the measurements into the urgency and the limit.
+Registers on a separate clock set the targets and gains and show the state.
+
+This document gives what you can observe at the ports and registers. It is the reference for
+the testbench. The design is built with ``N_MASTERS`` = 12 (any value from 12 to 16 is legal),
+and every figure below that depends on it is given for 12.
+
+Conventions
+-----------
+
+Every port belongs to ``clk_core`` unless a table says otherwise. An edge is a rising edge of
+``clk_core``. A transfer on a channel completes at an edge when its valid and ready are both high
+just before that edge. Cycle *k* is the interval that begins with edge *k*. A master is named by
+its index *m* (0 to ``N_MASTERS`` - 1), which is AxUSER. A line is one request of up to 64 bytes,
+that is one or two 256-bit beats.
+
+Ports
+-----
+
+Every output is driven by a flop. Every valid and data input is registered before it is used,
+and each ready input acts on the output stage of its own channel.
+
+.. list-table:: Clocks, resets and modes
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock, 937.5 MHz (1.0667 ns)
+   * - ``clk_reg``
+     - in
+     - 1
+     - Register clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - Register port reset, active low, asserted asynchronously
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, low in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - Scan mode, low in functional mode. When high, each reset pin acts directly, without its
+       synchronizer.
+   * - ``scan_in``
+     - in
+     - 17
+     - Scan chain inputs. Bits 0 to 15 are ``clk_core`` chains, bit 16 the ``clk_reg`` chain.
+   * - ``scan_out``
+     - out
+     - 17
+     - Scan chain outputs, in the same order
+
+.. list-table:: NoC slave port (north edge)
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``noc_arvalid``, ``noc_arready``
+     - in, out
+     - 1, 1
+     - Read request handshake
+   * - ``noc_arid``
+     - in
+     - 8
+     - Read ID. Bits 7 to 4 must equal ``noc_aruser``.
+   * - ``noc_araddr``
+     - in
+     - 36
+     - Byte address, forwarded unchanged
+   * - ``noc_arlen``
+     - in
+     - 8
+     - 0 (one beat) or 1 (two beats)
+   * - ``noc_arsize``
+     - in
+     - 3
+     - 5 (32 bytes) only
+   * - ``noc_arburst``
+     - in
+     - 2
+     - 1 (INCR) only
+   * - ``noc_aruser``
+     - in
+     - 4
+     - Master index, below ``N_MASTERS``
+   * - ``noc_awvalid``, ``noc_awready``, ``noc_awid``, ``noc_awaddr``, ``noc_awlen``,
+       ``noc_awsize``, ``noc_awburst``, ``noc_awuser``
+     - in, out, in
+     - as AR
+     - Write request, with the same rules as the read request
+   * - ``noc_wvalid``, ``noc_wready``
+     - in, out
+     - 1, 1
+     - Write data handshake
+   * - ``noc_wdata``, ``noc_wstrb``, ``noc_wlast``
+     - in
+     - 256, 32, 1
+     - Write data, byte strobes and last flag, forwarded unchanged
+   * - ``noc_rvalid``, ``noc_rready``
+     - out, in
+     - 1, 1
+     - Read data handshake
+   * - ``noc_rid``
+     - out
+     - 8
+     - The read's ARID
+   * - ``noc_rdata``, ``noc_rresp``, ``noc_rlast``
+     - out
+     - 256, 2, 1
+     - Read data, the scheduler's response for the beat, last flag
+   * - ``noc_bvalid``, ``noc_bready``
+     - out, in
+     - 1, 1
+     - Write response handshake
+   * - ``noc_bid``, ``noc_bresp``
+     - out
+     - 8, 2
+     - ``sch_bid`` and ``sch_bresp`` of the response, unchanged
+
+.. list-table:: Scheduler master port (south edge)
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``sch_arvalid``, ``sch_arready``
+     - out, in
+     - 1, 1
+     - Read request handshake
+   * - ``sch_arid``
+     - out
+     - 8
+     - Tag of the read, 0 to 127 (bit 7 is 0)
+   * - ``sch_araddr``, ``sch_arlen``, ``sch_arsize``, ``sch_arburst``
+     - out
+     - 36, 8, 3, 2
+     - The NoC request's fields, unchanged
+   * - ``sch_arqos``
+     - out
+     - 4
+     - Urgency of the master (see Admission)
+   * - ``sch_awvalid``, ``sch_awready``
+     - out, in
+     - 1, 1
+     - Write request handshake
+   * - ``sch_awid``
+     - out
+     - 8
+     - The NoC AWID, unchanged
+   * - ``sch_awaddr``, ``sch_awlen``, ``sch_awsize``, ``sch_awburst``, ``sch_awqos``
+     - out
+     - 36, 8, 3, 2, 4
+     - As for reads
+   * - ``sch_wvalid``, ``sch_wready``
+     - out, in
+     - 1, 1
+     - Write data handshake
+   * - ``sch_wdata``, ``sch_wstrb``, ``sch_wlast``
+     - out
+     - 256, 32, 1
+     - The NoC write beats, unchanged and in order
+   * - ``sch_rvalid``, ``sch_rready``
+     - in, out
+     - 1, 1
+     - Read data handshake
+   * - ``sch_rid``
+     - in
+     - 8
+     - Tag of the beat's read. Bit 7 is ignored.
+   * - ``sch_rdata``, ``sch_rresp``, ``sch_rlast``
+     - in
+     - 256, 2, 1
+     - Read data, response, last flag
+   * - ``sch_bvalid``, ``sch_bready``
+     - in, out
+     - 1, 1
+     - Write response handshake
+   * - ``sch_bid``, ``sch_bresp``
+     - in
+     - 8, 2
+     - The write's AWID and response
+   * - ``sch_pressure``
+     - in
+     - 1
+     - Reserved for the B0 revision. A0 does not read it. Tie it low or drive it from the
+       scheduler's queue pressure signal.
+
+.. list-table:: Frame starts and register port (west edge)
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``frame_start``
+     - in
+     - 4
+     - Frame start of four display or camera sources, each a one-cycle pulse
+   * - ``reg_req``
+     - in
+     - 1
+     - Access request (``clk_reg``), four-phase
+   * - ``reg_we``
+     - in
+     - 1
+     - 1 for a write (``clk_reg``)
+   * - ``reg_addr``
+     - in
+     - 10
+     - Word address (``clk_reg``)
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data (``clk_reg``)
+   * - ``reg_ack``
+     - out
+     - 1
+     - Access acknowledge (``clk_reg``)
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data (``clk_reg``), valid while ``reg_ack`` is high after a read
+
+Requests
+--------
+
+The NoC must keep to these rules, which the block does not check. A request outside them has
+no defined outcome.
+
+- AxLEN is 0 or 1, AxSIZE is 5 and AxBURST is INCR.
+- AxUSER is below ``N_MASTERS``, and AxID[7:4] equals AxUSER. Each master therefore owns its
+  IDs.
+- Each write has AWLEN + 1 W beats, sent in the order of the AWs, with WLAST on the last.
+  ``noc_wready`` is low until the write's AW has been admitted, so you must not hold back an AW
+  until its data has been accepted.
+
+The scheduler must keep to these rules.
+
+- It returns exactly AxLEN + 1 beats for each read, in order, with ``sch_rlast`` high on the
+  last, and only for tags that are outstanding.
+- It may return the beats of different tags in any order and interleaved.
+- It returns one response on ``sch_b`` for each write, with the write's AWID. Responses to
+  writes with the same AWID come back in the order of those writes.
+
+Admission
+---------
+
+Each master has a count of outstanding lines, reads and writes together. A read adds one when
+it is admitted and releases it when its last beat is delivered on ``noc_r``. A write adds one
+when its AW is admitted and releases it at its handshake on ``sch_b``. A request is admitted
+only while its master's count is below its limit (1 to 32). A read also needs a free tag (128
+tags) and a free entry in the south AR queue, and a write a free entry in the south AW queue.
+
+At most one request is admitted per cycle, from the head of the AR channel or the head of the
+AW channel. Each channel is a queue in arrival order, so a head that cannot be admitted holds
+back every request behind it, of any master, in its own channel only. When both heads can be
+admitted, the one with the higher urgency goes first. On equal urgency the channel that was not
+admitted last goes first, and AR goes first after reset.
+
+AxQOS is the urgency of the request's master in the cycle before it is admitted, not its
+urgency when it arrived. A request that waits at the head therefore takes up any change of
+urgency while it waits. At the ports, a request whose handshake on ``noc_ar`` or ``noc_aw``
+follows the rise of ``reg_ack`` for a write that changes its master's urgency in use carries
+the new urgency on ``sch_arqos`` or ``sch_awqos``, as long as nothing else changes that urgency.
+A request admitted before the core performs the write carries the old one.
+
+You can check the count at the ports. For each master, add the handshakes on ``sch_ar`` and
+``sch_aw`` and subtract the last beats delivered on ``noc_r`` and the handshakes on ``sch_b``.
+While the master's limit is constant, this figure never exceeds the limit, because every
+request is admitted before its handshake on the scheduler port and released after its
+completion there. When a limit is lowered below the count, nothing outstanding is cancelled and
+the master is not admitted again until its count falls below the new limit.
+
+Writes and write responses
+--------------------------
+
+W beats are accepted on ``noc_w`` only for writes whose AW has been admitted, AWLEN + 1 beats
+for each, and leave on ``sch_w`` in the order in which they were accepted, which is AW order.
+WLAST is forwarded unchanged and is not checked. The south AW and W queues are independent, so a
+write's data may reach ``sch_w`` before or after its AW reaches ``sch_aw``, and an AW never
+waits for its data.
+
+Responses from ``sch_b`` are passed to ``noc_b`` in the order in which the scheduler returns
+them, with ``noc_bid`` = ``sch_bid`` and ``noc_bresp`` = ``sch_bresp``. An 8-entry queue with
+eight credits holds them. ``sch_bready`` stays high while ``noc_bready`` is high, and falls while
+all eight credits are in use.
+
+Reads and read data
+-------------------
+
+Each read is sent to the scheduler with ``sch_arid`` set to a free tag. The tag is free again
+from the handshake of the read's last beat on ``sch_r``, and the block does not issue it before
+then. Which free tag is chosen is not specified.
+
+The beats of each master are delivered on ``noc_r`` in the order in which the master's reads
+were admitted, which is the order of their handshakes on ``noc_ar``, first beat then second.
+``noc_rlast`` is high on the last beat of each read, and ``noc_rid`` equals the read's ARID.
+``noc_rresp`` and ``noc_rdata`` are the values that the scheduler returned with that beat.
+Beats of different masters may interleave in any order.
+
+``sch_rready`` is high outside reset, because every admitted read owns its tag and its line in
+the reorder buffer. It is low for single cycles only, and two such cycles are at least six
+cycles apart. The block drops it when a master whose complete head line waits in its reorder
+buffer has been passed over twice while that buffer was being written, or when a beat read from
+a reorder buffer or held behind one has waited two cycles for the R output. The drop lets the
+waiting beats move and bounds how long a master can starve.
+
+Read latency
+------------
+
+A beat accepted on ``sch_r`` at edge *t0* is timed when ``noc_rready`` is high at every edge
+from *t0* until the beat is delivered, and every earlier beat of its master, in that master's
+AXI order, was delivered at or before *t0*, or was accepted on ``sch_r`` at or before *t0* and
+is itself timed. Its latency is the number of cycles from *t0* to the edge at which it is
+delivered on ``noc_r``.
+
+Every timed beat is delivered with a latency of at most 5 cycles, and the fastest path takes 3.
+With ``noc_rready`` held high, as in the workload run, the first condition always holds. The
+testbench reports the largest latency of a timed beat as ``bench_rd_next_latency_max``.
+
+Throughput
+----------
+
+With ``sch_arready``, ``sch_awready``, ``sch_wready``, ``noc_rready`` and ``noc_bready`` held
+high, the block sustains one admitted request (read or write), one write beat and one read beat
+per cycle, when read returns are spread over the masters. The workload run measures each per
+thousand cycles (``bench_req_per_kcycle``, ``bench_wbeat_per_kcycle`` and
+``bench_rbeat_per_kcycle``), and each must be at least 999.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Reads with the same ID, or of the same master
+     - Delivered on ``noc_r`` in admission order, whatever order the scheduler returns them in.
+   * - Reads of different masters
+     - Order is free. Their beats may interleave on ``noc_r``.
+   * - Writes of one master or with one ID
+     - Forwarded to ``sch_aw`` and ``sch_w`` in admission order. Responses follow the
+       scheduler's order.
+   * - A read and a write to one address
+     - AR and AW are independent channels and the order between them is free. The NoC must wait
+       for the write's response before it issues a read that depends on the write, and for the
+       read data before it issues a write that must follow the read.
+   * - AR head and AW head in one cycle
+     - One is admitted, by urgency and then by turn (see Admission).
+   * - AR head and AW head of one master
+     - They share one count. Either may take the last line below the limit.
+   * - Tag reuse
+     - A tag may be reissued from the cycle after the handshake of its read's last beat on
+       ``sch_r``. The scheduler must not return a tag that is not outstanding.
+   * - A beat returns while its master's head line is being read from the reorder buffer
+     - The beat waits in a hold register and follows the lines being read, so order is kept.
+   * - A beat is written to a reorder buffer while that buffer's head line is due to retire
+     - The write wins the buffer's single port. The retirement waits a cycle, and a drop of
+       ``sch_rready`` follows after two such waits.
+   * - Register access during core reset
+     - ``reg_ack`` stays low and the access waits. It completes after the core reset ends while
+       ``reg_req`` is held high. An access that the core had already performed before the reset
+       is not performed again, and its ``reg_ack`` may rise after the reset ends. A write
+       performed before the reset is cleared by it like any register.
+   * - Register access while traffic flows
+     - Allowed. A write takes effect in the core before ``reg_ack`` rises.
+   * - Limit lowered below the count
+     - Nothing is cancelled. The master waits until its count is below the new limit.
+
+Resets
+------
+
+The two resets are independent, and each can be asserted alone at any time. Both act at the
+first rising edge of their clock after the pin falls, so the clock must run during reset. The
+pin is released through a two-flop synchronizer, so the domain leaves reset at the second edge
+after the pin rises (release the pin away from a rising edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Core side
+     - Register side
+   * - ``rst_core_n`` alone
+     - Every NoC and scheduler valid and ready output is low. Counts, tags, the reorder state,
+       the regulators, the loop filter and every register return to their reset values. Requests
+       in flight are lost, so you must reset the NoC and the scheduler with the core.
+     - ``reg_ack`` is not raised while the core is in reset. An access in progress waits and
+       completes after the core reset ends.
+   * - ``rst_reg_n`` alone
+     - Nothing changes. An access that the core has already begun is completed there.
+     - The port returns to idle with ``reg_ack`` and ``reg_rdata`` low. An abandoned access may
+       already have taken effect in the core. A write may have been performed, and a STATUS
+       read may have sent its read strobe.
+   * - Both
+     - As for ``rst_core_n``
+     - As for ``rst_reg_n``
+
+From the first edge of a core reset on, no control output is unknown: every valid, ready and
+last flag, ``sch_arqos``, ``sch_awqos`` and ``reg_ack`` carry a known value, even while the valid
+of their channel is low.
+
+After ``rst_core_n`` rises, ``noc_arready``, ``noc_awready``, ``sch_rready`` and ``sch_bready``
+rise after the third edge, so the first transfer on those channels can complete at the fourth
+edge. ``noc_wready`` rises once a write has been admitted. Phase 0 of the regulation schedule
+is the cycle that begins with the second edge. After ``rst_reg_n`` rises, an
+access can begin at once, and ``reg_req`` is first sampled at the third ``clk_reg`` edge. A new
+access after a register reset waits until the core has dropped its acknowledge of any abandoned
+access, so it is never confused with it.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_reg``.
+
+1. You set ``reg_we``, ``reg_addr`` and, for a write, ``reg_wdata``, and raise ``reg_req``. Keep
+   them stable while ``reg_req`` is high.
+2. The block performs the access in the core and raises ``reg_ack``. For a read, ``reg_rdata``
+   is valid while ``reg_ack`` is high. After a write its value is not defined.
+3. You drop ``reg_req``.
+4. The block drops ``reg_ack``. You may raise ``reg_req`` for the next access once ``reg_ack``
+   is low.
+
+An access takes about five ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``, and ``reg_ack``
+falls about four cycles after ``reg_req`` falls.
+
+Registers
+---------
+
+All registers are in the ``clk_core`` domain and are 32 bits wide. ``reg_addr`` is a word
+address. Unused addresses, unused words of a master's block and the blocks of masters at or
+above ``N_MASTERS`` read 0 and ignore writes. Writable fields read back as written, and unused
+bits read 0. Every register is reset by ``rst_core_n`` and not by ``rst_reg_n``.
+
+.. list-table:: Global registers
+   :header-rows: 1
+   :widths: 8 12 16 12 10 42
+
+   * - Address
+     - Name
+     - Field
+     - Reset
+     - Access
+     - Meaning
+   * - 0x000
+     - ID
+     - [31:0]
+     - 0x52510A00
+     - RO
+     - Constant
+   * - 0x001
+     - CONTROL
+     - [0] enable
+     - 0
+     - RW
+     - 1: the filter outputs drive urgency and limit, except for masters with MODE.override
+       set
+   * -
+     -
+     - [1] restart
+     - 0
+     - RW, self-clearing
+     - Write 1 to arm every master at the next phase 255, so that its next close (phase
+       *C_m* of the following round) is a restart close. Reads 1 while pending. Writing 0 does
+       not cancel a pending restart.
+   * - 0x002
+     - STATUS
+     - [15:0] saturated
+     - 0
+     - RO
+     - Bit *m*: the integrator of master *m* clipped at its last update. Bits of masters at or
+       above ``N_MASTERS`` read 0. A read of STATUS sends a one-cycle read strobe inside the
+       core, which A0 does not use.
+   * -
+     -
+     - [31:16]
+     - 0
+     - RO
+     - Read 0 in A0. B0 adds the sticky saturation bit at [16].
+   * - 0x003
+     - SUBWINDOW
+     - [7:0] phase, [23:8] subwindow_count
+     - 0
+     - RO
+     - Sampled when the read reaches the core
+   * - 0x004
+     - GEOMETRY
+     - [4:0] ``N_MASTERS``, [12:8] SLOT
+     - 0x0000150C
+     - RO
+     - Constant (12 masters, slot of 21 cycles)
+
+Master *m* has a block of 16 words at 0x100 + 16 *m* + *k*.
+
+.. list-table:: Registers of master *m*
+   :header-rows: 1
+   :widths: 5 14 27 12 7 35
+
+   * - *k*
+     - Name
+     - Fields
+     - Reset
+     - Access
+     - Meaning
+   * - 0
+     - MODE
+     - [0] frame, [2:1] frame_select, [3] override, [4] latency_enable
+     - 0
+     - RW
+     - frame: align the window to ``frame_start[frame_select]``. override: use STATIC even
+       with CONTROL.enable set. latency_enable: add the latency term to the error.
+   * - 1
+     - TARGET
+     - [12:0] target
+     - 0
+     - RW
+     - Beats of 32 bytes per full window of 2048 cycles, pro-rated while the window fills
+   * - 2
+     - LATENCY
+     - [9:0] latency_target, [19:16] latency_shift
+     - 0
+     - RW
+     - Target cycles per read, and the shift of the latency excess
+   * - 3
+     - GAIN
+     - [3:0] gain_mult, [11:8] gain_shift
+     - 0
+     - RW
+     - Gain = gain_mult / 2^gain_shift. The reset gain of 0 holds the integrator.
+   * - 4
+     - QUANT
+     - [3:0] urgency_base, [11:8] urgency_shift, [21:16] limit_base, [27:24] limit_shift
+     - 0x08200800
+     - RW
+     - Quantizer bases and steps (urgency base 0, shift 8, limit base 32, shift 8)
+   * - 5
+     - STATIC
+     - [3:0] static_urgency, [13:8] static_limit
+     - 0x00002000
+     - RW
+     - Static urgency (0) and limit (32). The limit is clamped to 1 to 32 where it is used.
+   * - 8
+     - OUTPUT
+     - [3:0] urgency, [13:8] limit, [19:16] filter_urgency, [29:24] filter_limit, [30] hold,
+       [31] saturated
+     - 0x20002000
+     - RO
+     - Urgency and limit in use, the filter's own outputs, the hold-off and saturation flags
+   * - 9
+     - INTEGRATOR
+     - [31:0]
+     - 0
+     - RO
+     - 16-bit signed integrator, sign-extended
+   * - 10
+     - WINDOW_BEATS
+     - [12:0] beats, [19:16] fill
+     - 0
+     - RO
+     - Window sum of beats, and the sub-windows in the window (0 to 8)
+   * - 11
+     - WINDOW_COUNT
+     - [11:0] requests, [27:16] completions
+     - 0
+     - RO
+     - Window sums of admitted requests and of completed reads
+   * - 12
+     - WINDOW_LATENCY
+     - [22:0] latency
+     - 0
+     - RO
+     - Window sum of read latencies in cycles
+
+Urgency and limit in use
+------------------------
+
+Each master's urgency and limit in use are registered every cycle:
+
+- ``use_static = !CONTROL.enable | MODE.override``
+- ``urgency = use_static ? static_urgency : filter_urgency``
+- ``limit = use_static ? clamp(static_limit, 1, 32) : filter_limit``
+
+A write of STATIC, MODE or CONTROL reaches the urgency and limit in use two cycles after the core
+performs it, which is before ``reg_ack`` rises. After reset, with CONTROL.enable at 0, every
+master runs at urgency 0 and limit 32. CONTROL.enable does not stop the filter, which keeps
+updating its own outputs.
+
+Regulation schedule
+-------------------
+
+A free-running 8-bit phase counts the cycles of a round of 256. Phase 0 is the cycle that
+begins with the second edge after ``rst_core_n`` rises, with ``scan_mode`` low, and
+``subwindow_count`` increments when the phase wraps from 255 to 0. SLOT is 256 / ``N_MASTERS``
+rounded down, 21 at 12 masters. Master *m* closes its sub-window in the cycle with phase
+*C_m* = *m* x SLOT, so at 12 masters phases 232 to 255 carry no close. A sub-window of master *m*
+runs from one close cycle (included) to the next (excluded), and a window is the last eight
+sub-windows.
+
+The first close of every master after a core reset, and after an armed restart, is a restart
+close. The filter state of master *m* (window sums, fill, integrator, flags and filter outputs)
+changes at the end of cycle *C_m* + 14, and its urgency and limit in use at the end of
+*C_m* + 15. Values read between *C_m* + 16 and the next close are stable.
+
+Admission and latency events reach the regulator one cycle after they leave their source, and
+an event seen in the close cycle belongs to the new sub-window. At the ports, a request counts
+in the sub-window in which it was admitted, and a read's latency in the sub-window in which its
+last beat was accepted on ``sch_r``. Traffic within a few cycles of a close may fall on either
+side of it, so a check that predicts sums must keep traffic at least 24 cycles from the closes
+of the master it affects.
+
+Sub-window accumulation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An admitted request of master *m*, read or write, adds AxLEN + 1 beats and one request. A read
+whose last beat is accepted on ``sch_r`` adds one completion and its latency in cycles. At most
+one event of each kind arrives per cycle, so no accumulator can overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Sub-window width
+     - Bound per sub-window
+     - Window sum width
+   * - beats
+     - 10
+     - 512
+     - 13
+   * - requests
+     - 9
+     - 256
+     - 12
+   * - completions
+     - 9
+     - 256
+     - 12
+   * - latency
+     - 20
+     - 256 x 4095
+     - 23
+
+A read's latency is 3 plus the cycles from its handshake on ``sch_ar`` to the handshake of its
+last beat on ``sch_r``, when the AR was handed over at the first edge it was presented (AR queue
+empty and ``sch_arready`` high). Cycles that the AR waits in the south queue add to it. The
+figure saturates at 4095, and a read outstanding for 65,536 cycles or more wraps.
+
+Frame restart
+~~~~~~~~~~~~~
+
+When a master with MODE.frame set sees ``frame_start[frame_select]`` in a cycle with phase *P*,
+its sub-window accumulators restart (events in that cycle count), its window sums and fill
+become 0, and its restart phase becomes *P*. A close whose update is still in flight does not
+overwrite the restarted window, though its filter update still takes place. A frame start in the
+close cycle itself counts as after that close. A master's frame start is seen even while the
+master is idle.
+
+Filter arithmetic
+~~~~~~~~~~~~~~~~~
+
+The filter runs once at each close of master *m*. ``>>>`` is an arithmetic shift right (toward
+minus infinity), ``sat_s16(x)`` clips to -32768 to 32767 and ``clamp(x, a, b)`` clips to *a* to
+*b*. The widths given never overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Step
+     - Operation
+   * - 0
+     - Restart close. Discard the sub-window. Window sums and fill become 0 and the restart phase
+       *C_m*. Integrator, saturated and hold become 0, ``filter_urgency = clamp(urgency_base, 0,
+       15)`` and ``filter_limit = clamp(limit_base, 1, 32)``. No further steps follow.
+   * - 1
+     - ``f`` is the fill before the close (0 to 8) and ``new`` this sub-window's accumulators.
+       ``old`` is the entry written eight closes ago if ``f`` = 8, and 0 otherwise.
+   * - 2
+     - Window update. ``sum_x = sum_x + new_x - old_x`` for beats, requests, completions and
+       latency, and ``fill = min(f + 1, 8)``. The new entry is written to the history at the
+       master's pointer, which then advances modulo 8.
+   * - 3
+     - Span of the window in cycles, 12 bits, 1 to 2048. ``first_len = (C_m - restart_phase) mod
+       256``, or 256 when that is 0. ``span = 2048`` if ``f`` = 8, else ``first_len + 256 * f``.
+   * - 4
+     - Pro-rated target, 13 bits. ``target_now = (target * span) >> 11``.
+   * - 5
+     - Bandwidth error, 15 bits signed. ``e_bw = target_now - sum_beats``.
+   * - 6
+     - Latency excess, 24 bits signed. ``e_lat = sum_latency - latency_target *
+       sum_completions``.
+   * - 7
+     - Error, 16 bits signed. ``e = sat_s16(e_bw + (latency_enable ? (e_lat >>> latency_shift) :
+       0))``.
+   * - 8
+     - Gain and integrator, 16 bits signed. ``g = (e * gain_mult) >>> gain_shift``, where ``e *
+       gain_mult`` is 20 bits signed. ``raw = integrator + g``, ``integrator = sat_s16(raw)`` and
+       ``saturated = (raw != integrator)``.
+   * - 9
+     - Quantizer. ``u = clamp(urgency_base + (integrator >>> urgency_shift), 0, 15)`` and ``l =
+       clamp(limit_base + (integrator >>> limit_shift), 1, 32)``.
+   * - 10
+     - Hold-off. If hold is set, the filter outputs keep their values and hold clears. Otherwise
+       ``raise = (u > filter_urgency) | (l > filter_limit)``, ``filter_urgency = u``,
+       ``filter_limit = l`` and ``hold = raise``.
+
+A positive error means that the master received less than its target, or saw more latency than
+its target, so urgency and limit rise. The integrator, window and saturation flag update at every
+close. Hold-off freezes only the two filter outputs, for the one close after a raise.
+
+Reference vectors
+-----------------
+
+The reference model writes the filter cases in ``tests/cases`` (``filter_basic``,
+``filter_frame``, ``filter_static`` and ``filter_latency``). Line 1 says that the file is
+generated, and lines that begin with ``#`` are comments. Every other line is a keyword followed
+by decimal numbers, except ``reg``, whose two numbers are hexadecimal. Rounds count from the
+restart round (round 0), the round that follows the arming phase 255.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Line
+     - Meaning
+   * - ``case NAME ROUNDS``
+     - Case name, and the rounds after the restart round that it covers
+   * - ``masters N SLOT``
+     - ``N_MASTERS`` and SLOT of the case. A case generated for another master count does not
+       apply to the design and must be generated again for it.
+   * - ``offset D``
+     - The 3 of the read latency above
+   * - ``reg ADDR DATA``
+     - Register write, in file order, before the restart
+   * - ``restart``
+     - Write CONTROL with restart set (and the enable bit that the ``reg`` lines gave) so that
+       it reaches the core between phase 32 and 200 of a round
+   * - ``traffic R M READS WRITES LATENCY START``
+     - In round *R*, from phase *C_m* + START, master *M* issues READS two-beat reads and WRITES
+       two-beat writes, interleaved. The scheduler returns each read's first beat in any free
+       earlier cycle and its last beat exactly LATENCY cycles after its ``sch_ar`` handshake,
+       with ``sch_arready`` high. All of it completes before phase *C_m* + 224.
+   * - ``frame R LINE PHASE``
+     - ``frame_start[LINE]`` is high at the edge that begins phase PHASE of round *R*, so it is
+       driven high in the cycle before
+   * - ``expect R M URGENCY LIMIT FURGENCY FLIMIT INTEGRATOR SATURATED HOLD FILL BEATS
+       REQUESTS COMPLETIONS LATENCY``
+     - State of master *M* after its close in round *R*, as OUTPUT, INTEGRATOR (signed) and the
+       WINDOW registers show it from phase *C_m* + 16 of round *R* to phase *C_m* of round
+       *R* + 1. Requests of that master admitted in that interval carry URGENCY on AxQOS, and its
+       count never exceeds LIMIT.
+   * - ``end``
+     - End of the case
+
+The cases keep traffic and frame starts at least 24 cycles from every close of the master they
+affect, except a frame start placed exactly 4 cycles after a close, which lands while that
+close's update is in flight. Frame-mode targets are chosen so that a frame start one to three
+cycles off its phase gives the same results. A last beat that a dropped ``sch_rready`` or a
+busy R channel pushes later adds to the latency sum, and the case's expectations then no longer
+hold for that master.
