@@ -18,11 +18,31 @@ proc read_constraints {} {
 # Fail on any endpoint that no constraint reaches
 proc check_endpoints {} {
     tee -variable messages -quiet {check_setup -verbose -unconstrained_endpoints}
-    if {[regexp {There (is|are) (\d+) unconstrained endpoint} $messages -> - count]} {
-        puts [join [lrange [split $messages "\n"] 0 20] "\n"]
-        flow_fail "$count unconstrained endpoints"
+    if {![regexp {There (is|are) (\d+) unconstrained endpoint} $messages]} {
+        puts "check: no unconstrained endpoint"
+        return
     }
-    puts "check: no unconstrained endpoint"
+
+    # Pass over input ports that drive nothing, which the timer lists once port delays name a reference pin
+    set block [ord::get_db_block]
+    set open {}
+    set unread 0
+    foreach line [lrange [split $messages "\n"] 1 end] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+            && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+            incr unread
+            continue
+        }
+        lappend open $name
+    }
+    if {[llength $open]} {
+        puts [join [lrange $open 0 20] "\n"]
+        flow_fail "[llength $open] unconstrained endpoints"
+    }
+    puts "check: no unconstrained endpoint ($unread unread input ports)"
 }
 
 # Hold every macro inside the core, on the track grid, apart, and turned N or MY only

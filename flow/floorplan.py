@@ -111,9 +111,10 @@ def main():
     corridors = [corridor, corridor + spare_width, corridor]
     print(f"floorplan: corridors {', '.join(f'{c:.3f}' for c in corridors)} um")
 
-    # Stack three tiers on the M4 track grid so that macro pins sit on tracks
+    # Stack three tiers on the M4 track grid so that macro pins sit on tracks, a few tracks apart
+    # because the lowest pin of a memory that abuts the one below it has no clean way in
     tier_count = int(settings["tier_count"])
-    tier_pitch = snap_up(rob_height, TRACK_M4)
+    tier_pitch = snap_up(rob_height + settings["tier_gap"], TRACK_M4)
     tier_base = snap_near(settings["south_band"], TRACK_M4)
     tiers = [tier_base + index * tier_pitch for index in range(tier_count)]
     tiers_top = tiers[-1] + rob_height

@@ -1,4 +1,4 @@
-# Reedsport-QOS layout through detailed placement
+# Reedsport-QOS layout
 
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/reedsport_qos.v
@@ -6,19 +6,25 @@ FLOW_SDC ?= constraints/reedsport_qos.flow.sdc
 PYTHON ?= python3
 OPENROAD ?= openroad
 
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
 FLOW_PLACED_DEF = $(FLOW_DIR)/8_detail_place.def
 FLOW_LAST_NETLIST = $(FLOW_DIR)/8_detail_place.v
 FLOW_CHECK = check-targets
+FLOW_FINAL = $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
 
 FLOW_ENV = FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
 FLOW_COMMON = flow/common.tcl flow/checks.tcl flow/settings.tcl
-FLOW_PROGRESS = '^(floorplan|check|stage|spares|scan|place|timing|FLOW FAIL)'
+FLOW_PROGRESS = '^(floorplan|check|stage|spares|scan|place|clock|route|timing|FLOW FAIL)'
 
-.PHONY: floorplan place place-image check-targets check-targets-bad flow-inputs
+.PHONY: floorplan place place-image check-targets check-targets-bad flow-inputs route final clock-skew clock-skew-bad
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/8_detail_place.odb
 place-image: $(FLOW_DIR)/placement.png
+route: $(FLOW_DIR)/12_detail_route.odb
+final: $(FLOW_FINAL) clock-skew
 
 # Restart the layout when the netlist or the constraints change in content, or another netlist is named
 $(FLOW_DIR)/inputs.stamp: $(FLOW_NETLIST) flow-inputs
@@ -27,6 +33,10 @@ $(FLOW_DIR)/inputs.stamp: $(FLOW_NETLIST) flow-inputs
 $(FLOW_DIR)/plan.tcl: flow/floorplan.py flow/settings.tcl $(FLOW_DIR)/inputs.stamp
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PYTHON) flow/floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) --out $(FLOW_DIR)
+
+# Copy the tag table's abstract with its supply stripes clear of the pin ends
+$(FLOW_DIR)/lef/fakeregfile_128x64.lef: flow/macro_views.py
+	$(PYTHON) flow/macro_views.py --lef $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef --out $@
 
 # Run one stage, keep its log, and show its progress lines
 define flow_stage
@@ -39,7 +49,7 @@ $(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)
 	exit $$$$status
 endef
 
-$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_DIR)/plan.tcl))
+$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_DIR)/plan.tcl $(FLOW_DIR)/lef/fakeregfile_128x64.lef))
 $(eval $(call flow_stage,2_power_grid,power_grid,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call flow_stage,3_taps,taps,$(FLOW_DIR)/2_power_grid.odb))
 $(eval $(call flow_stage,4_spares,spares,$(FLOW_DIR)/3_taps.odb))
@@ -47,6 +57,36 @@ $(eval $(call flow_stage,5_scan,scan_swap,$(FLOW_DIR)/4_spares.odb))
 $(eval $(call flow_stage,6_global_place,global_place,$(FLOW_DIR)/5_scan.odb))
 $(eval $(call flow_stage,7_repair,repair,$(FLOW_DIR)/6_global_place.odb))
 $(eval $(call flow_stage,8_detail_place,detail_place,$(FLOW_DIR)/7_repair.odb))
+$(eval $(call flow_stage,9_scan_stitch,scan_stitch,$(FLOW_DIR)/8_detail_place.odb))
+$(eval $(call flow_stage,10_clock_tree,clock_tree,$(FLOW_DIR)/9_scan_stitch.odb))
+$(eval $(call flow_stage,11_global_route,global_route,$(FLOW_DIR)/10_clock_tree.odb))
+$(eval $(call flow_stage,12_detail_route,detail_route,$(FLOW_DIR)/11_global_route.odb))
+$(eval $(call flow_stage,final,final,$(FLOW_DIR)/12_detail_route.odb))
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+
+# Merge the cell layouts into the routed DEF with the platform's layer map; the memories have no layout
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(foreach memory,fakeram7_64x256 fakeram7_128x64,$(FLOW_PLATFORM)/lef/$(memory).lef) $(FLOW_DIR)/lef/fakeregfile_128x64.lef
+FLOW_CELL_GDS = $(foreach flavour,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(FLOW_LEFS) --gds $(FLOW_CELL_GDS) --top reedsport_qos --allow-empty 'fake.*' --out $@ \
+	    > $(FLOW_DIR)/logs/merge_gds.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
+	@grep '^merge: wrote' $(FLOW_DIR)/logs/merge_gds.log
+
+# Draw the routed layout
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/routed_image.tcl
+	FLOW_OUT=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/routed_image.tcl > $(FLOW_DIR)/logs/routed_image.log 2>&1
+
+# Measure skew and insertion at the port registers and memories of the routed layout
+CLOCK_PERIODS = --period clk_core=1066.67 --period clk_reg=10000
+clock-skew: $(FLOW_DIR)/final.odb
+	$(PYTHON) scripts/clock_skew.py $(FLOW_DIR)/reports/13_clock_arrivals.txt $(CLOCK_PERIODS)
+
+# Show the skew check failing on a report with one late port register
+clock-skew-bad:
+	! $(PYTHON) scripts/clock_skew.py tests/cases/clock_arrivals_bad.txt $(CLOCK_PERIODS)
 
 # Draw the placement from the DEF, since the router's own database does not open elsewhere
 $(FLOW_DIR)/placement.png: $(FLOW_DIR)/8_detail_place.odb flow/placement_image.tcl

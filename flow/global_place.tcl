@@ -11,12 +11,32 @@ global_placement -timing_driven -routability_driven -density $place_density
 # is nearest to all the others by wire, so that it stands beside that logic and in a free area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Leave out cells that global placement left over a memory, where the cluster cannot stand
+set halo [expr {round($macro_halo * $dbu)}]
+set memory_boxes {}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    lappend memory_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc over_memory {x y} {
+    foreach box $::memory_boxes {
+        lassign $box xl yl xh yh
+        if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach {kind pattern} [list admit $spare_admit_pattern regs $spare_regs_pattern] {
     set xs {}
     set ys {}
     foreach inst [$block getInsts] {
         if {![string match $pattern [$inst getName]] || [$inst isBlock]} continue
         lassign [$inst getLocation] x y
+        if {[over_memory $x $y]} continue
         lappend xs $x
         lappend ys $y
     }

@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 6_global_place
 
+# Buffer every switching input at its pin, so that no port drives logic directly
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Fix slew, capacitance and fanout on the placed wires
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 estimate_parasitics -placement

@@ -7,6 +7,9 @@ set threshold_flavours {L R SL}
 set corner SS
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
+# Memories whose abstract is read from a run-time copy with its supply stripes pulled back from the pins
+set memory_lef_copies {fakeregfile_128x64}
+
 # Floorplan plan figures
 set plan_cell_area 12400
 set plan_utilization 0.56
@@ -15,6 +18,7 @@ set plan_aspect 1.5
 set core_margin 2.16
 set south_band 38.0
 set tier_count 3
+set tier_gap 0.192
 set pair_gap 2.0
 set macro_halo 2.0
 set row_min_width 14.0
@@ -41,11 +45,16 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
-set mesh_width 1.6
-set mesh_spacing 0.8
-set mesh_pitch 12.0
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_pitch 6.0
 set mesh_offset 3.0
-set m6_m8_cut_pitch {0.078 0.078}
+set m7_width 0.544
+set m7_spacing 0.4
+set m7_pitch 10.8
+set m7_offset 2.5
+set m6_m7_cut_pitch {0.34 0.08}
+set m7_m8_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
@@ -58,7 +67,8 @@ set spare_fraction 0.03
 set spare_reach 30.0
 set spare_spread 2.0
 set spare_pitch 30.0
-set spare_admit_pattern {*u_admit*}
+# Reserve the B0 clusters beside the logic they change: the eligibility terms and the status bits
+set spare_admit_pattern {*u_admit.below_limit_q*}
 set spare_regs_pattern {*u_regs*}
 
 # Scan
@@ -67,6 +77,21 @@ set scan_keep_plain {u_core_reset_sync.* u_reg_reset_sync.*}
 
 # Placement
 set place_density 0.60
+
+# Clock tree and repair, timed at both corners
+set repair_corners {slow SS fast FF}
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set memory_clock_lead 60
+set memory_clock_reach 150.0
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set memory_buffer_delay 15
+set hold_margin 5
+
+# Routing
+set route_layer_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 
 # Timing reports
 set admit_loop_registers {

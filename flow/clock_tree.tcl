@@ -1,0 +1,149 @@
+# Reedsport-QOS clock trees and timing repair
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 9_scan_stitch $repair_corners
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $flow_out/reports
+file mkdir $reports
+
+# Take the memories' clock pins off the clock net, so that the tree builder balances registers alone
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend memory_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "clock: [llength $memory_clocks] memory clock pins set aside"
+
+# Price clock wires on M5, where the tree is routed, instead of the platform's average layer
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Build one tree for each clock, the regulator clock gates inside the core tree
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the mean arrival at the core registers
+set core_arrivals {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] ref_name] in $memories} continue
+    lappend core_arrivals [get_property $pin arrival_max_rise]
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
+set memory_target [expr {$core_mean - $memory_clock_lead}]
+puts "clock: clk_core mean register arrival [format %.1f $core_mean] ps, memories aimed at [format %.1f $memory_target] ps"
+
+# List the core tree's buffers with their output arrival
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match $clock_buffer [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set pin [get_pins [$inst getName]/Y]
+    if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    lassign [$inst getLocation] x y
+    lappend tree_buffers [list $net [get_property $pin arrival_max_rise] $x $y]
+}
+
+# Hang each memory clock pin on the nearby tree net whose arrival comes closest to the aim
+proc hang_memory {iterm aim} {
+    global tree_buffers memory_clock_reach dbu
+    set reach [expr {round($memory_clock_reach * $dbu)}]
+    lassign [$iterm getAvgXY] - px py
+    set best ""
+    foreach buffer $tree_buffers {
+        lassign $buffer net arrival x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance > $reach} continue
+        set cost [expr {abs($arrival - $aim) + 0.2 * $distance / $dbu}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $arrival]
+        }
+    }
+    if {$best eq ""} {
+        flow_fail "no clk_core tree net within $memory_clock_reach um of [[$iterm getInst] getName]"
+    }
+    lassign $best - net arrival
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+proc memory_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Give each memory clock pin a buffer of its own beside it, so that its arrival depends on the tree net alone
+set db [ord::get_db]
+set memory_buffer_master [$db findMaster $memory_clock_buffer]
+set memory_buffers {}
+set index 0
+foreach entry $memory_clocks {
+    set iterm [lindex $entry 0]
+    lassign [$iterm getAvgXY] - px py
+    set buffer [odb::dbInst_create $block $memory_buffer_master "memory_clock_buffer_$index"]
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "memory_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend memory_buffers [list $iterm [$buffer findITerm A]]
+    hang_memory [$buffer findITerm A] [expr {$memory_target - $memory_buffer_delay}]
+    incr index
+}
+estimate_parasitics -placement
+
+# Move each buffer once more by what its input wire and its own delay add to the tree net's arrival
+foreach entry $memory_buffers {
+    lassign $entry iterm input
+    set driver [get_property [lindex [get_pins -of_objects [get_nets [[$input getNet] getName]] -filter "direction == output"] 0] arrival_max_rise]
+    set late [expr {[get_property [memory_pin $iterm] arrival_max_rise] - $driver}]
+    hang_memory $input [expr {$memory_target - $late}]
+}
+estimate_parasitics -placement
+foreach entry $memory_buffers {
+    lassign $entry iterm input
+    set arrival [get_property [memory_pin $iterm] arrival_max_rise]
+    puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [[$input getNet] getName], [format %.1f [expr {$core_mean - $arrival}]] ps ahead of the mean"
+}
+
+# Read the constraints again, now that port budgets can count from the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency > $reports/10_clock_latency_tree.txt
+
+# Repair limits, then setup, then hold at both corners
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing and the clock arrivals that the skew script reads
+report_worst_slack -max > $reports/10_worst_slack.txt
+report_worst_slack -min >> $reports/10_worst_slack.txt
+report_tns > $reports/10_tns.txt
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/10_setup_paths.txt
+report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/10_hold_paths.txt
+report_clock_latency > $reports/10_clock_latency.txt
+report_design_area > $reports/10_area.txt
+write_clock_arrivals $reports/10_clock_arrivals.txt
+puts "timing: worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+
+# Check the stage
+check_macros
+check_supplies
+check_endpoints
+save_stage 10_clock_tree
