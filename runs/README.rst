@@ -1,0 +1,50 @@
+Runs
+====
+
+One line a run that decided something. Slack is the worst of the core clock in ps (setup at the
+slow corner, hold at the fast one); overflow is global placement's or global routing's; DRC counts
+the sign-off deck's markers; area is the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis, 16 and 12 masters
+     - before 5377d2c
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11,139 (16 masters)
+     - synthesis_count.rst
+   * - Placement trial in CI
+     - 1932ef7
+     - detailed placement
+     - +56.0
+     - 0
+     - 
+     - 0.0998 (placement)
+     - 
+     - 9,966 after synthesis
+     - placement_trial.rst
+   * - First whole sign-off
+     - layout of 00:06 UTC, RTL before d08c608
+     - routed, sign-off killed after 6,400 s
+     - +61.4
+     - 0
+     - +2.7
+     - 248 gcell edges over the adjusted capacity, all with free tracks
+     - 3,943
+     - 
+     - signoff_first.rst

@@ -1,0 +1,119 @@
+# Reedsport-QOS
+
+Reedsport-QOS is the DRAM quality-of-service regulator and read reorder stage of one
+LPDDR5X-7500 channel. It admits requests from the system NoC under a per-master limit on
+outstanding lines, stamps each with the master's urgency on AxQOS, and returns read data in AXI
+order. Twelve per-master regulators measure bytes, latency and count over a sliding window, and a
+shared loop filter turns them into urgency and limit. The block is one flat level,
+`reedsport_qos`, in ASAP7 at 937.5 MHz, with 14 SRAMs: 12 reorder buffers, a tag table and a
+sub-window history.
+
+![Placement of A0](doc/placement.png)
+
+The picture is the detailed placement of the placement trial (commit 1932ef7), drawn by
+`flow/placement_image.tcl`.
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the design review table is in
+[doc/design_review.rst](doc/design_review.rst). Integration notes for the chip are in
+[doc/integration.rst](doc/integration.rst).
+
+## Status
+
+A0 is not signed off. The RTL, testbench, models, constraints and the flow through detailed
+placement are complete, and CI passes on them. The first routed layout met timing in both modes at
+every corner, but its whole sign-off run stopped before its end and left misses in IR drop, DRC in
+the power grid's via arrays, port buffers and the RTL comparison. Every miss stands in
+[signoff/pending](signoff/pending) with its figure. B0 has not been started.
+
+RTL freeze is declared at commit 0e68b09: the testbench covers more than 90% of the RTL's lines and
+branches, and catches the drawn mutants. From here an RTL change needs a reason from a report, a
+review or a failing test.
+
+Closed:
+
+* the whole RTL at 12 masters, with the testbench passing every run, coverage and mutants;
+* the Murphi models of the return path and the admission loop (`make model`);
+* placement at 937.5 MHz with +56.0 ps of setup slack and the admit loop's 60 ps reserve kept;
+* the first routed layout's timing in both modes at every corner;
+* scan chains, the scan shift simulation, the four-state reset simulation and the layout targets
+  (utilization, 3:2, SLVT, spares).
+
+Open:
+
+* IR drop (3.99% VDD, 4.75% VSS against 3%) and DRC in the grid (3,943 markers), on the first
+  routed layout, with a denser mesh and M7 straps in the flow but not yet judged;
+* port buffers on 50 ports, and the RTL comparison on a layout of the frozen RTL;
+* a complete whole sign-off run (the first was stopped by the machine's memory limit);
+* the hand-off views beyond the GDS, netlist and SDC (LEF, Liberty and SPEF are not yet built by the
+  Makefile);
+* B0.
+
+## Targets and results
+
+Figures are from the runs named; each run's record is in [runs/](runs/README.rst).
+
+| Target | Result | Run (commit) |
+|---|---|---|
+| Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | placed: +56.0 ps, TNS 0; routed: +61.4 ps (func, SS) | placement trial (1932ef7); first whole sign-off (layout of 00:06 UTC) |
+| Hold with 8 ps uncertainty at SS and FF, both modes | +2.7 ps worst (FF) | first whole sign-off |
+| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +143.6 ps, hold +2.7 ps | first whole sign-off |
+| Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc, constrained and exceptions pass (early sign-off) | placement trial (1932ef7) |
+| Admit loop reserve of 60 ps | +85.8 ps at placement | placement trial (1932ef7) |
+| One request, one write beat and one read beat per cycle | 1000, 1000 and 1000 per 1000 cycles | testbench, workload run (1932ef7) |
+| Next-in-order read beat on noc_r within 5 cycles | 3 cycles (workload), 5 (reorder stress) | testbench (1932ef7) |
+| About 50,000 cells | 69,323 standard cells, 14 memories at 12 masters | placement trial (1932ef7) |
+| Rectangle 3:2, wider than tall | die 295.8 x 198.7 um (1.489) | own check on the layout of 01:24 UTC |
+| Utilization 56% with spares | 56% placed; 56.7% routed | placement trial (1932ef7); own check on the layout of 01:24 UTC |
+| Signals on M1 to M7, M8 and M9 power | held by the flow settings and the target check | placement trial (1932ef7) |
+| Static IR drop at most 3% per rail | VDD 3.99%, VSS 4.75% (open) | first whole sign-off |
+| SLVT at most 35% of cells | 4.28% | own check on the layout of 01:24 UTC |
+| Spares at least 2% of instances, a cluster within 30 um | 2.56%, 28.8 um | own check on the layout of 01:24 UTC |
+| DRC and LVS | LVS passes; DRC 3,943 markers in the grid (open) | first whole sign-off |
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the sign-off checks of lock, design and testbench (`--only lock,design,bench`), the flow
+through detailed placement, the equivalence check of the placed netlist against the RTL, the
+early sign-off of the placed layout, and the floorplan and scan target check. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth` | synthesis of the RTL into `build/synth/` |
+| `make place` | layout stages through detailed placement into `build/flow/` |
+| `make route`, `make final` | clock trees, scan stitching, routing, fill, final DEF and GDS |
+| `make equiv` | equivalence of the placed netlist against the RTL |
+| `make bench`, `make bench RUN=workload` | the testbench runs in Verilator |
+| `make model` | the Murphi models of the return path and the admission loop (outside CI) |
+| `make checks`, `make checks-bad` | the project's own checks on the final layout (scan shift, four-state reset, layout targets), and each on its bad input |
+| `make signoff` | the whole sign-off from a clean checkout |
+
+`build/` can be a link to a cache folder; every result rebuilds from the committed files.
+
+## Tools
+
+The project needs the `signoff` command, which is the project's sign-off: only `SIGNOFF PASS`
+is signed off. Synthesis, placement and routing, simulation and equivalence use the tools that
+[tools/README.rst](tools/README.rst) lists, with their versions and the step each runs; everything
+that names them is in `tools/`. OpenROAD draws the pictures, KLayout merges the GDS, Verilator runs
+the testbench for sign-off, and rumur checks the Murphi models. The flow uses the ASAP7 platform of
+OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` the macros' behavioural models |
+| `tb/` | the self-checking testbench and its pending list |
+| `model/` | the Python reference model and vector generator; `model/murphi/` the ordering models |
+| `tests/cases/` | vectors and fixtures written by the project |
+| `constraints/` | SDC for the modes `func` and `shift`, and the layout flow's own SDC |
+| `flow/` | layout stage scripts and settings |
+| `scripts/` | the project's own checks and utility scripts |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, review table, integration notes |
+| `runs/` | the runs table and the records of runs that decided something |
