@@ -764,8 +764,8 @@ cannot move a flop to another leaf. Two more clusters are reserved for B0. After
 one moves onto the middle of the below-limit registers of admission (``u_admit.below_limit_q``),
 which feed the eligibility terms that the pressure gate changes, and one onto the middle of
 ``u_regs``, for the sticky bit. The 80 clusters hold 2,320 cells, 3% of the instances
-when they are inserted and 2.78% of 83,471 after detailed placement (placement trial,
-``runs/placement_trial.rst``).
+when they are inserted and 2.86% of the 81,234 placed cells after detailed placement
+(placement trial, ``runs/placement_trial.rst``).
 
 B0 revision
 -----------
@@ -845,9 +845,10 @@ flop has no reset of its own.
 Budgets and results
 -------------------
 
-The figures at 12 masters come from the placement trial, which ran the whole RTL through
-detailed placement with ideal clocks and placement parasitics, and from the first routed run,
-which took it on through the clock trees and routing.
+The figures at 12 masters come from the placement trial (``runs/placement_trial.rst``), which ran
+the whole RTL through detailed placement in CI with ideal clocks and placement parasitics, from
+the first whole sign-off run of the first routed layout (``runs/signoff_first.rst``), and from the
+project's own checks on the routed layout of 01:24 UTC.
 
 .. list-table::
    :header-rows: 1
@@ -858,42 +859,38 @@ which took it on through the clock trees and routing.
      - Figure (run)
    * - Cells
      - nearest 50,000 within 12 to 16 masters
-     - 65,777 (first synthesis, ``runs/synthesis_count.rst``), 68,282 with the RTL of the
-       placement trial
+     - 65,777 (first synthesis, ``runs/synthesis_count.rst``), 69,323 standard cells with the
+       frozen RTL (placement trial)
    * - Utilization
      - 56%
-     - 55.2% (placement trial, ``runs/placement_trial.rst``), 56.18% after routing (first
-       routed run)
+     - 56% (placement trial), 56.73% after routing (own check)
    * - SLVT cells
      - at most 35%
-     - 6.0% (placement trial), 4.88% after routing (first routed run)
+     - 1.5% after synthesis (placement trial), 4.28% after routing (own check)
    * - Admit loop slack, SS
      - at least 60 ps
-     - 174.8 ps (placement trial)
+     - +85.8 ps (placement trial)
    * - Worst setup slack of ``clk_core`` at placement, SS
      - no worse than -53 ps
-     - +43.8 ps (placement trial)
+     - +56.0 ps, total negative slack 0 (placement trial)
    * - Spare cells
      - at least 2%, every point within 30 um
-     - 2.78%, farthest point 28.8 um (placement trial), 2.62% after fill and taps (first
-       routed run)
+     - 2,320 cells in 80 clusters, farthest point 28.0 um (placement trial), 2.56% of the
+       instances after fill and taps (own check)
    * - Scan chains
      - every chain shifts
-     - 17 chains, 17,033 flops, every bit right in the shift simulation of the routed netlist
-       (first routed run)
+     - 17 chains, 17,382 flops, every bit right in the shift simulation of the routed netlist
+       (own check)
    * - No control output unknown after reset, four-state
      - none unknown
-     - ``noc_rlast`` unknown until the first read beat, on the RTL and the routed netlist (first
-       routed run). The RTL now resets it, and the check has not been run on it again.
-   * - Worst setup and hold slack after routing, SS and FF, the router's parasitics
-     - 0 ps
-     - +40.6 ps and +3.8 ps, admit loop 195.4 ps (first routed run)
+     - none unknown on the RTL of commit 0e68b09; the routed netlist of 01:24 UTC, built from
+       the RTL before that commit, showed ``noc_rlast`` unknown until the first read beat
    * - Setup and hold sign-off, every mode and corner, extracted parasitics
      - 0 ps
-     - not run yet
+     - setup +61.4 ps (func, SS), hold +2.7 ps (FF) (first whole sign-off)
    * - Static IR drop per rail
      - 3%
-     - not run yet
+     - VDD 3.99%, VSS 4.75%, an estimate on typical-only memory views (first whole sign-off)
    * - Requests, write beats and read beats per 1000 cycles
      - at least 999 each
      - 1000 each (testbench run ``test=workload``)
