@@ -21,5 +21,5 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -width 2400 {*}$options $flow_out/routed.png
+save_image -width 1600 {*}$options $flow_out/routed.png
 puts "picture: $flow_out/routed.png"

@@ -48,3 +48,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 3,943
      - 
      - signoff_first.rst
+   * - Power grid rework, power and IR only
+     - layout of 02:00 UTC, grid of 1932ef7
+     - routed, ``--only power,ir``
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - grid_rework.rst

@@ -11,7 +11,8 @@ sub-window history.
 ![Placement of A0](doc/placement.png)
 
 The picture is the detailed placement of the placement trial (commit 1932ef7), drawn by
-`flow/placement_image.tcl`.
+`flow/placement_image.tcl`. The routed layout of 02:27 UTC (RTL of d08c608, flow of eae2015) is in
+[doc/routed.png](doc/routed.png), drawn by `flow/routed_image.tcl`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review table is in
@@ -21,10 +22,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 A0 is not signed off. The RTL, testbench, models, constraints and the flow through detailed
-placement are complete, and CI passes on them. The first routed layout met timing in both modes at
-every corner, but its whole sign-off run stopped before its end and left misses in IR drop, DRC in
-the power grid's via arrays, port buffers and the RTL comparison. Every miss stands in
-[signoff/pending](signoff/pending) with its figure. B0 has not been started.
+placement are complete, and CI passes on them. The flow goes on to a routed, filled layout with a
+merged GDS. The first routed layout met timing in both modes at every corner, but its whole sign-off
+run was stopped by the machine's memory limit before its end, and left misses in IR drop, DRC in
+the power grid's via arrays, port buffers and the RTL comparison. The reworked grid has since
+passed IR drop in a partial run; DRC on it and a complete whole run are still to come. Every miss
+and every check that no whole run has judged stands in [signoff/pending](signoff/pending). B0 has
+not been started.
 
 RTL freeze is declared at commit 0e68b09: the testbench covers more than 90% of the RTL's lines and
 branches, and catches the drawn mutants. From here an RTL change needs a reason from a report, a
@@ -35,14 +39,14 @@ Closed:
 * the whole RTL at 12 masters, with the testbench passing every run, coverage and mutants;
 * the Murphi models of the return path and the admission loop (`make model`);
 * placement at 937.5 MHz with +56.0 ps of setup slack and the admit loop's 60 ps reserve kept;
-* the first routed layout's timing in both modes at every corner;
+* the first routed layout's timing in both modes at every corner, and static IR drop on the reworked grid;
 * scan chains, the scan shift simulation, the four-state reset simulation and the layout targets
   (utilization, 3:2, SLVT, spares).
 
 Open:
 
-* IR drop (3.99% VDD, 4.75% VSS against 3%) and DRC in the grid (3,943 markers), on the first
-  routed layout, with a denser mesh and M7 straps in the flow but not yet judged;
+* DRC in the grid (3,943 markers on the first routed layout), with M7 straps, a wider cut pitch
+  and a denser mesh in the flow that no DRC run has judged yet;
 * port buffers on 50 ports, and the RTL comparison on a layout of the frozen RTL;
 * a complete whole sign-off run (the first was stopped by the machine's memory limit);
 * the hand-off views beyond the GDS, netlist and SDC (LEF, Liberty and SPEF are not yet built by the
@@ -66,7 +70,7 @@ Figures are from the runs named; each run's record is in [runs/](runs/README.rst
 | Rectangle 3:2, wider than tall | die 295.8 x 198.7 um (1.489) | own check on the layout of 01:24 UTC |
 | Utilization 56% with spares | 56% placed; 56.7% routed | placement trial (1932ef7); own check on the layout of 01:24 UTC |
 | Signals on M1 to M7, M8 and M9 power | held by the flow settings and the target check | placement trial (1932ef7) |
-| Static IR drop at most 3% per rail | VDD 3.99%, VSS 4.75% (open) | first whole sign-off |
+| Static IR drop at most 3% per rail | VDD 1.39%, VSS 1.49% at 113.2 mW (estimate); 3.99% and 4.75% before the grid rework | power and IR run on the layout of 02:00 UTC (grid_rework.rst); first whole sign-off |
 | SLVT at most 35% of cells | 4.28% | own check on the layout of 01:24 UTC |
 | Spares at least 2% of instances, a cluster within 30 um | 2.56%, 28.8 um | own check on the layout of 01:24 UTC |
 | DRC and LVS | LVS passes; DRC 3,943 markers in the grid (open) | first whole sign-off |
