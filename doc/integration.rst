@@ -11,9 +11,9 @@ the register map are in *Reedsport-QOS interface*, and the design and floorplan 
 Outline and pins
 ----------------
 
-The die is 295.812 x 198.720 um, with the core 2.16 um inside it on each side. The outline is
-derived from the measured cell area and is fixed at RTL freeze, so it may still change by a few
-micrometres. The supply pins are the M9 mesh, on a 12 um pitch.
+The die is 297.810 x 200.070 um, with the core 2.16 um inside it on each side. The outline is
+derived from the cell area measured on the routed layout at RTL freeze. The supply pins are the
+M9 mesh, 2.0 um straps on a 6 um pitch.
 
 .. list-table::
    :header-rows: 1

@@ -560,19 +560,18 @@ Outline
 
 The floorplan script derives the outline from two figures. The macro area is read from the
 LEFs: 12 reorder buffers of 33.25 x 46.8 um, the tag table of 8.36 x 33.6 um and the history
-memory of 16.72 x 21.6 um, 19,315.2 um2 in all. The standard-cell area is 12,400 um2, which is
-the 11,961 um2 of cells, spares, taps and repair buffers measured after detailed placement at
-12 masters (placement trial, ``runs/placement_trial.rst``) with about 4% added for the clock tree
-and hold buffers::
+memory of 16.72 x 21.6 um, 19,315.2 um2 in all. The standard-cell area is the 12,833 um2 of cells,
+spares, taps, clock tree and repair buffers measured on the routed layout at 12 masters (own
+check on the layout of 01:24 UTC, ``runs/outline.rst``), fill excluded::
 
-    core area = (12,400 + 19,315.2) / 0.56 = 56,634 um2
-    width = sqrt(56,634 x 1.5) = 291.47 um, height = 194.31 um
+    core area = (12,833 + 19,315.2) / 0.56 = 57,407 um2
+    width = sqrt(57,407 x 1.5) = 293.45 um, height = 195.63 um
 
-Rounded up to whole sites (0.054 um) and rows (0.27 um), the core is 291.492 x 194.400 um
-(5,398 sites by 720 rows), and the planned utilization 55.97%. The die adds 2.16 um on each
-side, a common multiple of the site, the row and the M4 track pitch, and is 295.812 x 198.720 um.
-The cell area figure is set to the measured area at RTL freeze, and every position below follows
-from it.
+Rounded up to whole sites (0.054 um) and rows (0.27 um), the core is 293.490 x 195.750 um, and
+the planned utilization 55.96%. The die adds 2.16 um on each side, a common multiple of the site,
+the row and the M4 track pitch, and is 297.810 x 200.070 um. Every position below follows from the
+cell area figure, which was 12,400 um2 for the placement trial and the first routed layout (core
+291.492 x 194.400 um).
 
 Arrangement
 ~~~~~~~~~~~
@@ -592,9 +591,9 @@ port and frame starts.
 The pairs stand back to back with 2 um gaps, flush with the west and east core edges, so the
 three corridors share what the six columns and two gaps leave of the core width::
 
-    corridor = (291.492 - 6 x 33.25 - 2 x 2) / 3 = 29.331 um
+    corridor = (293.490 - 6 x 33.25 - 2 x 2) / 3 = 29.997 um
 
-Rounded down to 1 nm, the corridors are 29.330, 29.332 and 29.330 um wide, the middle one taking
+Rounded down to 1 nm, the corridors are 29.996, 29.998 and 29.996 um wide, the middle one taking
 the 2 nm left over. The gaps are placement blockages as high as the memories beside them, and a
 2 um halo without rows surrounds each macro.
 
@@ -730,12 +729,19 @@ Power grid
      - straps
      - 0.288
      - 5.4
+   * - M7
+     - straps across M6 and M8, which are both horizontal
+     - 0.544
+     - 10.8
    * - M8, M9
      - mesh, the block's supply pins on M9
-     - 1.6
-     - 12.0
+     - 2.0
+     - 6.0
 
-Signals stay on M1 to M7, and M7 carries no strap. The static drop limit is 3% per rail at the
+Signals stay on M1 to M7. M6 and M8 run the same way, so without the M7 straps the mesh would
+reach the M6 straps only where an M8 strap happens to lie over one (``runs/grid_rework.rst``).
+The M6 to M7 cuts stand on a 0.34 x 0.08 um pitch, because the grid generator's default arrays
+break the deck's 45 nm V6 spacing. The static drop limit is 3% per rail at the
 workload's power, with 2.5 mW per 64x256 memory and 1.0 mW per 128x64 memory, and the grid is
 fed at points that model the chip's bumps on a 50 um pitch per rail. Because the chip's drop adds
 to the block's, the chip team gives the block its share of the chip-level limit.
