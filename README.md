@@ -49,8 +49,6 @@ Open:
   and a denser mesh in the flow that no DRC run has judged yet;
 * port buffers on 50 ports, and the RTL comparison on a layout of the frozen RTL;
 * a complete whole sign-off run (the first was stopped by the machine's memory limit);
-* the hand-off views beyond the GDS, netlist and SDC (LEF, Liberty and SPEF are not yet built by the
-  Makefile);
 * B0.
 
 ## Targets and results
@@ -92,6 +90,7 @@ early sign-off of the placed layout, and the floorplan and scan target check. Ot
 | `make route`, `make final` | clock trees, scan stitching, routing, fill, final DEF and GDS |
 | `make equiv` | equivalence of the placed netlist against the RTL |
 | `make bench`, `make bench RUN=workload` | the testbench runs in Verilator |
+| `make views` | hand-off views in `build/views/`: LEF abstract, netlist, SDC, and Liberty and SPEF at SS, FF and TT |
 | `make model` | the Murphi models of the return path and the admission loop (outside CI) |
 | `make checks`, `make checks-bad` | the project's own checks on the final layout (scan shift, four-state reset, layout targets), and each on its bad input |
 | `make signoff` | the whole sign-off from a clean checkout |
