@@ -199,10 +199,10 @@ it low. A0 behaves the same either way.
 Power
 -----
 
-No power figure has been measured yet. The figures will come from later runs, with the
-activity of the testbench's workload run applied to the routed design, which also gives the
-static IR drop.
-The planning figures for the memories are 2.5 mW per 64x256 and 1.0 mW per 128x64 memory, 32 mW
+The workload run of the testbench, applied to a routed layout with the reworked grid, gave
+113.2 mW and a static drop of 1.39% on VDD and 1.49% on VSS (``runs/grid_rework.rst``). The figure
+is an estimate, because the memories have typical-only views, and no whole sign-off run has
+confirmed it yet. The planning figures for the memories are 2.5 mW per 64x256 and 1.0 mW per 128x64 memory, 32 mW
 for the 14 memories of the block, and rest on typical-only views.
 
 The block's grid is held to a static drop of 3% per rail, fed at points that model the chip's
@@ -230,7 +230,17 @@ Hand-off views
    * - Routed DEF and netlist, GDS
      - ``make final``
      - ``build/flow/final.def``, ``build/flow/final.v``, ``build/flow/final.gds``
+   * - LEF abstract, routed netlist and SDC of the final layout
+     - ``make views``
+     - ``build/views/reedsport_qos.lef``, ``.v``, ``.sdc``
+   * - Liberty timing models and SPEF at SS, FF and TT
+     - ``make views``
+     - ``build/views/reedsport_qos_SS.lib``, ``_SS.spef`` and the same for FF and TT
 
-The Makefile does not build a LEF abstract, a Liberty timing model or a SPEF yet. The memories
+Each corner's view is written in a session of its own, from constraints without the port driving
+cell, so that a fast view keeps its own clock-to-output. The extraction rules have one process
+corner, so the three SPEF files hold the same resistance and capacitance. The timing models drop
+the bounded crossings into the register port's synchronizers, which they time more tightly than
+the SDC does. The memories
 have no layout on this machine, so their cells in the GDS are empty and the chip's merge must
 supply them. The tool behind each make target is named in ``tools/README.rst``.
