@@ -48,10 +48,24 @@ Rounded up to whole sites and rows, the floorplan script gives a core of 293.490
      - 29.996 to 29.998 um
    * - Routed utilization
      - 56.73%
-     - not routed yet
+     - 56.00%
 
-What was not checked
---------------------
+Layout at the new outline
+-------------------------
 
-The layout at the new outline was placed in CI (see the runs table) but not routed in this
-session, so its routed utilization is not measured.
+``make final`` on commit 68463fd (the frozen RTL) laid the design out at the new outline in
+5 minutes on 8 threads, and ``make checks`` read the routed layout:
+
+.. code-block:: text
+
+   outline: die 297.810 x 200.070 um, width over height 1.4885, target 1.5 within 1%
+   utilization: 56.00% (12856 um2 cells, 19315 um2 macros, core 293.490 x 195.750 um)
+   threshold flavours: 84859 cells, LVT 4197, RVT 76931, SLVT 3731 (4.40%, at most 35%)
+   spares: 2320 of 90516 instances (2.56%, at least 2%)
+   spares: 80 clusters, farthest point of the rows 28.7 um from a cluster centre
+   checks: 4 passed, 0 failed
+
+The same run's placement gave +77.8 ps of setup slack and +263.7 ps on the admit loop, and the
+route closed with no router marker, +42.8 ps of setup and +7.9 ps of hold slack by the flow's own
+extraction. The scan shift simulation read every bit of the 17 chains back, and the four-state
+reset simulation of the routed netlist found no control output unknown.

@@ -61,16 +61,16 @@ Figures are from the runs named; each run's record is in [runs/](runs/README.rst
 | Hold with 8 ps uncertainty at SS and FF, both modes | +2.7 ps worst (FF) | first whole sign-off |
 | clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +143.6 ps, hold +2.7 ps | first whole sign-off |
 | Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc, constrained and exceptions pass (early sign-off) | placement trial (1932ef7) |
-| Admit loop reserve of 60 ps | +85.8 ps at placement | placement trial (1932ef7) |
+| Admit loop reserve of 60 ps | +263.7 ps placed, +154.2 ps routed (the flow's own extraction) | final layout (68463fd), outline.rst |
 | One request, one write beat and one read beat per cycle | 1000, 1000 and 1000 per 1000 cycles | testbench, workload run (1932ef7) |
 | Next-in-order read beat on noc_r within 5 cycles | 3 cycles (workload), 5 (reorder stress) | testbench (1932ef7) |
 | About 50,000 cells | 69,323 standard cells, 14 memories at 12 masters | placement trial (1932ef7) |
-| Rectangle 3:2, wider than tall | die 295.8 x 198.7 um (1.489) | own check on the layout of 01:24 UTC |
-| Utilization 56% with spares | 56% placed; 56.7% routed | placement trial (1932ef7); own check on the layout of 01:24 UTC |
+| Rectangle 3:2, wider than tall | die 297.81 x 200.07 um (1.4885) | own check on the final layout (68463fd) |
+| Utilization 56% with spares | 56.00% routed, at the outline derived from the routed area | own check on the final layout (68463fd), outline.rst |
 | Signals on M1 to M7, M8 and M9 power | held by the flow settings and the target check | placement trial (1932ef7) |
 | Static IR drop at most 3% per rail | VDD 1.39%, VSS 1.49% at 113.2 mW (estimate); 3.99% and 4.75% before the grid rework | power and IR run on the layout of 02:00 UTC (grid_rework.rst); first whole sign-off |
-| SLVT at most 35% of cells | 4.28% | own check on the layout of 01:24 UTC |
-| Spares at least 2% of instances, a cluster within 30 um | 2.56%, 28.8 um | own check on the layout of 01:24 UTC |
+| SLVT at most 35% of cells | 4.40% | own check on the final layout (68463fd) |
+| Spares at least 2% of instances, a cluster within 30 um | 2.56%, 28.7 um | own check on the final layout (68463fd) |
 | DRC and LVS | LVS passes; DRC 3,943 markers in the grid (open) | first whole sign-off |
 
 ## Building and testing
