@@ -11,7 +11,7 @@ sub-window history.
 ![Placement of A0](doc/placement.png)
 
 The picture is the detailed placement of the placement trial (commit 1932ef7), drawn by
-`flow/placement_image.tcl`. The routed layout of 02:27 UTC (RTL of d08c608, flow of eae2015) is in
+`flow/placement_image.tcl`. The routed layout of the final commit's flow (68463fd, at the derived outline) is in
 [doc/routed.png](doc/routed.png), drawn by `flow/routed_image.tcl`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
