@@ -58,3 +58,33 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - not run
      - 
      - grid_rework.rst
+   * - Placement in CI at the derived outline
+     - 68463fd
+     - detailed placement
+     - +77.8
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - outline.rst
+   * - Layout at the derived outline
+     - 68463fd
+     - routed and filled (flow's own extraction)
+     - +42.8
+     - 0
+     - +7.9
+     - 0 router markers
+     - 0 (sign-off deck)
+     - 12,856 (routed, with spares and taps)
+     - outline.rst
+   * - Whole sign-off of the final layout
+     - 68463fd
+     - sign-off, stopped before its last checks
+     - +44.7
+     - 0
+     - +7.7
+     - 
+     - 0
+     - 
+     - signoff_final.rst

@@ -23,12 +23,16 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 A0 is not signed off. The RTL, testbench, models, constraints and the flow through detailed
 placement are complete, and CI passes on them. The flow goes on to a routed, filled layout with a
-merged GDS. The first routed layout met timing in both modes at every corner, but its whole sign-off
-run was stopped by the machine's memory limit before its end, and left misses in IR drop, DRC in
-the power grid's via arrays, port buffers and the RTL comparison. The reworked grid has since
-passed IR drop in a partial run; DRC on it and a complete whole run are still to come. Every miss
-and every check that no whole run has judged stands in [signoff/pending](signoff/pending). B0 has
-not been started.
+merged GDS and the hand-off views, at the outline derived from the routed cell area.
+
+A whole sign-off run of that layout (commit 68463fd, runs/signoff_final.rst) passed lock, design,
+size, structure, bench, coverage, mutants, gatesim, placement, crossings, equiv, lvs, grid,
+parasitics, electrical, slack (both modes, every corner), corners, power and drc. Its `rtl`
+comparison fails on the reorder buffers' read select (1,328 registers and 32 memory inputs), while
+the equivalence checker proves the same netlist equal to the RTL; the cause is not yet diagnosed.
+The session ended before the run reached its last checks, which are listed in the record as not
+judged. Every miss and every unjudged check stands in [signoff/pending](signoff/pending). B0 has not
+been started.
 
 RTL freeze is declared at commit 0e68b09: the testbench covers more than 90% of the RTL's lines and
 branches, and catches the drawn mutants. From here an RTL change needs a reason from a report, a
@@ -38,17 +42,17 @@ Closed:
 
 * the whole RTL at 12 masters, with the testbench passing every run, coverage and mutants;
 * the Murphi models of the return path and the admission loop (`make model`);
-* placement at 937.5 MHz with +56.0 ps of setup slack and the admit loop's 60 ps reserve kept;
-* the first routed layout's timing in both modes at every corner, and static IR drop on the reworked grid;
+* placement at 937.5 MHz with setup slack and the admit loop's 60 ps reserve kept;
+* routed timing in both modes at every corner, DRC, LVS, power and the grid;
 * scan chains, the scan shift simulation, the four-state reset simulation and the layout targets
-  (utilization, 3:2, SLVT, spares).
+  (utilization, 3:2, SLVT, spares);
+* the outline at 56% and 3:2 from the routed cell area.
 
 Open:
 
-* DRC in the grid (3,943 markers on the first routed layout), with M7 straps, a wider cut pitch
-  and a denser mesh in the flow that no DRC run has judged yet;
-* port buffers on 50 ports, and the RTL comparison on a layout of the frozen RTL;
-* a complete whole sign-off run (the first was stopped by the machine's memory limit);
+* the `rtl` comparison of the final netlist with the RTL;
+* the checks that the whole run had not reached (listed in runs/signoff_final.rst), including static
+  IR drop, which passed on the reworked grid in a partial run (runs/grid_rework.rst);
 * B0.
 
 ## Targets and results
@@ -57,10 +61,10 @@ Figures are from the runs named; each run's record is in [runs/](runs/README.rst
 
 | Target | Result | Run (commit) |
 |---|---|---|
-| Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | placed: +56.0 ps, TNS 0; routed: +61.4 ps (func, SS) | placement trial (1932ef7); first whole sign-off (layout of 00:06 UTC) |
-| Hold with 8 ps uncertainty at SS and FF, both modes | +2.7 ps worst (FF) | first whole sign-off |
-| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +143.6 ps, hold +2.7 ps | first whole sign-off |
-| Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc, constrained and exceptions pass (early sign-off) | placement trial (1932ef7) |
+| Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | placed: +77.8 ps, TNS 0; signed-off slack: +44.7 ps (func, SS) | final layout (68463fd): outline.rst, signoff_final.rst |
+| Hold with 8 ps uncertainty at SS and FF, both modes | +7.7 ps worst (FF) | whole sign-off of the final layout (68463fd) |
+| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +133.1 ps, hold +7.7 ps | whole sign-off of the final layout (68463fd) |
+| Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc, constrained and exceptions pass (early sign-off of the placed layout) | CI dry run (68463fd) |
 | Admit loop reserve of 60 ps | +263.7 ps placed, +154.2 ps routed (the flow's own extraction) | final layout (68463fd), outline.rst |
 | One request, one write beat and one read beat per cycle | 1000, 1000 and 1000 per 1000 cycles | testbench, workload run (1932ef7) |
 | Next-in-order read beat on noc_r within 5 cycles | 3 cycles (workload), 5 (reorder stress) | testbench (1932ef7) |
@@ -68,10 +72,10 @@ Figures are from the runs named; each run's record is in [runs/](runs/README.rst
 | Rectangle 3:2, wider than tall | die 297.81 x 200.07 um (1.4885) | own check on the final layout (68463fd) |
 | Utilization 56% with spares | 56.00% routed, at the outline derived from the routed area | own check on the final layout (68463fd), outline.rst |
 | Signals on M1 to M7, M8 and M9 power | held by the flow settings and the target check | placement trial (1932ef7) |
-| Static IR drop at most 3% per rail | VDD 1.39%, VSS 1.49% at 113.2 mW (estimate); 3.99% and 4.75% before the grid rework | power and IR run on the layout of 02:00 UTC (grid_rework.rst); first whole sign-off |
+| Static IR drop at most 3% per rail | VDD 1.39%, VSS 1.49% (estimate) on the reworked grid; 3.99% and 4.75% before it | power and IR run on the layout of 02:00 UTC (grid_rework.rst); the final layout's run had not reached ir |
 | SLVT at most 35% of cells | 4.40% | own check on the final layout (68463fd) |
 | Spares at least 2% of instances, a cluster within 30 um | 2.56%, 28.7 um | own check on the final layout (68463fd) |
-| DRC and LVS | LVS passes; DRC 3,943 markers in the grid (open) | first whole sign-off |
+| DRC and LVS | both pass (3,943 grid markers in the first routed layout, cleared by the grid rework) | whole sign-off of the final layout (68463fd) |
 
 ## Building and testing
 
