@@ -540,7 +540,7 @@ clear that no ASAP7 scan flop offers, and which ``scan_mode`` bypasses. The RTL 
 ``scan_out`` low. The layout swaps each flop for its scan twin, keeping name, place and nets, and
 stitches the chains by location after detailed placement. The ``clk_core`` flops, the gated
 regulator flops and the 160 spare flops included, are ordered along a serpentine of bands four
-rows high and cut into 16 chains of 1,059 or 1,060 flops, well within the 10% balance limit.
+rows high and cut into 16 chains of 1,081 or 1,082 flops on the final layout, well within the 10% balance limit.
 Chain 16, on ``scan_in[16]`` and ``scan_out[16]``, holds the 76 flops of the register port's
 ``clk_reg`` side. No chain mixes clocks, and a synchronizer's two stages stay next to each other,
 so no chain ends on a first stage. The SI pin of each flop takes the QN of the flop before it,
