@@ -26,7 +26,6 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_reset_inputs {rst_core_n rst_reg_n}
 
 # Read the design
 set sources [split [string trim [read [open $::env(SYNTH_SOURCES)]]] "\n"]
