@@ -46,11 +46,12 @@
       "+test=reorder +seed=3",
       "+test=limits",
       "+test=filter +cases=tests/cases/filter_basic.txt,tests/cases/filter_static.txt",
-      "+test=frame +cases=tests/cases/filter_frame.txt,tests/cases/filter_latency.txt",
+      "+test=frame,frame_total +cases=tests/cases/filter_frame.txt,tests/cases/filter_latency.txt",
       "+test=registers",
-      "+test=resets",
+      "+test=resets,reset_write",
       "+test=urgency +seed=4",
-      "+test=model +seed=5"
+      "+test=model +seed=5",
+      "+test=starve,same_line,copy,arbitration"
     ]
   },
   "spec": "doc/interface.rst",

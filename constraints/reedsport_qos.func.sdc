@@ -99,7 +99,7 @@ set_output_delay {*}$register_reference -max 5000 [get_ports {scan_out[16]}]
 set_output_delay {*}$register_reference -min 0 [get_ports {scan_out[16]}]
 
 # Resets
-# Bound the asynchronous reset pins, which reach the reset synchronizers and, through their clear arcs, the reset nets.
+# Bound the asynchronous reset pins, which reach the reset synchronizers and, through their clear arcs, the first retiming flops.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 # Take no removal check on the asynchronous reset pins, because the synchronizers release the resets.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

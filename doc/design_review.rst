@@ -133,3 +133,74 @@ make target. A B0 test is open until the B0 work begins.
      - Minor
      - The floorplan script derives the corridor width from the core width.
      - ``make check-targets`` in CI (macro positions and orientation).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised six cases after RTL freeze. Each
+was turned into a directed test and run on the design as it stood. Where the test failed, the
+design was changed at the cause, and the test is now part of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - Display's line 1 is complete at the head of its ROB while other masters return in order
+       at one beat per cycle, so no R slot is left for a ROB read. A beat held behind its own
+       ROB read was found to wait 329 cycles, because the corridor top kept being refilled from
+       other masters' ROBs ahead of the hold register.
+     - Serious
+     - The case as raised was already bounded by the skid and the lane-wait drop. A ready held
+       beat now goes before the corridor top, and a due read is delivered within 200 cycles
+       plus 176 for each later beat of its own master (*Reedsport-QOS interface*, Read latency).
+     - ``test=starve,same_line,copy,arbitration``, phases "starve: ...". A due-read monitor in
+       every run, ``bench_rd_due_wait_max``. ``return_path.m`` with the new lane order.
+   * - DR-16
+     - Two reads of one line with one ARID leave with different tags, the scheduler serves the
+       later one first and another master's write between them, so the master sees new data
+       and then old data.
+     - Serious
+     - A rule of the scheduler port: reads of one line are served in arrival order, whatever
+       their tags and AxQOS. Holding such reads in the block would put line compares into the
+       admission loop.
+     - ``test=starve,same_line,copy,arbitration``, phase "same_line: ...", with the scheduler
+       model asserting the rule. It fails when the model may break the rule.
+   * - DR-17
+     - A frame-aligned master's pro-rated target grows through the whole frame while its
+       window sum covers 2,048 cycles, so an on-schedule display saturates.
+     - None
+     - Not a fault of this design. TARGET is a rate per 2,048-cycle window, and pro-rating ends
+       once the window holds eight sub-windows, so the target never exceeds TARGET. The plan
+       shows how to derive TARGET from a frame's size and period.
+     - ``test=frame,frame_total``, phase "frame_total": three frames on schedule, error 0 at
+       every close. It fails with the span allowed to grow past 2,048.
+   * - DR-18
+     - A DMA master with a 16-line buffer has 32 reads outstanding and its R beats wait for a
+       write, which waits for the shared count, while its beat holds ``noc_r`` for every master.
+     - Serious
+     - Separate read and write counts per master, each compared with the limit.
+     - ``test=starve,same_line,copy,arbitration``, phase "copy: ...". ``test=limits``, phase
+       with 32 reads and 32 writes at once.
+   * - DR-19
+     - Single-beat reads at urgency 1 win every cycle against an AW head at urgency 0, and a
+       camera write at urgency 15 waits behind it forever.
+     - Serious
+     - A channel head that loses eight times while it could be admitted goes first.
+     - ``test=starve,same_line,copy,arbitration``, phases "arbitration: ...", with a bound of
+       12 cycles from the NoC to the scheduler port.
+   * - DR-20
+     - ``rst_reg_n`` falls just before the edge that captures a write. Skew on the reset net
+       lets the request flop take the request while address or data flops clear, and the core
+       writes a wrong register.
+     - Serious
+     - Each reset synchronizer's output passes two plain flops before any register, so
+       assertion is timed too. The register port takes the command at the edge that first
+       sees ``reg_req`` and holds it.
+     - ``test=resets,reset_write``, phase "reset_write: ...", which fails on the old RTL with
+       skew modelled and on the retiming alone.

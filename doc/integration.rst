@@ -67,9 +67,10 @@ Resets
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted at any time. Hold each low
 for at least one rising edge of its clock, with the clock running, so that every register is
-reset. Each is released through a two-flop synchronizer in its own domain, so the domain leaves
-reset at the second edge of its clock after the pin rises, or one edge later when the release
-falls close to an edge. Each reset can be used alone:
+reset. Each passes a two-flop synchronizer and two retiming flops in its own domain, so it takes
+effect at the third edge of its clock after the pin falls, and the domain leaves reset at the
+fourth edge after the pin rises, or one edge later when the release falls close to an edge.
+Each reset can be used alone:
 
 - A core reset drops every NoC and scheduler valid and ready output and loses the requests in
   flight. Reset the NoC and the scheduler together with it.

@@ -265,23 +265,49 @@ The scheduler must keep to these rules.
 - It returns exactly AxLEN + 1 beats for each read, in order, with ``sch_rlast`` high on the
   last, and only for tags that are outstanding.
 - It may return the beats of different tags in any order and interleaved.
+- It serves reads of one line (one 64-byte aligned address) in the order in which they arrive on
+  ``sch_ar``, whatever their tags and AxQOS. A read then never returns older data than a read of
+  the same line that arrived before it. The block gives every read its own tag, so AXI's rule
+  for reads with one ID does not order them at this port.
 - It returns one response on ``sch_b`` for each write, with the write's AWID. Responses to
   writes with the same AWID come back in the order of those writes.
 
 Admission
 ---------
 
-Each master has a count of outstanding lines, reads and writes together. A read adds one when
-it is admitted and releases it when its last beat is delivered on ``noc_r``. A write adds one
-when its AW is admitted and releases it at its handshake on ``sch_b``. A request is admitted
-only while its master's count is below its limit (1 to 32). A read also needs a free tag (128
-tags) and a free entry in the south AR queue, and a write a free entry in the south AW queue.
+Each master has two counts of outstanding lines, one for its reads and one for its writes, and
+each is compared with the master's limit (1 to 32). A read adds one to the read count when it is
+admitted and releases it when its last beat is delivered on ``noc_r``. A write adds one to the
+write count when its AW is admitted and releases it at its handshake on ``sch_b``. A read is
+admitted only while its master's read count is below the limit, and a write only while the
+write count is. A read also needs a free tag (128 tags) and a free entry in the south AR queue,
+and a write a free entry in the south AW queue.
+
+The outstanding count that the limit applies to is therefore the count of the request's own
+direction, as AXI counts outstanding reads and writes apart. The counts are kept apart because
+the two directions are independent in AXI, and a master may hold back its read data until one
+of its own writes has gone. A master that copies through a buffer does this. With one shared
+count, its read lines could fill the count while its data waits in the buffer, the write that
+empties the buffer would wait for the count, and its beat at the R output would hold ``noc_r``
+for every master. With two counts, a master can have up to its limit of reads and its limit of
+writes outstanding at once. The read count still holds each master's reads to the 32 lines of
+its reorder buffer, and writes use neither a tag nor a line.
 
 At most one request is admitted per cycle, from the head of the AR channel or the head of the
 AW channel. Each channel is a queue in arrival order, so a head that cannot be admitted holds
 back every request behind it, of any master, in its own channel only. When both heads can be
 admitted, the one with the higher urgency goes first. On equal urgency the channel that was not
 admitted last goes first, and AR goes first after reset.
+
+Urgency can delay a channel but not stop it. A head that could be admitted and was passed over
+for the other channel 8 times goes first in the next cycle in which it can be admitted, whatever
+the urgencies, and the count of times passed over starts again at 0 for the next head. A head
+that can be admitted is therefore admitted within 9 cycles of reaching the head, and while both
+channels are kept full, the channel with the lower urgency gets at least one admission in nine.
+A request that can be admitted as soon as it reaches the head of an empty channel reaches the
+scheduler port at most 12 cycles after its handshake on the NoC port, while the south queue is
+empty and its ready is high. The testbench run ``test=arbitration`` checks these figures, and
+``test=copy`` the copying master.
 
 AxQOS is the urgency of the request's master in the cycle before it is admitted, not its
 urgency when it arrived. A request that waits at the head therefore takes up any change of
@@ -290,12 +316,13 @@ follows the rise of ``reg_ack`` for a write that changes its master's urgency in
 the new urgency on ``sch_arqos`` or ``sch_awqos``, as long as nothing else changes that urgency.
 A request admitted before the core performs the write carries the old one.
 
-You can check the count at the ports. For each master, add the handshakes on ``sch_ar`` and
-``sch_aw`` and subtract the last beats delivered on ``noc_r`` and the handshakes on ``sch_b``.
-While the master's limit is constant, this figure never exceeds the limit, because every
-request is admitted before its handshake on the scheduler port and released after its
-completion there. When a limit is lowered below the count, nothing outstanding is cancelled and
-the master is not admitted again until its count falls below the new limit.
+You can check both counts at the ports. For each master, the read figure is the handshakes on
+``sch_ar`` less the last beats delivered on ``noc_r``, and the write figure is the handshakes on
+``sch_aw`` less the handshakes on ``sch_b``. While the master's limit is constant, neither figure
+exceeds the limit, because every request is admitted before its handshake on the scheduler port
+and released after its completion there. When a limit is lowered below a count, nothing
+outstanding is cancelled and the master is not admitted again in that direction until the count
+falls below the new limit.
 
 Writes and write responses
 --------------------------
@@ -344,6 +371,13 @@ Every timed beat is delivered with a latency of at most 5 cycles, and the fastes
 With ``noc_rready`` held high, as in the workload run, the first condition always holds. The
 testbench reports the largest latency of a timed beat as ``bench_rd_next_latency_max``.
 
+A read is due from the later of two edges: the handshake of its last beat on ``sch_r``, and the
+delivery of the last beat of its master's previous read. If ``noc_rready`` is high at every edge
+from then on, a due read is delivered within 200 cycles, plus 176 cycles for each later beat of
+its master accepted on ``sch_r`` while it waits. The bound holds whatever the other masters'
+traffic, including in-order returns at one beat per cycle. The testbench checks it on every
+read and reports the longest wait of a due read with no such beat as ``bench_rd_due_wait_max``.
+
 Throughput
 ----------
 
@@ -364,6 +398,12 @@ Where requests meet
      - Outcome
    * - Reads with the same ID, or of the same master
      - Delivered on ``noc_r`` in admission order, whatever order the scheduler returns them in.
+   * - Reads of one line by one master, with another master's write to the line served between
+       them
+     - The later read returns data at least as new as the earlier one, because the block sends
+       the reads in admission order and the scheduler serves them in arrival order (see
+       Requests). A scheduler that served the later read first, for its higher AxQOS, then the
+       write, then the earlier read, would have the master see new data and then old.
    * - Reads of different masters
      - Order is free. Their beats may interleave on ``noc_r``.
    * - Writes of one master or with one ID
@@ -374,9 +414,10 @@ Where requests meet
        for the write's response before it issues a read that depends on the write, and for the
        read data before it issues a write that must follow the read.
    * - AR head and AW head in one cycle
-     - One is admitted, by urgency and then by turn (see Admission).
+     - One is admitted, by urgency and then by turn, unless the other head has been passed
+       over 8 times (see Admission).
    * - AR head and AW head of one master
-     - They share one count. Either may take the last line below the limit.
+     - Each is held by its own count, so neither waits for the other's lines to complete.
    * - Tag reuse
      - A tag may be reissued from the cycle after the handshake of its read's last beat on
        ``sch_r``. The scheduler must not return a tag that is not outstanding.
@@ -393,15 +434,18 @@ Where requests meet
    * - Register access while traffic flows
      - Allowed. A write takes effect in the core before ``reg_ack`` rises.
    * - Limit lowered below the count
-     - Nothing is cancelled. The master waits until its count is below the new limit.
+     - Nothing is cancelled. The master's requests in that direction wait until its count is
+       below the new limit.
 
 Resets
 ------
 
-The two resets are independent, and each can be asserted alone at any time. Both act at the
-first rising edge of their clock after the pin falls, so the clock must run during reset. The
-pin is released through a two-flop synchronizer, so the domain leaves reset at the second edge
-after the pin rises (release the pin away from a rising edge).
+The two resets are independent, and each can be asserted alone at any time. A pin clears its
+domain's synchronizer at once, and two more flops retime that level to the clock, so that every
+register of the domain takes the reset at the same edge. A reset therefore acts at the third
+rising edge of its clock after the pin falls, and the clock must run during reset. The release
+passes the same four flops, so the domain leaves reset at the fourth edge after the pin rises
+(release the pin away from a rising edge).
 
 .. list-table::
    :header-rows: 1
@@ -417,23 +461,26 @@ after the pin rises (release the pin away from a rising edge).
      - ``reg_ack`` is not raised while the core is in reset. An access in progress waits and
        completes after the core reset ends.
    * - ``rst_reg_n`` alone
-     - Nothing changes. An access that the core has already begun is completed there.
+     - Nothing changes but the abandoned access. The core performs it once, with the
+       ``reg_we``, ``reg_addr`` and ``reg_wdata`` that came with ``reg_req``, or not at all.
      - The port returns to idle with ``reg_ack`` and ``reg_rdata`` low. An abandoned access may
        already have taken effect in the core. A write may have been performed, and a STATUS
-       read may have sent its read strobe.
+       read may have sent its read strobe. What the pins show after ``reg_req`` has fallen never
+       reaches the core, because the port takes the command at the edge that first sees
+       ``reg_req`` high.
    * - Both
      - As for ``rst_core_n``
      - As for ``rst_reg_n``
 
-From the first edge of a core reset on, no control output is unknown: every valid, ready and
+From the third edge of a core reset on, no control output is unknown: every valid, ready and
 last flag, ``sch_arqos``, ``sch_awqos`` and ``reg_ack`` carry a known value, even while the valid
 of their channel is low.
 
 After ``rst_core_n`` rises, ``noc_arready``, ``noc_awready``, ``sch_rready`` and ``sch_bready``
-rise after the third edge, so the first transfer on those channels can complete at the fourth
+rise after the fifth edge, so the first transfer on those channels can complete at the sixth
 edge. ``noc_wready`` rises once a write has been admitted. Phase 0 of the regulation schedule
-is the cycle that begins with the second edge. After ``rst_reg_n`` rises, an
-access can begin at once, and ``reg_req`` is first sampled at the third ``clk_reg`` edge. A new
+is the cycle that begins with the fourth edge. After ``rst_reg_n`` rises, an
+access can begin at once, and ``reg_req`` is first sampled at the fifth ``clk_reg`` edge. A new
 access after a register reset waits until the core has dropped its acknowledge of any abandoned
 access, so it is never confused with it.
 
@@ -618,7 +665,7 @@ Regulation schedule
 -------------------
 
 A free-running 8-bit phase counts the cycles of a round of 256. Phase 0 is the cycle that
-begins with the second edge after ``rst_core_n`` rises, with ``scan_mode`` low, and
+begins with the fourth edge after ``rst_core_n`` rises, with ``scan_mode`` low, and
 ``subwindow_count`` increments when the phase wraps from 255 to 0. SLOT is 256 / ``N_MASTERS``
 rounded down, 21 at 12 masters. Master *m* closes its sub-window in the cycle with phase
 *C_m* = *m* x SLOT, so at 12 masters phases 232 to 255 carry no close. A sub-window of master *m*
@@ -776,7 +823,7 @@ restart round (round 0), the round that follows the arming phase 255.
      - State of master *M* after its close in round *R*, as OUTPUT, INTEGRATOR (signed) and the
        WINDOW registers show it from phase *C_m* + 16 of round *R* to phase *C_m* of round
        *R* + 1. Requests of that master admitted in that interval carry URGENCY on AxQOS, and its
-       count never exceeds LIMIT.
+       read and write counts never exceed LIMIT.
    * - ``end``
      - End of the case
 

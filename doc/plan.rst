@@ -99,12 +99,33 @@ Admission loop
 ~~~~~~~~~~~~~~
 
 The admit decision must see the previous cycle's admission and completions, so the count, the
-limit compare, the arbiter and the count update close in one cycle. The loop is kept shallow by
-registering a below-limit bit per master, computed at each edge from the next count. The loop is
-then the below-limit bits ANDed with the entry one-hots, a 2:1 select by the slice head pointer,
-the AND of the eligibility terms, the two-way arbiter, the per-master admitted term, and a 2:1
-select into the flop. The limit compare and the decrements for completed reads and writes lie
-outside it. A new limit acts on the decision in the cycle after it appears.
+limit compare, the arbiter and the count update close in one cycle. Each master has a read count
+and a write count, both compared with its limit (see *Reedsport-QOS interface*, Admission, for
+why they are apart). The loop is kept shallow by registering a below-limit bit per master and
+direction, computed at each edge from the next count. The AR head reads only the read bits and
+the AW head only the write bits. The loop is then the below-limit bits ANDed with the entry
+one-hots, a 2:1 select by the slice head pointer, the AND of the eligibility terms, the two-way
+arbiter, the admitted term of the master and direction, and a 2:1 select into the flop. The
+limit compare and the decrement for a completed read or write lie outside it. A new limit acts
+on the decision in the cycle after it appears. Splitting the count shortens the loop a little,
+because each admitted term is now one AND of an admit with a one-hot bit, where it was an OR
+of two, and each count releases at most one line a cycle.
+
+The read count keeps each master's reads within the 32 lines of its reorder buffer, and the
+128 tags bound the reads of all masters together, as before. Writes hold neither. The write
+count bounds the beats that admitted writes still owe to 64 a master, 768 at 12 masters, within
+the 11-bit W beat count (see South queues and credits).
+
+Each channel has a 4-bit count of the cycles in which its head could be admitted and the other
+channel's head was admitted instead. It clears when its own head is admitted. Bit 3 is set after
+the eighth loss and puts that head first in the arbiter, ahead of the urgency compare and the
+turn flop. The flag is a register and joins the select of the arbiter, which the urgency flops
+and the turn flop drive and which settles long before the eligibility terms arrive, so no gate
+is added in series in the loop. The count loads through one more 2:1 select after the admit
+terms, as the turn flop does. Both flags cannot be set at once, because a head's eighth loss is
+an admission of the other head, which clears the other count. A bound of 8 leaves the channel
+of higher urgency 8 admissions in 9 while both channels are full and admits a waiting head
+within 9 cycles, and bit 3 of a 4-bit count needs no compare.
 
 The AR and AW entry urgency flops are reloaded every cycle from the master's current urgency,
 and AxQOS is taken from the same flops. Because the slice entries never move, the flops stay out
@@ -234,7 +255,11 @@ the period only once the repair steps have sized and buffered it (placement tria
 A read from a reorder buffer takes three edges to reach the R output queue, the macro read, the
 register at the top of its corridor, and the queue. The north therefore tracks each master's
 reads in flight through those two stages. A next-in-order beat whose master still has a read in
-flight waits in the hold register and follows it, so it can never pass an earlier beat. A beat
+flight waits in the hold register and follows it, so it can never pass an earlier beat. Once
+that read has left, the held beat goes to the queue ahead of the corridor top, which belongs to
+another master. The arbiter refills the corridor top as soon as it moves, so with the corridor
+top first a held beat waited until every other buffer had drained (329 cycles in the testbench
+run ``test=starve``). A beat
 read from a buffer or held may take the last free queue slot ahead of a new arrival only when
 ``noc_rready`` was low at one of the two edges before, because an arrival accepted then carries
 no bound. A timed beat therefore always bypasses, and the ordering model checks that it is
@@ -244,8 +269,8 @@ Reorder buffers
 ~~~~~~~~~~~~~~~
 
 Each master has its own 64x256 buffer, addressed by line and beat (32 lines of two beats). The
-line of a read is the master's tail pointer at admission, and a master's count, which includes
-its writes, never exceeds 32, so lines never overflow. The macro holds data only. Each line's
+line of a read is the master's tail pointer at admission, and a master's read count never
+exceeds 32, so lines never overflow. The macro holds data only. Each line's
 NoC ID bits (4) and length (1) are written at admission, and each beat's RRESP (2 bits) with the
 beat, into flops beside the buffer::
 
@@ -257,6 +282,19 @@ is present, skips that master for the cycle. Once a master with a complete head 
 skipped twice in this way, or a beat read from a buffer or held has waited two cycles for a
 queue slot, the north asks for a one-cycle drop of ``sch_rready``. The request crosses south in
 one register, and no new request is made for six cycles after one.
+
+The drops bound how long a due read (defined in *Reedsport-QOS interface*, Read latency) waits.
+While other masters' in-order returns arrive at one beat per cycle, the R output queue stays
+full, and each beat from a buffer or the hold register needs the gap that a drop makes. The beat
+waits two cycles, the drop is requested, and the gap reaches the decision five cycles later, so
+one such beat leaves every 8 cycles. The arbiter grants one beat per master in turn, so at most
+one beat of each other master goes ahead of each of a due read's two beats::
+
+    wait <= 8 x 2 x N_MASTERS + 8 = 200 cycles at 12 masters
+
+The last 8 cycles cover the pipeline. A beat written to the master's own buffer in the cycle in
+which its turn comes makes the arbiter pass it over, which adds one turn, 8 x 2 x
+(``N_MASTERS`` - 1) = 176 cycles for each such beat.
 
 The banks of one corridor share a read merge. Each bank ANDs its read data with its select and
 ORs the result into the merge from the bank below, so the merge collects northward and is
@@ -325,7 +363,11 @@ write lengths per master, early W data and ``noc_bready`` held high. It opens ``
 from a count of writes whose last beat has not arrived, as an earlier RTL did, where the RTL now
 counts the beats that admitted writes still expect. With separate address
 readies and a B queue of 2 it also passed, in 1,814,339 states, but took 319 s, so it was cut
-to a B queue of 1.
+to a B queue of 1. It also keeps one count per master for reads and writes together, as the RTL
+did when it was checked. With a read and a write count per master, write limits of 1 and at most
+two write bursts in the NoC, it found no error in 2,420,000 states but had not finished after
+300 s on two threads, so the split counts rest on the testbench, whose scoreboard checks each
+count against the limit on every request, and on ``test=copy``.
 
 Four decisions came out of the models and of writing them.
 
@@ -344,15 +386,16 @@ Four decisions came out of the models and of writing them.
   master whose head beat is in its buffer would starve forever. A beat that waits two cycles for
   a queue slot therefore also asks for a drop of ``sch_rready``. Two masters cannot keep the
   queue full, so the model passes with this rule removed, and the rule rests on the argument for
-  12 masters and on the testbench run ``test=model,seed=5``, which drives the case and reports
-  ``bench_rob_starve_wait_max``.
+  12 masters (see Reorder buffers) and on the testbench run ``test=starve``, which keeps the
+  stream at one beat per cycle against complete lines of one and of eleven masters and against
+  a held beat, and checks the wait of every due read.
 - The register at the south after the tag read was removed, so that the bound holds behind a
   full skid (see Latency bound).
 
 A planted bug that lets a head beat bypass a read in flight from its buffer (the case of
 *Design review*, DR-2) is caught in 50,864 states. The main configuration of
-``return_path.m`` explores 485,652 states in 53 s and the drop configuration 1,586,740 states
-in 140 s, both without error. Planted bugs that never release the hold register, or that cut
+``return_path.m`` explores 477,096 states in 86 s and the drop configuration 1,189,916 states
+in 164 s, both without error and with two threads. Planted bugs that never release the hold register, or that cut
 the starvation bound to 4 cycles, are caught as well. A planted bug in which the retire lane
 takes the queue slot that a timed beat needs is not caught. It needs three beats in the queue, a
 waiting beat from a buffer and a timed arrival in one cycle, which two masters with two lines
@@ -378,6 +421,16 @@ the frame start that it selects (one of the four ``frame_start`` inputs) and com
 with the target pro-rated by the cycles since the window began, so a frame that has just started
 is not judged against a full window's target. The same pro-rating covers every master while its
 window fills after a reset or restart.
+
+Pro-rating ends once the window holds eight sub-windows. From the ninth close after a frame
+start on, a frame master's window slides like any other and is judged against the whole
+TARGET. TARGET is therefore a rate in beats per 2,048 cycles, not a total for the frame,
+and you derive it from the frame's size and period. An 8 MB frame at 60 Hz is 262,144 beats in
+15,625,000 cycles, or 34.4 beats a window, so TARGET is 34 at the register's resolution of one
+beat. The regulator keeps no frame total. A master that falls behind is raised while the
+shortfall lies in its window and not after, and a master on schedule sees an error near zero
+for the whole frame. The testbench run ``test=frame_total`` holds one master on schedule
+through frames of 32,768 cycles and checks that its error is zero at every close.
 
 Filter slot
 ~~~~~~~~~~~
@@ -456,17 +509,26 @@ twice the cells' 5%.
 Register port
 -------------
 
-All registers live in the core domain. The port's ``clk_reg`` side registers the pins, holds the
-command while an access is open, and raises a request level. The core sees the level through two
-flops, performs the access for one cycle outside core reset, copies the read data into a holding
-register and raises its acknowledge level. The ``clk_reg`` side sees the acknowledge through two
-flops and, when a synchronized copy of the core reset is low, takes the read data and raises
-``reg_ack``. The core's acknowledge follows the request level and is not reset, so an access that
-completed before a core reset is neither lost nor performed twice.
+All registers live in the core domain. The port's ``clk_reg`` side registers the pins, takes the
+command at the edge that first sees ``reg_req`` high and holds it while the access is open, and
+raises a request level. The core sees the level through two flops, performs the access for one
+cycle outside core reset, copies the read data into a holding register and raises its acknowledge
+level. The ``clk_reg`` side sees the acknowledge through two flops and, when a synchronized copy
+of the core reset is low, takes the read data and raises ``reg_ack``. The core's acknowledge
+follows the request level and is not reset, so an access that completed before a core reset is
+neither lost nor performed twice.
 
 Each crossing is a level into a two-flop synchronizer, or a bus held still while the level that
 qualifies it is high. The bus paths are bounded to 1000 ps, less than the two synchronizer
 stages that the qualifying level passes, and carry no hold check.
+
+A register reset drops the request level at the same edge at which it returns the port to idle,
+and the command can change one ``clk_reg`` edge later at the earliest, 10 ns on. The core sees the
+level fall within three of its edges, and an access that it started on the level reads the command
+one edge later, so at most four core edges (4.3 ns) after the reset. An access abandoned by the
+reset is therefore performed with its own command or not at all, and because the command is taken
+with the first sample of ``reg_req``, pins that a host in reset changes after dropping ``reg_req``
+never reach the core.
 
 Clocks
 ------
@@ -502,13 +564,19 @@ only be chosen coarsely, and hold repair covers a memory that stays behind the m
 Resets
 ------
 
-Each domain has an active-low reset pin, asserted asynchronously and released through a
-two-flop synchronizer (``rq_reset_sync``), which is the only place that uses a flop with an
-asynchronous clear. Every other register uses a synchronous reset from its domain's
-synchronizer, because no ASAP7 scan flop has an asynchronous reset. The memories have no reset.
+Each domain has an active-low reset pin, asserted asynchronously and released through a two-flop
+synchronizer (``rq_reset_sync``), which is the only place that uses a flop with an asynchronous
+clear. The synchronizer's output falls between clock edges, so it passes two plain flops of its
+own domain before it reaches any logic, and every other register takes a synchronous reset from
+the second of them, because no ASAP7 scan flop has an asynchronous reset. Assertion and release
+both leave a flop at a clock edge and reach every register through paths that setup and hold
+analysis covers, while recovery and removal checks apply to the four synchronizer flops alone.
+Without the two flops, a reset net with skew would reach some registers before an edge and others
+after it, and the register port could pass on a request level from one edge with a command from
+the next. The retiming delays assertion and release by two edges each. The memories have no reset.
 
 A core reset alone clears the request path, the tags, the reorder state, the regulators and the
-filter, and every register. The NoC and scheduler ready and valid outputs are low from the first
+filter, and every register. The NoC and scheduler ready and valid outputs are low from the third
 edge, and ``reg_ack`` is held low through the synchronized copy of the core reset. The system
 must reset the NoC and the scheduler with the core, since requests in flight are lost. A register
 reset alone returns the port's ``clk_reg`` side to idle and leaves the core running with its
@@ -536,15 +604,18 @@ Modes and scan
      - Every chain shifts, and each reset comes straight from its pin
 
 Every flop is a scan flop except the four reset synchronizer flops, which have an asynchronous
-clear that no ASAP7 scan flop offers, and which ``scan_mode`` bypasses. The RTL ties
-``scan_out`` low. The layout swaps each flop for its scan twin, keeping name, place and nets, and
-stitches the chains by location after detailed placement. The ``clk_core`` flops, the gated
-regulator flops and the 160 spare flops included, are ordered along a serpentine of bands four
-rows high and cut into 16 chains of 1,081 or 1,082 flops on the final layout, well within the 10% balance limit.
-Chain 16, on ``scan_in[16]`` and ``scan_out[16]``, holds the 76 flops of the register port's
-``clk_reg`` side. No chain mixes clocks, and a synchronizer's two stages stay next to each other,
-so no chain ends on a first stage. The SI pin of each flop takes the QN of the flop before it,
-so the data inverts at every flop of a chain.
+clear that no ASAP7 scan flop offers. The two retiming flops behind each synchronizer are scan
+flops on the chains of their clock, stitched as a synchronizer pair. ``scan_mode`` bypasses the
+synchronizer and its retiming flops together, so each reset follows its pin and stays released
+while the chains shift. The RTL ties ``scan_out`` low. The layout swaps each flop for its scan
+twin, keeping name, place and nets, and stitches the chains by location after detailed placement.
+The ``clk_core`` flops, the gated regulator flops and the 160 spare flops included, are ordered
+along a serpentine of bands four rows high and cut into 16 chains of 1,081 or 1,082 flops on the
+final layout, well within the 10% balance limit. Chain 16, on ``scan_in[16]`` and
+``scan_out[16]``, holds the 78 flops of the register port's ``clk_reg`` side and of the register
+reset's retiming. No chain mixes clocks, and a synchronizer's two stages stay next to each other,
+so no chain ends on a first stage. The SI pin of each flop takes the QN of the flop before it, so
+the data inverts at every flop of a chain.
 
 In shift mode every data port has 30% of the 10 ns shift period outside the block. In functional
 mode the ``clk_core`` scan ports take the NoC's budget and chain 16 the register port's.

@@ -73,7 +73,8 @@ set spare_regs_pattern {*u_regs*}
 
 # Scan
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_keep_plain {u_core_reset_sync.* u_reg_reset_sync.*}
+# Keep the synchronizer stages with an asynchronous clear plain, and put their retiming flops on the chains
+set scan_keep_plain {u_core_reset_sync.*_n_q* u_reg_reset_sync.*_n_q*}
 
 # Placement
 set place_density 0.60
@@ -95,7 +96,7 @@ set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLER
 
 # Timing reports
 set admit_loop_registers {
-    u_admit.below_limit_q* u_admit.count_q* u_admit.*credit*_q* u_admit.tag_* u_admit.ar_turn_q*
+    u_admit.below_limit_q* u_admit.count_q* u_admit.*credit*_q* u_admit.tag_* u_admit.ar_turn_q* u_admit.a*_losses_q*
     u_admit.rob_tail_q* u_admit.ar_issue_valid_q* u_admit.aw_issue_valid_q* u_admit.admit_valid_q*
     u_noc_slave.u_a*_slice.head_ptr_q* u_noc_slave.u_a*_slice.entry_valid_q*
     u_noc_slave.u_a*_slice.in_ready_q* u_noc_slave.u_a*_slice.tail_ptr_q*

@@ -325,6 +325,22 @@ def self_test():
     assert regulator.last["span"] == 156 and regulator.last["target_now"] == 19
     assert regulator.sums.beats == 4 and regulator.fill == 1
 
+    # Check that a frame far longer than a window, on schedule, keeps its error at zero
+    regulator = Regulator(1, 12)
+    paced = Settings(frame=1, target=256, gain_mult=1, urgency_base=4, urgency_shift=4,
+                     limit_base=16, limit_shift=4)
+    regulator.close(paced, Entry())
+    for index in range(1, 129):
+        if index == 40:
+            regulator.frame_start(regulator.close_phase - 32)
+            regulator.close(paced, Entry.from_traffic(2, 0, 10))
+        else:
+            regulator.close(paced, Entry.from_traffic(16, 0, 10))
+        assert regulator.last["error"] == 0 and regulator.integrator == 0
+        if index >= 48:
+            assert regulator.last["span"] == 2048 and regulator.last["target_now"] == 256
+    assert regulator.in_use(paced, 1) == (4, 16)
+
     # Check the static path and the order checker
     assert Regulator(5, 16).in_use(Settings(static_limit=0, static_urgency=3), 0) == (3, 1)
     admitted = [(1, 0x10, 2), (1, 0x11, 1), (2, 0x20, 1)]

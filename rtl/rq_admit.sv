@@ -102,6 +102,8 @@ module rq_admit
 
   localparam logic [CREDIT_W-1:0] CREDITS = CREDIT_W'(SOUTH_DEPTH);
   localparam int BEAT_COUNT_W = 11;
+  localparam int READ = 0;
+  localparam int WRITE = 1;
 
   // Bring credits and freed tags north
   logic             ar_credit_cross_q;
@@ -125,9 +127,10 @@ module rq_admit
     tag_free_cross_tag_q <= tag_free_tag;
   end
 
-  // Admission state
-  logic [COUNT_W-1:0]   count_q [N_MASTERS];
-  logic [N_MASTERS-1:0] below_limit_q;
+  // Admission state. Reads and writes of a master are counted apart, each
+  // against the master's limit, so that a write never waits for read data.
+  logic [COUNT_W-1:0]   count_q [2][N_MASTERS];
+  logic [N_MASTERS-1:0] below_limit_q [2];
   logic [LINE_W-1:0]    rob_tail_q [N_MASTERS];
   logic                 tag_available_q;
   logic                 ar_credit_available_q;
@@ -146,8 +149,8 @@ module rq_admit
   logic                 aw_below_limit;
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    assign ar_entry_below[i] = |(below_limit_q & ar_entry_onehot[N_MASTERS*i +: N_MASTERS]);
-    assign aw_entry_below[i] = |(below_limit_q & aw_entry_onehot[N_MASTERS*i +: N_MASTERS]);
+    assign ar_entry_below[i] = |(below_limit_q[READ] & ar_entry_onehot[N_MASTERS*i +: N_MASTERS]);
+    assign aw_entry_below[i] = |(below_limit_q[WRITE] & aw_entry_onehot[N_MASTERS*i +: N_MASTERS]);
   end
 
   assign ar_below_limit = ar_entry_below[ar_head_ptr];
@@ -162,12 +165,18 @@ module rq_admit
   assign ar_eligible = ar_head_valid & ar_below_limit & tag_available_q & ar_credit_available_q;
   assign aw_eligible = aw_head_valid & aw_below_limit & aw_credit_available_q;
 
-  // Pick one, higher urgency first, then alternate
-  logic ar_first;
-  logic admit_ar;
-  logic admit_aw;
+  // Pick one, higher urgency first, then alternate. A head that has lost
+  // eight times while eligible goes first, so that urgency can delay a
+  // channel but never stop it. Bit 3 of the loss count is that flag.
+  logic [3:0] ar_losses_q;
+  logic [3:0] aw_losses_q;
+  logic       ar_urgent;
+  logic       ar_first;
+  logic       admit_ar;
+  logic       admit_aw;
 
-  assign ar_first = (ar_head_urgency > aw_head_urgency) | ((ar_head_urgency == aw_head_urgency) & ar_turn_q);
+  assign ar_urgent = (ar_head_urgency > aw_head_urgency) | ((ar_head_urgency == aw_head_urgency) & ar_turn_q);
+  assign ar_first = ar_losses_q[3] | (~aw_losses_q[3] & ar_urgent);
   assign admit_ar = ar_eligible & (~aw_eligible | ar_first);
   assign admit_aw = aw_eligible & (~ar_eligible | ~ar_first);
 
@@ -184,40 +193,63 @@ module rq_admit
     end
   end
 
+  // Count each head's losses until it is admitted
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      ar_losses_q <= '0;
+      aw_losses_q <= '0;
+    end else begin
+      if (admit_ar) begin
+        ar_losses_q <= '0;
+      end else if (ar_eligible & admit_aw) begin
+        ar_losses_q <= ar_losses_q + 1'b1;
+      end
+      if (admit_aw) begin
+        aw_losses_q <= '0;
+      end else if (aw_eligible & admit_ar) begin
+        aw_losses_q <= aw_losses_q + 1'b1;
+      end
+    end
+  end
+
   // Update outstanding counts. Both outcomes of the compare are formed
   // from the decremented count before admission is known, so the loop
-  // ends in one mux per master.
-  logic [N_MASTERS-1:0] admitted;
+  // ends in one mux per master and direction.
+  logic [N_MASTERS-1:0] admitted [2];
 
-  assign admitted = ({N_MASTERS{admit_ar}} & ar_head_onehot) | ({N_MASTERS{admit_aw}} & aw_head_onehot);
+  assign admitted[READ] = {N_MASTERS{admit_ar}} & ar_head_onehot;
+  assign admitted[WRITE] = {N_MASTERS{admit_aw}} & aw_head_onehot;
 
   for (genvar m = 0; m < N_MASTERS; m++) begin : g_master
     logic [LIMIT_W-1:0] limit;
-    logic               retire_hit;
-    logic               done_hit;
-    logic [COUNT_W-1:0] count_base;
-    logic [COUNT_W-1:0] count_raised;
-    logic               below_if_admitted;
-    logic               below_if_idle;
+    logic [1:0]         released;
 
     assign limit = limit_flat[LIMIT_W*m +: LIMIT_W];
-    assign retire_hit = retire_valid & (retire_master == MASTER_W'(m));
-    assign done_hit = write_done_valid & (write_done_master == MASTER_W'(m));
-    assign count_base = count_q[m] - COUNT_W'(retire_hit) - COUNT_W'(done_hit);
-    assign count_raised = count_base + 1'b1;
-    assign below_if_admitted = count_raised < limit;
-    assign below_if_idle = count_base < limit;
+    assign released[READ] = retire_valid & (retire_master == MASTER_W'(m));
+    assign released[WRITE] = write_done_valid & (write_done_master == MASTER_W'(m));
 
-    always_ff @(posedge clk_core) begin
-      if (core_reset) begin
-        count_q[m] <= '0;
-        below_limit_q[m] <= 1'b1;
-      end else if (admitted[m]) begin
-        count_q[m] <= count_raised;
-        below_limit_q[m] <= below_if_admitted;
-      end else begin
-        count_q[m] <= count_base;
-        below_limit_q[m] <= below_if_idle;
+    for (genvar d = 0; d < 2; d++) begin : g_direction
+      logic [COUNT_W-1:0] count_base;
+      logic [COUNT_W-1:0] count_raised;
+      logic               below_if_admitted;
+      logic               below_if_idle;
+
+      assign count_base = count_q[d][m] - COUNT_W'(released[d]);
+      assign count_raised = count_base + 1'b1;
+      assign below_if_admitted = count_raised < limit;
+      assign below_if_idle = count_base < limit;
+
+      always_ff @(posedge clk_core) begin
+        if (core_reset) begin
+          count_q[d][m] <= '0;
+          below_limit_q[d][m] <= 1'b1;
+        end else if (admitted[d][m]) begin
+          count_q[d][m] <= count_raised;
+          below_limit_q[d][m] <= below_if_admitted;
+        end else begin
+          count_q[d][m] <= count_base;
+          below_limit_q[d][m] <= below_if_idle;
+        end
       end
     end
 

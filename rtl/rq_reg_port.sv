@@ -48,8 +48,11 @@ module rq_reg_port (
     end
   end
 
+  // Take the command at the edge that first sees reg_req, and hold it from then on. A host that
+  // is reset with the port drops reg_req and may change the other pins before the reset acts
+  // here, and those pins must never go out with the request level.
   always_ff @(posedge clk_reg) begin
-    if (state == IDLE) begin
+    if ((state == IDLE) && !request_q) begin
       write_q <= reg_we;
       address_q <= reg_addr;
       wdata_q <= reg_wdata;

@@ -162,7 +162,9 @@ module rq_return
     end
   end
 
-  // Choose the retire lane, corridor top before the hold register
+  // Choose the retire lane. A ready held beat goes before the corridor top,
+  // which the arbiter keeps refilled from other masters' buffers, so that the
+  // held beat never waits for them to drain.
   logic hold_ready;
   logic lane_ready;
   logic lane_go;
@@ -176,8 +178,8 @@ module rq_return
   assign hold_ready = hold_valid_q & ~busy[hold_master_q];
   assign lane_ready = t_valid_q | hold_ready;
   assign lane_go = lane_ready & ((kept <= 3'd1) | ((kept == 3'd2) & (~lookup_valid | rready_was_low)));
-  assign t_go = t_valid_q & lane_go;
-  assign hold_go = ~t_valid_q & hold_ready & lane_go;
+  assign t_go = t_valid_q & ~hold_ready & lane_go;
+  assign hold_go = hold_ready & lane_go;
 
   // Compare the arriving beat with every head
   logic [N_MASTERS-1:0] head_match;
@@ -215,7 +217,7 @@ module rq_return
   logic                 stage_free;
   logic                 granted;
 
-  assign stage_free = ~m_valid_q | ~t_valid_q | (fill <= 3'd1);
+  assign stage_free = ~m_valid_q | ~t_valid_q | ((fill <= 3'd1) & ~hold_ready);
 
   always_comb begin
     for (int m = 0; m < N_MASTERS; m++) begin
@@ -349,7 +351,7 @@ module rq_return
   assign top_data = (t_corridor_q == 2'd0) ? corridor_top_q[0] : (t_corridor_q == 2'd1) ? corridor_top_q[1] : corridor_top_q[2];
   assign held = '{hold_master_q, hold_id_q, hold_resp_q, hold_last_q, hold_data_q};
   assign arrival = '{lookup_master, lookup_id, lookup_resp, lookup_last, lookup_data};
-  assign lane = t_valid_q ? '{t_master_q, t_id_q, t_resp_q, t_last_q, top_data} : held;
+  assign lane = hold_ready ? held : '{t_master_q, t_id_q, t_resp_q, t_last_q, top_data};
 
   // Append the lane, then the bypass beat, to the skid
   logic [1:0] pushes;

@@ -354,6 +354,8 @@ module rq_tb;
   bit tag_busy [TAGS];
   int outstanding [16];
   int outstanding_max [16];
+  int outstanding_dir [2][16];
+  int outstanding_dir_max [2][16];
   int limit_bound [16];
   int limit_pending [16];
   int static_limit [16];
@@ -413,6 +415,12 @@ module rq_tb;
   bit held_master [16];
   longint count_late_returns = 0;
 
+  // Copy master: its read beats fill a buffer that its own W beats drain
+  localparam int COPY_BUFFER_BEATS = 32;
+  int copy_master = -1;
+  int copy_buffer_beats = 0;
+  int copy_lines_in = 0;
+
   // Frame starts to drive, by the cycle whose edge samples them
   longint frame_cycle [$];
   int frame_line [$];
@@ -443,6 +451,24 @@ module rq_tb;
   bit stall_bound_checked = 1'b0;
   longint sch_rready_low_run = 0;
   bit sch_rready_seen_high = 1'b0;
+
+  // Due lines: the head read of a master with every beat returned
+  localparam int DUE_WAIT_BOUND = 8 * 2 * MASTERS + 8;
+  localparam int DUE_WAIT_PER_BEAT = 8 * 2 * (MASTERS - 1);
+  int due_read [16] = '{default: -1};
+  longint due_cycle [16];
+  longint due_low_count [16];
+  longint due_own_beats [16];
+  longint own_beats [16];
+  int due_wait_max = 0;
+  int due_wait_free_max = 0;
+  longint count_due_checks = 0;
+
+  // Line contents at the scheduler, counted in writes served
+  bit line_order_kept = 1'b1;
+  int line_version [longint];
+  int read_version [READS_MAX];
+  int seen_version [longint];
 
   // Clocks
   initial begin
@@ -573,20 +599,33 @@ module rq_tb;
     return urgency_value[master][urgency_value[master].size() - 1];
   endfunction
 
-  // Outstanding count against the limit
-  function automatic void count_up(int master);
+  // Outstanding counts against the limit, reads and writes each on their own
+  function automatic void count_up(int master, bit write);
     outstanding[master]++;
+    outstanding_dir[write][master]++;
     count_limit_checks++;
     if (outstanding[master] > outstanding_max[master])
       outstanding_max[master] = outstanding[master];
-    if (outstanding[master] > limit_bound[master])
-      fail($sformatf("master %0d has %0d lines outstanding at the ports, limit %0d", master, outstanding[master], limit_bound[master]));
+    if (outstanding_dir[write][master] > outstanding_dir_max[write][master])
+      outstanding_dir_max[write][master] = outstanding_dir[write][master];
+    if (outstanding_dir[write][master] > limit_bound[master])
+      fail($sformatf("master %0d has %0d %s outstanding at the ports, limit %0d", master, outstanding_dir[write][master],
+                     write ? "writes" : "reads", limit_bound[master]));
   endfunction
 
-  function automatic void count_down(int master);
+  function automatic void count_down(int master, bit write);
     outstanding[master]--;
-    if (outstanding[master] < 0)
-      fail($sformatf("master %0d completed more than it issued", master));
+    outstanding_dir[write][master]--;
+    if (outstanding_dir[write][master] < 0)
+      fail($sformatf("master %0d completed more %s than it issued", master, write ? "writes" : "reads"));
+  endfunction
+
+  // The copy master takes read beats only while its buffer has room. It
+  // never refuses another master's beat, which the NoC would take.
+  function automatic bit copy_rready();
+    if (copy_buffer_beats < COPY_BUFFER_BEATS)
+      return 1'b1;
+    return noc_rvalid === 1'b1 && !noc_rready && int'(noc_rid[7:4]) != copy_master;
   endfunction
 
   // A lower limit binds once nothing admitted under the old one is left
@@ -630,6 +669,8 @@ module rq_tb;
     for (int m = 0; m < 16; m++) begin
       read_order[m].delete();
       outstanding[m] = 0;
+      outstanding_dir[0][m] = 0;
+      outstanding_dir[1][m] = 0;
       last_untimed_delivery[m] = 0;
       held_master[m] = 1'b0;
     end
@@ -710,6 +751,44 @@ module rq_tb;
     return 1'b0;
   endfunction
 
+  // Start the wait of a head read once every beat is returned
+  function automatic void mark_due(int master, int index, bit counted);
+    if (reads[index].returned <= reads[index].len)
+      return;
+    due_read[master] = index;
+    due_cycle[master] = cycle;
+    due_low_count[master] = rready_low_count - (noc_rready ? 0 : 1);
+    due_own_beats[master] = own_beats[master] - (counted ? 1 : 0);
+  endfunction
+
+  // Bound the wait of a due read, counting only waits with noc_rready high throughout
+  function automatic void check_due(int master, int index);
+    int waited;
+    longint beats;
+    if (due_read[master] != index || rready_low_count != due_low_count[master])
+      return;
+    waited = int'(cycle - due_cycle[master]);
+    beats = own_beats[master] - due_own_beats[master];
+    count_due_checks++;
+    if (waited > due_wait_max)
+      due_wait_max = waited;
+    if (beats == 0 && waited > due_wait_free_max)
+      due_wait_free_max = waited;
+    if (waited > DUE_WAIT_BOUND + DUE_WAIT_PER_BEAT * beats)
+      fail($sformatf("read %0d of master %0d waited %0d cycles for delivery after its last beat returned, with %0d later beats of its master returned meanwhile",
+                     index, master, waited, beats));
+  endfunction
+
+  // Reads of one line by one master see the line's writes in admission order
+  function automatic void check_line_order(int index);
+    longint key;
+    key = {reads[index].master[3:0], reads[index].addr[35:6]};
+    if (seen_version.exists(key) && read_version[index] < seen_version[key])
+      fail($sformatf("read %0d of master %0d: line %09h holds %0d writes, an earlier read of the line saw %0d",
+                     index, reads[index].master, reads[index].addr, read_version[index], seen_version[key]));
+    seen_version[key] = read_version[index];
+  endfunction
+
   // Delivered read beat
   task automatic take_noc_r();
     int master;
@@ -740,6 +819,13 @@ module rq_tb;
       fail($sformatf("read %0d beat %0d: RLAST %0d", index, beat, noc_rlast));
     reads[index].t_del[beat] = cycle;
     reads[index].delivered++;
+    if (master == copy_master) begin
+      copy_buffer_beats++;
+      if (copy_buffer_beats > COPY_BUFFER_BEATS)
+        fail($sformatf("master %0d took a read beat with its buffer full", master));
+      if (reads[index].delivered > reads[index].len)
+        copy_lines_in++;
+    end
 
     // Latency of a next-in-order beat
     timed = 1'b0;
@@ -764,10 +850,16 @@ module rq_tb;
     if (!timed)
       last_untimed_delivery[master] = cycle;
 
+    if (beat == 0)
+      check_line_order(index);
+
     if (reads[index].delivered > reads[index].len) begin
+      check_due(master, index);
       void'(read_order[master].pop_front());
-      count_down(master);
+      count_down(master, 1'b0);
       read_closed++;
+      if (read_order[master].size() > 0)
+        mark_due(master, read_order[master][0], 1'b0);
     end
   endtask
 
@@ -820,7 +912,7 @@ module rq_tb;
     else
       reads[index].ready = cycle + longint'(rnd_range(r_latency_min, r_latency_max));
     sched_reads.push_back(index);
-    count_up(master);
+    count_up(master, 1'b0);
   endtask
 
   // Write request at the scheduler
@@ -844,7 +936,7 @@ module rq_tb;
     writes[index].t_sch = cycle;
     writes[index].qos = sch_awqos;
     sched_writes.push_back(index);
-    count_up(master);
+    count_up(master, 1'b1);
   endtask
 
   // Write beat at the scheduler
@@ -885,6 +977,9 @@ module rq_tb;
     reads[index].next_in_order[beat] = is_next_in_order(index, beat);
     reads[index].clear[beat] = read_order[reads[index].master].size() > 0 && read_order[reads[index].master][0] == index
                                && reads[index].delivered == beat;
+    own_beats[reads[index].master]++;
+    if (read_order[reads[index].master].size() > 0 && read_order[reads[index].master][0] == index)
+      mark_due(reads[index].master, index, 1'b1);
     if (beat == reads[index].len) begin
       tag_busy[reads[index].tag] = 1'b0;
       for (int k = 0; k < sched_reads.size(); k++)
@@ -925,14 +1020,30 @@ module rq_tb;
     return best;
   endfunction
 
+  // Oldest read of a line at the scheduler whose data is not yet served
+  function automatic int oldest_of_line(int index);
+    int other;
+    for (int k = 0; k < sched_reads.size(); k++) begin
+      other = sched_reads[k];
+      if (other == index)
+        return index;
+      if (reads[other].returned == 0 && reads[other].addr[35:6] == reads[index].addr[35:6])
+        return other;
+    end
+    return index;
+  endfunction
+
   // Next read beat from the scheduler
   task automatic pick_sch_r();
     int candidates [$];
     int index;
     int entry;
+    int older;
     bit idle;
+    bit directed;
     index = -1;
     idle = 1'b0;
+    directed = 1'b0;
 
     // Directed returns first, with their gaps
     if (directed_returns.size() > 0) begin
@@ -944,6 +1055,7 @@ module rq_tb;
         idle = r_mode == R_DIRECTED;
       end else if (reads[entry / 2].t_sch >= 0 && reads[entry / 2].returned == entry % 2) begin
         index = entry / 2;
+        directed = 1'b1;
         void'(directed_returns.pop_front());
       end
     end
@@ -975,6 +1087,33 @@ module rq_tb;
     if (index < 0) begin
       sch_rvalid <= 1'b0;
       return;
+    end
+
+    // Serve the reads of one line in the order they reached the scheduler. A directed
+    // return of a later read brings the older read's beats to the front of the list.
+    if (line_order_kept && reads[index].returned == 0) begin
+      older = oldest_of_line(index);
+      if (older != index) begin
+        if (directed) begin
+          directed_returns.push_front(2 * index);
+          for (int k = directed_returns.size() - 1; k >= 0; k--)
+            if (directed_returns[k] >= 0 && directed_returns[k] / 2 == older)
+              directed_returns.delete(k);
+          for (int b = reads[older].len; b >= 1; b--)
+            directed_returns.push_front(2 * older + b);
+        end
+        if (r_stick == index)
+          r_stick = older;
+        index = older;
+      end
+    end
+
+    // Take the line's data when its first beat is served
+    if (reads[index].returned == 0) begin
+      older = oldest_of_line(index);
+      if (older != index)
+        fail($sformatf("scheduler model served read %0d of line %09h before read %0d, which reached it first", index, reads[index].addr, older));
+      read_version[index] = line_version.exists(reads[index].addr[35:6]) ? line_version[reads[index].addr[35:6]] : 0;
     end
     r_busy = 1'b1;
     r_current = index;
@@ -1024,6 +1163,10 @@ module rq_tb;
     end
     index = sched_writes[position];
     sched_writes.delete(position);
+    if (line_version.exists(writes[index].addr[35:6]))
+      line_version[writes[index].addr[35:6]]++;
+    else
+      line_version[writes[index].addr[35:6]] = 1;
     b_busy = 1'b1;
     b_current = index;
     writes[index].resp = chance(b_error_pct) ? (chance(50) ? 2'b10 : 2'b11) : 2'b00;
@@ -1063,7 +1206,7 @@ module rq_tb;
 
     if (!rst_core_n) begin
       core_reset_cycles++;
-      if (core_reset_cycles >= 3)
+      if (core_reset_cycles >= 4)
         check_reset_outputs();
     end else begin
       core_reset_cycles = 0;
@@ -1122,7 +1265,7 @@ module rq_tb;
       if (b_busy && sch_bvalid && sch_bready === 1'b1) begin
         count_sch_b++;
         b_expected.push_back({writes[b_current].id, writes[b_current].resp});
-        count_down(writes[b_current].master);
+        count_down(writes[b_current].master, 1'b1);
         b_busy = 1'b0;
       end
       if (!b_busy)
@@ -1174,6 +1317,8 @@ module rq_tb;
       // NoC write data, in AW order and offered before the AW is taken
       if (w_busy && noc_wvalid && noc_wready === 1'b1) begin
         count_noc_w++;
+        if (writes[w_pending[0]].master == copy_master)
+          copy_buffer_beats--;
         if (writes[w_pending[0]].t_noc < 0 || writes[w_pending[0]].t_noc >= cycle)
           fail($sformatf("write %0d: W beat accepted before its AW was admitted", w_pending[0]));
         w_accepted.push_back(2 * w_pending[0] + w_beat);
@@ -1208,7 +1353,9 @@ module rq_tb;
       frame_start <= frame_next;
 
       // Ready of the NoC sinks and the scheduler
-      if (rready_drop_min > 0) begin
+      if (copy_master >= 0) begin
+        noc_rready <= copy_rready();
+      end else if (rready_drop_min > 0) begin
         if (rready_drop_next == NEVER)
           rready_drop_next = cycle + longint'(rnd_range(rready_drop_min, rready_drop_max));
         noc_rready <= (cycle != rready_drop_next);
@@ -1335,6 +1482,7 @@ module rq_tb;
     b_latency_min = 2;
     b_latency_max = 2;
     b_error_pct = 0;
+    copy_master = -1;
   endtask
 
   // Resets
@@ -1344,7 +1492,7 @@ module rq_tb;
     flush_models();
     wait_cycles(cycles);
     rst_core_n = 1'b1;
-    phase0_cycle = cycle + 2;
+    phase0_cycle = cycle + 4;
     urgency_reset(cycle);
     reset_limits();
   endtask
@@ -1356,20 +1504,31 @@ module rq_tb;
     for (int m = 0; m < 16; m++) begin
       outstanding[m] = 0;
       outstanding_max[m] = 0;
+      for (int write = 0; write < 2; write++) begin
+        outstanding_dir[write][m] = 0;
+        outstanding_dir_max[write][m] = 0;
+      end
       last_untimed_delivery[m] = 0;
       held_master[m] = 1'b0;
     end
     for (int t = 0; t < TAGS; t++)
       tag_busy[t] = 1'b0;
+    // Let both pins fall after time zero, so that the synchronizers see the clear
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    #0.2;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     wait_cycles(20);
     rst_core_n = 1'b1;
-    phase0_cycle = cycle + 2;
-    #1.3;
-    rst_reg_n = 1'b1;
+    phase0_cycle = cycle + 4;
     core_live_cycle = cycle + 8;
     urgency_reset(cycle);
+
+    // Hold the register reset over four clk_reg edges, because the retimed reset acts at the third
+    wait (reg_reset_edges >= 4);
+    #1.3;
+    rst_reg_n = 1'b1;
     wait_cycles(16);
   endtask
 
@@ -1414,6 +1573,8 @@ module rq_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
+    if ($test$plusargs("break_line_order"))
+      line_order_kept = 1'b0;
     rand_state = rand_state ^ (seed * 64'hD134_2543_DE82_EF95);
     void'(rnd());
     note($sformatf("test %s, seed %0d, core period %0.5f ns", test_name, seed, period_ns));

@@ -365,17 +365,18 @@
     b_mode = B_INORDER;
     wait_idle(600, "limit 2");
 
-    phase("limits: master 2 at limit 32 with reads and writes together");
+    phase("limits: master 2 at limit 32 on reads and on writes at once");
     r_mode = R_HOLD;
     b_mode = B_HOLD;
     read_first = read_total;
-    for (int k = 0; k < 30; k++)
+    for (int k = 0; k < 34; k++)
       void'(new_read(2, 1));
     write_first = write_total;
-    for (int k = 0; k < 6; k++)
+    for (int k = 0; k < 34; k++)
       void'(new_write(2, 0));
     wait_cycles(250);
-    expect_count("master 2 outstanding, limit 32", outstanding[2], 32);
+    expect_count("master 2 reads outstanding, limit 32", outstanding_dir[0][2], 32);
+    expect_count("master 2 writes outstanding, limit 32", outstanding_dir[1][2], 32);
     r_mode = R_INORDER;
     b_mode = B_INORDER;
     wait_idle(1200, "limit 32");
@@ -586,7 +587,7 @@
     read_index = new_read(1, 1);
     write_index = new_write(1, 1);
     rst_core_n = 1'b1;
-    phase0_cycle = cycle + 2;
+    phase0_cycle = cycle + 4;
     urgency_reset(cycle);
     reset_limits();
     waited = 0;
@@ -699,6 +700,100 @@
     scan_mode = 1'b0;
     core_reset_pulse(10);
     wait_cycles(20);
+  endtask
+
+  // Register reset during a write of master 7's GAIN. The host is reset with the block. It drops
+  // reg_req at once and, with its own reset not yet complete, keeps reg_we high while part of the
+  // address and data is already cleared, so that a wrong write lands on master 3's GAIN.
+  localparam logic [31:0] WRITE_OLD = 32'h0000_0301;
+  localparam logic [31:0] WRITE_INTENDED = 32'h0000_0C0E;
+  localparam logic [31:0] WRITE_SENTINEL = 32'h0000_0506;
+  localparam logic [9:0] WRITE_ADDRESS_CLEARED = 10'h040;
+  localparam logic [31:0] WRITE_DATA_CLEARED = 32'h0000_000E;
+
+  task automatic start_gain_write();
+    @(posedge clk_reg);
+    #0.7;
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = master_reg(7, K_GAIN);
+    reg_wdata = WRITE_INTENDED;
+  endtask
+
+  task automatic host_reset();
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    reg_addr = reg_addr & ~WRITE_ADDRESS_CLEARED;
+    reg_wdata = reg_wdata & ~WRITE_DATA_CLEARED;
+  endtask
+
+  task automatic host_release();
+    repeat (6) @(posedge clk_reg);
+    #0.1;
+    if (reg_ack !== 1'b0)
+      fail("reg_ack is not low in register reset");
+    #0.8;
+    rst_reg_n = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  endtask
+
+  task automatic check_gains(logic [31:0] previous, logic [31:0] sentinel, string what, inout int completed);
+    logic [31:0] data;
+    reg_read(master_reg(7, K_GAIN), data);
+    if (data !== previous && data !== WRITE_INTENDED)
+      fail($sformatf("%s: master 7 GAIN %08h, expected %08h or the intended %08h", what, data, previous, WRITE_INTENDED));
+    if (data === WRITE_INTENDED)
+      completed++;
+    reg_expect(master_reg(3, K_GAIN), '1, sentinel, $sformatf("%s: master 3 GAIN", what));
+  endtask
+
+  task automatic test_reset_write();
+    int completed;
+    string what;
+
+    phase("reset_write: register reset 1 to 6 edges after the request");
+    completed = 0;
+    for (int edges = 1; edges <= 6; edges++) begin
+      reg_write(master_reg(7, K_GAIN), WRITE_OLD);
+      reg_write(master_reg(3, K_GAIN), WRITE_SENTINEL);
+      start_gain_write();
+      repeat (edges) @(posedge clk_reg);
+      #0.7;
+      host_reset();
+      host_release();
+      what = $sformatf("register reset %0d edges after the request", edges);
+      check_gains(WRITE_OLD, WRITE_SENTINEL, what, completed);
+    end
+    note($sformatf("intended write performed in %0d of 6 register resets", completed));
+
+    // The core leaves reset while the register side enters it, so that the core may start the
+    // held write as late as it can still see the request
+    phase("reset_write: register reset while the core leaves reset with the write waiting");
+    completed = 0;
+    for (int offset = 0; offset < 36; offset++) begin
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      flush_models();
+      start_gain_write();
+      repeat (4) @(posedge clk_reg);
+      #0.7;
+      host_reset();
+      fork
+        begin
+          wait_cycles(offset);
+          rst_core_n = 1'b1;
+          phase0_cycle = cycle + 4;
+          urgency_reset(cycle);
+          reset_limits();
+        end
+        host_release();
+      join
+      what = $sformatf("core released %0d cycles after the register reset", offset);
+      check_gains(32'h0, 32'h0, what, completed);
+    end
+    note($sformatf("intended write performed in %0d of 36 core releases", completed));
   endtask
 
   // DR-5: urgency changes while the request waits at the head
@@ -1186,6 +1281,133 @@
     reg_write(master_reg(2, K_MODE), 32'h0);
   endtask
 
+  // Frames far longer than a window, with traffic exactly on schedule
+  localparam int FRAME_MASTER = 1;
+  localparam int FRAME_ROUNDS = 128;
+  localparam int FRAME_COUNT = 3;
+  localparam int FRAME_TARGET = 256;
+  localparam int FRAME_PERIOD = 16;
+  localparam int FRAME_OFFSET = 224;
+  bit on_schedule = 1'b0;
+
+  task automatic issue_on_schedule();
+    longint at;
+    at = cycle + 1;
+    while (on_schedule && !finished) begin
+      wait_until(at);
+      void'(new_read(FRAME_MASTER, 1));
+      at += FRAME_PERIOD;
+    end
+  endtask
+
+  function automatic int frame_total(longint from, longint ending);
+    int beats;
+    beats = 0;
+    for (int k = 0; k < read_total; k++)
+      if (reads[k].master == FRAME_MASTER && reads[k].t_noc >= from && reads[k].t_noc < ending)
+        beats += reads[k].len + 1;
+    return beats;
+  endfunction
+
+  // Read the error, urgency and limit after every close of the frame master
+  task automatic check_frame_closes(longint round0, int rounds, longint frames [$]);
+    logic [31:0] data;
+    longint closing;
+    longint window_start;
+    int fill_before;
+    int integrator;
+    int previous;
+    int error;
+    int error_max;
+    previous = 0;
+    error_max = 0;
+    for (int r = 1; r <= rounds && !finished; r++) begin
+      closing = round0 + 256 * r + SLOT * FRAME_MASTER;
+
+      // Find the fill before this close, from the restart or the last frame start
+      window_start = round0 + SLOT * FRAME_MASTER;
+      foreach (frames[k])
+        if (frames[k] < closing)
+          window_start = frames[k];
+      fill_before = int'((closing - window_start - 1) / 256);
+      if (fill_before > 8)
+        fill_before = 8;
+
+      // Take the error from the integrator, which gains it whole at a gain of 1
+      wait_until(closing + 16);
+      reg_read(master_reg(FRAME_MASTER, K_INTEGRATOR), data);
+      integrator = int'(data);
+      error = integrator - previous;
+      previous = integrator;
+      if ((error < 0 ? -error : error) > error_max)
+        error_max = error < 0 ? -error : error;
+      if (error != 0)
+        fail($sformatf("round %0d: error %0d on schedule with %0d sub-windows in the window, expected 0", r, error, fill_before));
+
+      // Check the urgency and limit in use, or the window sum, on alternate rounds
+      if (r % 2 == 0) begin
+        reg_read(master_reg(FRAME_MASTER, K_OUTPUT), data);
+        if (data != 32'h1004_1004)
+          fail($sformatf("round %0d: OUTPUT %08h on schedule, expected urgency 4 and limit 16, not held or saturated", r, data));
+      end else begin
+        reg_read(master_reg(FRAME_MASTER, K_WINDOW_BEATS), data);
+        if (fill_before == 8 && (data[12:0] != 13'(FRAME_TARGET) || data[19:16] != 4'd8))
+          fail($sformatf("round %0d: WINDOW_BEATS %08h on schedule, expected %0d beats and fill 8", r, data, FRAME_TARGET));
+
+        // Show the window sum beside the frame total in mid-frame
+        if (closing - window_start > 128 * FRAME_ROUNDS && closing - window_start <= 128 * FRAME_ROUNDS + 512)
+          note($sformatf("mid-frame, round %0d: window sum %0d beats, frame total %0d beats, error %0d, integrator %0d",
+                         r, data[12:0], frame_total(window_start, closing), error, integrator));
+      end
+    end
+    note($sformatf("frame_total: largest error %0d beats over %0d closes, integrator ends at %0d", error_max, rounds, previous));
+  endtask
+
+  task automatic test_frame_total();
+    longint round0;
+    longint first;
+    longint frames [$];
+    int rounds;
+
+    phase("frame_total: master 1 frame-aligned, target 256 beats a window, gain 1");
+    urgency_reset(cycle, -1);
+    reg_write(master_reg(FRAME_MASTER, K_MODE), 32'h0000_0001);
+    reg_write(master_reg(FRAME_MASTER, K_TARGET), 32'(FRAME_TARGET));
+    reg_write(master_reg(FRAME_MASTER, K_GAIN), 32'h0000_0001);
+    reg_write(master_reg(FRAME_MASTER, K_QUANT), 32'h0410_0404);
+
+    // Start the traffic ahead of the restart, so that every window sees it
+    on_schedule = 1'b1;
+    fork
+      issue_on_schedule();
+    join_none
+
+    // Arm the restart early in a round, as the vector runs do
+    while (phase_of(cycle) < 40 || phase_of(cycle) > 60)
+      @(negedge clk_core);
+    round0 = phase0_cycle + 256 * (round_of(cycle) + 1);
+    reg_write(REG_CONTROL, 32'h0000_0003);
+    if (cycle >= round0 - 56)
+      fail("restart write reached the core too late in its round");
+
+    // Place frame starts 32 cycles before a close of the master, FRAME_ROUNDS rounds apart.
+    // The first sub-window of a frame then spans two request periods exactly.
+    first = round0 + 256 * 2 + SLOT * FRAME_MASTER + FRAME_OFFSET;
+    for (int k = 0; k < FRAME_COUNT; k++) begin
+      frames.push_back(first + 256 * FRAME_ROUNDS * k);
+      frame_cycle.push_back(first + 256 * FRAME_ROUNDS * k);
+      frame_line.push_back(0);
+    end
+    rounds = 2 + FRAME_ROUNDS * (FRAME_COUNT - 1) + 12;
+    phase($sformatf("frame_total: one two-beat read every %0d cycles, %0d frames of %0d cycles", FRAME_PERIOD, FRAME_COUNT, 256 * FRAME_ROUNDS));
+
+    check_frame_closes(round0, rounds, frames);
+    on_schedule = 1'b0;
+    frame_cycle.delete();
+    frame_line.delete();
+    wait_idle(500, "frame_total drain");
+  endtask
+
   // Counterexamples of the ordering models
   task automatic wait_returned(int index, int beat, int limit, string what);
     int waited;
@@ -1303,25 +1525,483 @@
       fail($sformatf("head line in the ROB waited %0d cycles behind in-order traffic", wait_max));
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  // In-order returns of other masters at one beat per cycle
+  task automatic stream_on(int low, int high);
+    gen_mode = GEN_RANDOM;
+    gen_low_master = low;
+    gen_high_master = high;
+    gen_read_pct = 100;
+    gen_len_two_pct = 100;
+    r_mode = R_INORDER;
+    r_latency_min = 2;
+    r_latency_max = 2;
+  endtask
+
+  // Report the stream's rate; every cycle with sch_rready high must carry a beat
+  task automatic check_stream(longint start, longint beats, longint drops, string what);
+    longint window;
+    longint taken;
+    window = cycle - start;
+    taken = count_sch_r - beats;
+    note($sformatf("%s: %0d beats on sch_r in %0d cycles, %0d sch_rready drops", what, taken, window, count_rready_drops - drops));
+    if (taken + 2 * (count_rready_drops - drops) + 2 < window)
+      fail($sformatf("%s: the stream ran below one beat per cycle", what));
+  endtask
+
+  // Complete head lines in the buffers while other masters return in order
+  task automatic test_starve();
+    int line [8];
+    int lines [16][3];
+    longint base;
+    longint start;
+    longint beats;
+    longint drops;
+    longint ready;
+    int head;
+    int wait_max;
+
+    // Display's line 1 returns first, then line 0 bypasses and leaves line 1 complete at the head
+    phase("starve: display line 1 complete at the head against ten masters in order");
+    profile_quiet();
+    held_master[1] = 1'b1;
+    wait_max = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      base = count_sch_ar;
+      line[0] = new_read(1, 1);
+      line[1] = new_read(1, 1);
+      wait_sch_reads(base + 2, 100, "display reads");
+      stream_on(2, MASTERS - 1);
+      wait_cycles(40);
+      start = cycle;
+      beats = count_sch_r;
+      drops = count_rready_drops;
+      directed_returns.push_back(2 * line[1]);
+      directed_returns.push_back(2 * line[1] + 1);
+      if (trial > 0)
+        directed_returns.push_back(-trial);
+      directed_returns.push_back(2 * line[0]);
+      directed_returns.push_back(2 * line[0] + 1);
+      wait_cycles(100);
+      check_stream(start, beats, drops, "display stream");
+      gen_mode = GEN_OFF;
+      wait_idle(2000, "display line");
+      head = int'(reads[line[1]].t_del[1] - reads[line[0]].t_del[1]);
+      note($sformatf("trial %0d: line 1 delivered %0d cycles after line 0", trial, head));
+      if (head > wait_max)
+        wait_max = head;
+    end
+    $display("FIGURE starve_display_wait_max %0d", wait_max);
+
+    // Seven complete lines queue behind line 0, so the skid cannot take them all
+    phase("starve: display lines 1 to 7 complete behind line 0 against ten masters in order");
+    base = count_sch_ar;
+    for (int k = 0; k < 8; k++)
+      line[k] = new_read(1, 1);
+    wait_sch_reads(base + 8, 100, "display reads");
+    stream_on(2, MASTERS - 1);
+    for (int k = 1; k < 8; k++) begin
+      directed_returns.push_back(2 * line[k]);
+      directed_returns.push_back(2 * line[k] + 1);
+    end
+    wait_cycles(40);
+    start = cycle;
+    beats = count_sch_r;
+    drops = count_rready_drops;
+    directed_returns.push_back(2 * line[0]);
+    directed_returns.push_back(2 * line[0] + 1);
+    wait_cycles(200);
+    check_stream(start, beats, drops, "display stream");
+    gen_mode = GEN_OFF;
+    wait_idle(2000, "display lines");
+    wait_max = 0;
+    for (int k = 1; k < 8; k++) begin
+      head = int'(reads[line[k]].t_del[1] - reads[line[k - 1]].t_del[1]);
+      if (head > wait_max)
+        wait_max = head;
+    end
+    note($sformatf("lines 1 to 7 delivered from %0d to %0d after line 0", reads[line[1]].t_del[1] - reads[line[0]].t_del[1],
+                   reads[line[7]].t_del[1] - reads[line[0]].t_del[1]));
+    $display("FIGURE starve_display_line_wait_max %0d", wait_max);
+    held_master[1] = 1'b0;
+
+    // Every master but one holds two complete lines while master 0 alone returns in order
+    phase("starve: eleven masters with two complete lines each against master 0 in order");
+    base = count_sch_ar;
+    for (int m = 1; m < MASTERS; m++) begin
+      held_master[m] = 1'b1;
+      for (int k = 0; k < 3; k++)
+        lines[m][k] = new_read(m, 1);
+    end
+    wait_sch_reads(base + 3 * (MASTERS - 1), 200, "buffer reads");
+    for (int m = 1; m < MASTERS; m++)
+      for (int k = 1; k < 3; k++) begin
+        directed_returns.push_back(2 * lines[m][k]);
+        directed_returns.push_back(2 * lines[m][k] + 1);
+      end
+    stream_on(0, 0);
+    wait_cycles(80);
+    start = cycle;
+    beats = count_sch_r;
+    drops = count_rready_drops;
+    for (int m = 1; m < MASTERS; m++) begin
+      directed_returns.push_back(2 * lines[m][0]);
+      directed_returns.push_back(2 * lines[m][0] + 1);
+    end
+    wait_cycles(600);
+    check_stream(start, beats, drops, "master 0 stream");
+    gen_mode = GEN_OFF;
+    wait_idle(2000, "eleven masters");
+    wait_max = 0;
+    for (int m = 1; m < MASTERS; m++) begin
+      held_master[m] = 1'b0;
+      for (int k = 1; k < 3; k++) begin
+        ready = reads[lines[m][k - 1]].t_del[1];
+        head = int'(reads[lines[m][k]].t_del[1] - ready);
+        if (head > wait_max)
+          wait_max = head;
+      end
+    end
+    $display("FIGURE starve_masters_wait_max %0d", wait_max);
+
+    // Display's one-beat lines 1 and 2 fill the skid, line 3 waits for a slot, and line 4 returns
+    // while line 3 is in flight, so it is held. Ten masters' complete lines then compete for the slots.
+    phase("starve: display line held behind its own buffer read while ten masters' lines compete");
+    wait_max = 0;
+    for (int gap = 0; gap < 8; gap++) begin
+      base = count_sch_ar;
+      for (int m = 2; m < MASTERS; m++) begin
+        held_master[m] = 1'b1;
+        for (int k = 0; k < 3; k++)
+          lines[m][k] = new_read(m, 1);
+      end
+      for (int k = 0; k < 5; k++)
+        line[k] = new_read(1, 0);
+      held_master[1] = 1'b1;
+      wait_sch_reads(base + 3 * (MASTERS - 2) + 5, 200, "held-beat reads");
+      for (int m = 2; m < MASTERS; m++)
+        for (int k = 1; k < 3; k++) begin
+          directed_returns.push_back(2 * lines[m][k]);
+          directed_returns.push_back(2 * lines[m][k] + 1);
+        end
+      for (int k = 1; k < 4; k++)
+        directed_returns.push_back(2 * line[k]);
+      stream_on(0, 0);
+      wait_cycles(80);
+      directed_returns.push_back(2 * line[0]);
+      if (gap > 0)
+        directed_returns.push_back(-gap);
+      directed_returns.push_back(2 * line[4]);
+      for (int m = 2; m < MASTERS; m++) begin
+        directed_returns.push_back(2 * lines[m][0]);
+        directed_returns.push_back(2 * lines[m][0] + 1);
+      end
+      wait_cycles(500);
+      gen_mode = GEN_OFF;
+      wait_idle(2000, "held display line");
+      for (int m = 1; m < MASTERS; m++)
+        held_master[m] = 1'b0;
+      ready = reads[line[4]].t_ret[0];
+      if (reads[line[3]].t_del[0] > ready)
+        ready = reads[line[3]].t_del[0];
+      head = int'(reads[line[4]].t_del[0] - ready);
+      note($sformatf("gap %0d: line 3 delivered at %0d, line 4 returned at %0d and delivered at %0d, %0d cycles after it was due", gap,
+                     reads[line[3]].t_del[0], reads[line[4]].t_ret[0], reads[line[4]].t_del[0], head));
+      if (head > wait_max)
+        wait_max = head;
+    end
+    $display("FIGURE starve_held_wait_max %0d", wait_max);
+    $display("FIGURE rd_due_wait_max %0d", due_wait_free_max);
+    note($sformatf("%0d due reads checked, longest wait %0d cycles, %0d with no later beat of the master returned", count_due_checks,
+                   due_wait_max, due_wait_free_max));
+  endtask
+
+  // Two reads of one line with one ID, the later at a higher AxQOS, and another master's write between them
+  task automatic test_same_line();
+    int first;
+    int second;
+    int write;
+    int waited;
+    longint b_before;
+    logic [35:0] address;
+
+    phase("same_line: master 3 reads a line twice with one ID, master 5 writes it between");
+    profile_quiet();
+    for (int trial = 0; trial < 2; trial++) begin
+      r_mode = R_DIRECTED;
+      b_mode = B_HOLD;
+      set_static(3, 0, LIMIT_MAX);
+      first = new_read(3, 1);
+      address = reads[first].addr;
+      wait_sch_reads(count_sch_ar + 1, 100, "first read");
+      set_static(3, 12, LIMIT_MAX);
+      second = new_read(3, trial == 0 ? 1 : 0);
+      reads[second].id = reads[first].id;
+      reads[second].addr = address;
+      wait_sch_reads(count_sch_ar + 1, 100, "second read");
+      if (reads[second].qos <= reads[first].qos)
+        fail($sformatf("the second read left with AxQOS %0d, the first with %0d", reads[second].qos, reads[first].qos));
+      write = new_write(5, 1);
+      writes[write].addr = address;
+      waited = 0;
+      while (writes[write].t_wlast < 0 && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+
+      // The scheduler prefers the higher AxQOS and performs the write after the first read it serves
+      directed_returns.push_back(2 * second);
+      if (reads[second].len == 1)
+        directed_returns.push_back(2 * second + 1);
+      directed_returns.push_back(-6);
+      directed_returns.push_back(2 * first);
+      directed_returns.push_back(2 * first + 1);
+      waited = 0;
+      while (!(r_busy && (r_current == first || r_current == second)) && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      b_before = count_sch_b;
+      b_mode = B_INORDER;
+      wait_idle(300, "same-line reads");
+      if (count_sch_b == b_before)
+        fail("the write to the line got no response");
+      note($sformatf("trial %0d: read %0d saw %0d writes, read %0d saw %0d", trial, first, read_version[first], second, read_version[second]));
+      if (read_version[first] + read_version[second] != 1)
+        fail("the write was not served between the two reads");
+    end
+    restore_statics();
+  endtask
+
+  // A copying master whose read data waits on its own writes
+  task automatic test_copy();
+    localparam int DMA = 3;
+    localparam int OTHER = 7;
+    localparam int COPY_LINES = 48;
+    localparam int BLOCK_LINES = 16;
+    localparam int OTHER_READS = 8;
+    int other_first;
+    int written;
+    int other_delivered;
+    bit other_started;
+    bit write_at_read_limit;
+    longint start;
+
+    // The read latency lets all 32 reads be admitted before the first line returns
+    phase("copy: master 3 reads 48 lines ahead and writes them back in blocks of 16");
+    profile_quiet();
+    r_latency_min = 60;
+    r_latency_max = 60;
+    b_latency_min = 3;
+    b_latency_max = 3;
+    copy_master = DMA;
+    copy_buffer_beats = 0;
+    copy_lines_in = 0;
+    start = cycle;
+    for (int k = 0; k < COPY_LINES; k++)
+      void'(new_read(DMA, 1));
+
+    // Write back each block once it is in the buffer, and start master 7 when the buffer fills
+    written = 0;
+    other_first = 0;
+    other_started = 1'b0;
+    write_at_read_limit = 1'b0;
+    while (!models_idle() && cycle < start + 3000 && !finished) begin
+      if (copy_lines_in - written >= BLOCK_LINES) begin
+        note($sformatf("copy: block of %0d lines full, %0d reads of master %0d outstanding, writing back", BLOCK_LINES,
+                       outstanding_dir[0][DMA], DMA));
+        for (int k = 0; k < BLOCK_LINES; k++)
+          void'(new_write(DMA, 1));
+        written += BLOCK_LINES;
+      end
+      if (!other_started && copy_buffer_beats == COPY_BUFFER_BEATS) begin
+        other_first = read_total;
+        for (int k = 0; k < OTHER_READS; k++)
+          void'(new_read(OTHER, 0));
+        other_started = 1'b1;
+      end
+      if (outstanding_dir[0][DMA] == LIMIT_MAX && outstanding_dir[1][DMA] > 0)
+        write_at_read_limit = 1'b1;
+      @(negedge clk_core);
+    end
+
+    other_delivered = 0;
+    for (int k = other_first; other_started && k < other_first + OTHER_READS; k++)
+      other_delivered += reads[k].delivered;
+    if (!models_idle()) begin
+      fail($sformatf("copy stopped at cycle %0d: %0d of %0d lines in, buffer %0d of %0d beats, master %0d with %0d reads and %0d writes outstanding, %0d writes waiting",
+                     cycle - start, copy_lines_in, COPY_LINES, copy_buffer_beats, COPY_BUFFER_BEATS, DMA, outstanding_dir[0][DMA],
+                     outstanding_dir[1][DMA], aw_pending.size() + aw_accepted.size() + int'(aw_busy)));
+      fail($sformatf("copy stopped: master %0d has %0d of %0d read beats delivered", OTHER, other_delivered, OTHER_READS));
+      finish_run();
+    end
+    $display("FIGURE copy_cycles %0d", cycle - start);
+    note($sformatf("copy: %0d lines copied in %0d cycles, reads of master %0d peaked at %0d, writes at %0d", COPY_LINES, cycle - start, DMA,
+                   outstanding_dir_max[0][DMA], outstanding_dir_max[1][DMA]));
+    if (outstanding_dir_max[0][DMA] != LIMIT_MAX)
+      fail($sformatf("copy: reads of master %0d peaked at %0d, the case needs the limit of %0d", DMA, outstanding_dir_max[0][DMA], LIMIT_MAX));
+    if (!write_at_read_limit)
+      fail("copy: no write was outstanding while the reads stood at the limit");
+    if (other_delivered != OTHER_READS)
+      fail($sformatf("copy: master %0d has %0d of %0d read beats delivered", OTHER, other_delivered, OTHER_READS));
+    copy_master = -1;
+  endtask
+
+  // Strict urgency between the AR and AW heads, with a bound on losses
+  localparam int LOSSES_MAX = 8;
+  localparam int REQUEST_PATH = 4;
+
+  task automatic test_arbitration();
+    localparam int READERS = 6;
+    localparam int BEST_EFFORT = 9;
+    localparam int CAMERA = 10;
+    localparam int WINDOW = 1000;
+    longint start;
+    longint read_requests;
+    longint read_beats;
+    longint write_requests;
+    int best;
+    int camera;
+    int waited;
+
+    phase("arbitration: single-beat reads of masters 0 to 5 at urgency 1, one a cycle");
+    profile_quiet();
+    for (int m = 0; m < READERS; m++)
+      set_static(m, 1, LIMIT_MAX);
+    set_static(CAMERA, 15, LIMIT_MAX);
+    gen_mode = GEN_RANDOM;
+    gen_low_master = 0;
+    gen_high_master = READERS - 1;
+    gen_len_two_pct = 0;
+    gen_read_pct = 100;
+    wait_cycles(100);
+    start = cycle;
+    read_requests = count_sch_ar;
+    read_beats = count_noc_r;
+    wait_cycles(WINDOW);
+    read_requests = count_sch_ar - read_requests;
+    read_beats = count_noc_r - read_beats;
+    $display("FIGURE arbitration_req_per_kcycle %0d", read_requests * 1000 / (cycle - start));
+    $display("FIGURE arbitration_rbeat_per_kcycle %0d", read_beats * 1000 / (cycle - start));
+    if (read_requests * 1000 / (cycle - start) < 999 || read_beats * 1000 / (cycle - start) < 999)
+      fail($sformatf("arbitration: %0d reads and %0d read beats in %0d cycles", read_requests, read_beats, cycle - start));
+
+    // The best-effort write stays at urgency 0 and the camera write waits behind it
+    phase("arbitration: a best-effort write at urgency 0, then a camera write at urgency 15");
+    best = new_write(BEST_EFFORT, 1);
+    camera = new_write(CAMERA, 1);
+    waited = 0;
+    while (writes_at_scheduler(best, 2) < 2 && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (writes[best].t_sch < 0)
+      fail($sformatf("arbitration: write of master %0d not admitted in 200 cycles of reads at urgency 1", BEST_EFFORT));
+    else if (writes[best].t_sch - writes[best].t_noc > LOSSES_MAX + REQUEST_PATH)
+      fail($sformatf("arbitration: write of master %0d reached sch_aw %0d cycles after noc_aw", BEST_EFFORT, writes[best].t_sch - writes[best].t_noc));
+    if (writes[camera].t_sch < 0)
+      fail($sformatf("arbitration: camera write of master %0d not admitted in 200 cycles", CAMERA));
+    else if (writes[camera].t_sch - writes[best].t_sch > 1)
+      fail($sformatf("arbitration: camera write reached sch_aw %0d cycles after the write ahead of it", writes[camera].t_sch - writes[best].t_sch));
+    if (writes[best].t_sch >= 0 && writes[camera].t_sch >= 0)
+      note($sformatf("arbitration: best-effort write took %0d cycles from noc_aw to sch_aw, the camera write %0d",
+                     writes[best].t_sch - writes[best].t_noc, writes[camera].t_sch - writes[camera].t_noc));
+
+    // Every ninth request is a write while both channels are full
+    phase("arbitration: best-effort writes against the reads, one write in every nine requests");
+    wait_cycles(20);
+    start = cycle;
+    read_requests = count_sch_ar;
+    write_requests = count_sch_aw;
+    while (cycle < start + WINDOW && !finished) begin
+      if (aw_pending.size() < 2)
+        void'(new_write(BEST_EFFORT, 0));
+      @(negedge clk_core);
+    end
+    read_requests = count_sch_ar - read_requests;
+    write_requests = count_sch_aw - write_requests;
+    $display("FIGURE arbitration_wreq_per_kcycle %0d", write_requests * 1000 / (cycle - start));
+    note($sformatf("arbitration: %0d reads and %0d writes in %0d cycles", read_requests, write_requests, cycle - start));
+    if (write_requests < (cycle - start) / (LOSSES_MAX + 1) - 1)
+      fail($sformatf("arbitration: %0d writes in %0d cycles, at least %0d expected", write_requests, cycle - start, (cycle - start) / (LOSSES_MAX + 1) - 1));
+    if (read_requests + write_requests < cycle - start - 2)
+      fail($sformatf("arbitration: %0d requests in %0d cycles", read_requests + write_requests, cycle - start));
+
+    // The same bound holds for a read against writes
+    phase("arbitration: a best-effort read at urgency 0 against single-beat writes at urgency 1");
+    gen_read_pct = 0;
+    wait_cycles(50);
+    best = new_read(BEST_EFFORT, 0);
+    waited = 0;
+    while (reads[best].t_sch < 0 && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (reads[best].t_sch < 0)
+      fail($sformatf("arbitration: read of master %0d not admitted in 200 cycles of writes at urgency 1", BEST_EFFORT));
+    else if (reads[best].t_sch - reads[best].t_noc > LOSSES_MAX + REQUEST_PATH)
+      fail($sformatf("arbitration: read of master %0d reached sch_ar %0d cycles after noc_ar", BEST_EFFORT, reads[best].t_sch - reads[best].t_noc));
+    else
+      note($sformatf("arbitration: best-effort read took %0d cycles from noc_ar to sch_ar", reads[best].t_sch - reads[best].t_noc));
+
+    phase("arbitration: draining");
+    gen_mode = GEN_OFF;
+    wait_idle(2000, "arbitration drain");
+    restore_statics();
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "random": test_random();
       "reorder": test_reorder();
       "limits": test_limits();
       "filter": test_vectors();
       "frame": test_frame();
+      "frame_total": test_frame_total();
       "registers": test_registers();
       "resets": test_resets();
+      "reset_write": test_reset_write();
       "urgency": test_urgency();
       "model": test_model();
-      default: fail($sformatf("unknown test %s", test_name));
+      "starve": test_starve();
+      "same_line": test_same_line();
+      "copy": test_copy();
+      "arbitration": test_arbitration();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  task automatic close_test(string name);
     gen_mode = GEN_OFF;
-    wait_idle(5000, "end of run");
+    wait_idle(5000, $sformatf("end of %s", name));
     for (int m = 0; m < MASTERS; m++)
       if (outstanding[m] != 0)
-        fail($sformatf("master %0d ends with %0d lines outstanding", m, outstanding[m]));
+        fail($sformatf("%s: master %0d ends with %0d lines outstanding", name, m, outstanding[m]));
     if (sched_reads.size() != 0 || sched_writes.size() != 0 || b_expected.size() != 0)
-      fail("scheduler model ends with transfers open");
+      fail($sformatf("%s: scheduler model ends with transfers open", name));
+  endtask
+
+  // Run the tests that test_name lists, separated by commas, with a core reset between them
+  task automatic run_test();
+    string names [$];
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        profile_quiet();
+        for (int m = 0; m < 16; m++)
+          held_master[m] = 1'b0;
+        core_reset_pulse(20);
+        wait_cycles(16);
+      end
+      phase($sformatf("test %s", names[i]));
+      run_one(names[i]);
+      close_test(names[i]);
+    end
   endtask

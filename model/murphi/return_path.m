@@ -277,7 +277,7 @@ begin
     writing[m] := wstage.valid & wstage.master = m;
   endfor;
 
-  -- choose the retire lane
+  -- choose the retire lane, a ready held beat first
   prio := low1 | low2;
   h_cand := false;
   if hold.valid then
@@ -285,8 +285,8 @@ begin
   endif;
   lane_cand := tstage.valid | h_cand;
   lane_go := lane_cand & (q <= 1 | (q = 2 & (!lookup.valid | prio)));
-  t_go := tstage.valid & lane_go;
-  h_go := !tstage.valid & h_cand & lane_go;
+  t_go := tstage.valid & !h_cand & lane_go;
+  h_go := h_cand & lane_go;
 
   -- decide the arriving beat
   match := false;
@@ -311,7 +311,7 @@ begin
       complete[m] := hp.beat = 1 | side[m][hp.line].len = 0 | side[m][hp.line].present[1];
     endif;
   endfor;
-  m_free := !mstage.valid | !tstage.valid | occ <= 1;
+  m_free := !mstage.valid | !tstage.valid | (occ <= 1 & !h_cand);
   granted := false;
   if m_free then
     for k := 1 to NM do
@@ -371,10 +371,10 @@ begin
       shifted[s] := queue[s];
     endif;
   endfor;
-  if t_go then
-    lane := tstage;
-  elsif h_go then
+  if h_go then
     lane := hold;
+  elsif t_go then
+    lane := tstage;
   endif;
   if lookup.valid then
     arrive := lookup;
