@@ -79,7 +79,7 @@ module rq_return
   logic              head_beat_q [N_MASTERS];
   logic [SLOTS-1:0]  present_q [N_MASTERS];
   logic [3:0]        side_id_q [N_MASTERS][ROB_LINES];
-  logic              side_len_q [N_MASTERS][ROB_LINES];
+  logic [ROB_LINES-1:0] side_len_q [N_MASTERS];
   logic [RESP_W-1:0] side_resp_q [N_MASTERS][SLOTS];
 
   // ROB read pipeline, macro stage and corridor top
