@@ -77,6 +77,10 @@ Each reset can be used alone:
 - A register reset affects only the register port's ``clk_reg`` side. The core keeps running
   with its settings.
 
+At power-up, assert both pins together and keep ``rst_core_n`` low until ``rst_reg_n`` has been
+low for four ``clk_reg`` edges. Until its own reset acts, the register port starts in an unknown
+state and could start an access, which the core must not perform.
+
 While ``scan_mode`` is high each reset pin acts directly, without its synchronizer, so that the
 tester controls reset during shift.
 
@@ -180,8 +184,8 @@ Scan
      - 1
      - both 10 ns
 
-There are 17 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` on ``clk_core``, of 1,059 or 1,060
-flops each, and ``scan_in[16]`` and ``scan_out[16]`` on ``clk_reg``, of 76 flops. No chain mixes
+There are 17 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` on ``clk_core``, of 1,087 or 1,088
+flops each, and ``scan_in[16]`` and ``scan_out[16]`` on ``clk_reg``, of 78 flops. No chain mixes
 the clocks. Every flop is on a chain except the four flops of the two reset synchronizers, and
 the spare flops are on the chains too. Each flop's scan input takes the inverted output of the
 flop before it, so data inverts at every flop of a chain, and the layout flow writes the order

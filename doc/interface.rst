@@ -472,6 +472,11 @@ passes the same four flops, so the domain leaves reset at the fourth edge after 
      - As for ``rst_core_n``
      - As for ``rst_reg_n``
 
+At power-up both domains start in an unknown state, and until its reset acts the register port
+may start an access of its own. Assert both pins together, and keep ``rst_core_n`` low until
+``rst_reg_n`` has been low for four ``clk_reg`` edges, so that the port is idle before the core
+leaves reset. A core reset alone, or a register reset alone, needs no such order.
+
 From the third edge of a core reset on, no control output is unknown: every valid, ready and
 last flag, ``sch_arqos``, ``sch_awqos`` and ``reg_ack`` carry a known value, even while the valid
 of their channel is low.

@@ -1520,6 +1520,10 @@ module rq_tb;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     wait_cycles(20);
+
+    // Release the core only once the register reset has acted, so that the port cannot start an access of its own
+    wait (reg_reset_edges >= 4);
+    @(negedge clk_core);
     rst_core_n = 1'b1;
     phase0_cycle = cycle + 4;
     core_live_cycle = cycle + 8;
