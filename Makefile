@@ -16,7 +16,7 @@ RTL_INCLUDES := $(shell python3 scripts/design_files.py $(DESIGN_JSON) inc)
 # Leave N_MASTERS empty for the RTL's own default
 N_MASTERS ?=
 
-.PHONY: all synth equiv equiv-synth early ci signoff model bench FORCE
+.PHONY: all synth equiv equiv-synth equiv-final early ci signoff model bench FORCE
 all: synth
 
 # Synthesis
@@ -59,6 +59,9 @@ equiv: place
 
 equiv-synth: $(SYNTH_NETLIST)
 	@$(EQUIV_RUN) build/equiv-synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/sources.f
+
+equiv-final: $(FLOW_DIR)/final.v
+	@$(EQUIV_RUN) build/equiv-final $(FLOW_DIR)/final.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/sources.f
 
 # Constraints and taps on the placed layout
 early: place
