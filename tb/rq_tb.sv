@@ -1385,7 +1385,10 @@ module rq_tb;
 
   task automatic reg_access(bit write, logic [9:0] address, logic [31:0] data_in, output logic [31:0] data_out);
     int waited;
+
+    // Drive the pins at the falling edge, half a period ahead of the edge that samples them
     @(posedge clk_reg);
+    @(negedge clk_reg);
     reg_req <= 1'b1;
     reg_we <= write;
     reg_addr <= address;
@@ -1398,6 +1401,7 @@ module rq_tb;
     if (reg_ack !== 1'b1)
       fail($sformatf("register access to %03h got no acknowledge", address));
     data_out = reg_rdata;
+    @(negedge clk_reg);
     reg_req <= 1'b0;
     waited = 0;
     do begin

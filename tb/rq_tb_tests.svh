@@ -409,7 +409,10 @@
     wait_cycles(4300);
     directed_returns.push_back(2 * read_first);
     wait_idle(200, "long read");
-    wait_until(next_phase(SLOT * 3 + 16));
+
+    // Read the window after master 3's next close, which is the first that holds the read
+    wait_until(next_phase(SLOT * 3));
+    wait_cycles(16);
     reg_expect(master_reg(3, K_WINDOW_LATENCY), 32'h007F_FFFF, 32'd4095, "latency of a read held 4300 cycles");
     reg_expect(master_reg(3, K_WINDOW_COUNT), 32'h0FFF_0FFF, 32'h0001_0000, "window count of a read held 4300 cycles");
   endtask
@@ -569,7 +572,7 @@
     set_static(4, 9, 4);
     traffic_on();
     wait_cycles(400);
-    @(posedge clk_reg);
+    @(negedge clk_reg);
     reg_req <= 1'b1;
     reg_we <= 1'b1;
     reg_addr <= master_reg(2, K_TARGET);
@@ -597,6 +600,7 @@
     end
     if (reg_ack !== 1'b1)
       fail("register write held across core reset did not complete");
+    @(negedge clk_reg);
     reg_req <= 1'b0;
     waited = 0;
     while (reg_ack !== 1'b0 && waited < 400) begin
@@ -616,7 +620,7 @@
     set_static(4, 6, 5);
     traffic_on();
     wait_cycles(200);
-    @(posedge clk_reg);
+    @(negedge clk_reg);
     reg_req <= 1'b1;
     reg_we <= 1'b1;
     reg_addr <= master_reg(7, K_TARGET);
