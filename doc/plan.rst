@@ -610,7 +610,7 @@ synchronizer and its retiming flops together, so each reset follows its pin and 
 while the chains shift. The RTL ties ``scan_out`` low. The layout swaps each flop for its scan
 twin, keeping name, place and nets, and stitches the chains by location after detailed placement.
 The ``clk_core`` flops, the gated regulator flops and the 160 spare flops included, are ordered
-along a serpentine of bands four rows high and cut into 16 chains of 1,081 or 1,082 flops on the
+along a serpentine of bands four rows high and cut into 16 chains of 1,087 or 1,088 flops on the
 final layout, well within the 10% balance limit. Chain 16, on ``scan_in[16]`` and
 ``scan_out[16]``, holds the 78 flops of the register port's ``clk_reg`` side and of the register
 reset's retiming. No chain mixes clocks, and a synchronizer's two stages stay next to each other,
@@ -922,10 +922,10 @@ flop has no reset of its own.
 Budgets and results
 -------------------
 
-The figures at 12 masters come from the placement trial (``runs/placement_trial.rst``), which ran
-the whole RTL through detailed placement in CI with ideal clocks and placement parasitics, from
-the first whole sign-off run of the first routed layout (``runs/signoff_first.rst``), and from the
-project's own checks on the routed layout of 01:24 UTC.
+The figures at 12 masters come from the layout of commit 03efef6, which holds the RTL changes
+that the second review called for, and from the whole sign-off run of that layout at commit
+42796f1 (``runs/signoff_review.rst``). The placement trial (``runs/placement_trial.rst``) gave the
+first figures, with ideal clocks and placement parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -936,41 +936,40 @@ project's own checks on the routed layout of 01:24 UTC.
      - Figure (run)
    * - Cells
      - nearest 50,000 within 12 to 16 masters
-     - 65,777 (first synthesis, ``runs/synthesis_count.rst``), 69,323 standard cells with the
-       frozen RTL (placement trial)
+     - 65,777 (first synthesis, ``runs/synthesis_count.rst``), 71,695 standard cells and 14
+       memories after synthesis of 03efef6
    * - Utilization
      - 56%
-     - 56% (placement trial), 56.73% after routing (own check)
+     - 56.48% after routing (own check, ``make checks``)
    * - SLVT cells
      - at most 35%
-     - 1.5% after synthesis (placement trial), 4.28% after routing (own check)
+     - 1.8% after synthesis, 4.11% after routing (own check)
    * - Admit loop slack, SS
      - at least 60 ps
-     - +85.8 ps (placement trial)
+     - +167.8 ps placed, +151.4 ps routed (the flow's own extraction)
    * - Worst setup slack of ``clk_core`` at placement, SS
      - no worse than -53 ps
-     - +56.0 ps, total negative slack 0 (placement trial)
+     - +79.0 ps, total negative slack 0
    * - Spare cells
      - at least 2%, every point within 30 um
-     - 2,320 cells in 80 clusters, farthest point 28.0 um (placement trial), 2.56% of the
-       instances after fill and taps (own check)
+     - 2,400 cells in 80 clusters, 2.57% of the instances after fill and taps, farthest point
+       28.2 um (own check)
    * - Scan chains
      - every chain shifts
-     - 17 chains, 17,382 flops, every bit right in the shift simulation of the routed netlist
+     - 17 chains, 17,478 flops, every bit right in the shift simulation of the routed netlist
        (own check)
    * - No control output unknown after reset, four-state
      - none unknown
-     - none unknown on the RTL of commit 0e68b09; the routed netlist of 01:24 UTC, built from
-       the RTL before that commit, showed ``noc_rlast`` unknown until the first read beat
+     - none unknown, on the RTL and on the routed netlist (own check)
    * - Setup and hold sign-off, every mode and corner, extracted parasitics
      - 0 ps
-     - setup +61.4 ps (func, SS), hold +2.7 ps (FF) (first whole sign-off)
+     - setup +29.2 ps (func, SS), hold +7.5 ps (FF), shift setup +181.1 ps (whole sign-off)
    * - Static IR drop per rail
      - 3%
-     - VDD 3.99%, VSS 4.75%, an estimate on typical-only memory views (first whole sign-off)
+     - 1.35% on the worst rail, an estimate on typical-only memory views (whole sign-off)
    * - Requests, write beats and read beats per 1000 cycles
      - at least 999 each
-     - 1000 each (testbench run ``test=workload``)
+     - 1000 requests, 999 write beats and 999 read beats (testbench run ``test=workload``)
    * - Read latency of a timed beat
      - at most 5 cycles
      - 3 cycles (testbench run ``test=workload``), 5 with out-of-order returns (testbench run

@@ -88,3 +88,33 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 0
      - 
      - signoff_final.rst
+   * - Sign-off ``rtl`` with the line-length array listed as restructured (scratch configuration)
+     - layout of 68463fd
+     - sign-off, ``--only rtl``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl_pairing.rst
+   * - Layout after the second review
+     - 03efef6
+     - routed and filled (flow's own extraction)
+     - +27.4
+     - 0
+     - +8.0
+     - 0 router markers
+     - 
+     - 12,970 (routed, with spares and taps)
+     - signoff_review.rst
+   * - Whole sign-off after the second review, SIGNOFF PASS
+     - 42796f1, layout of 03efef6
+     - sign-off, every check
+     - +29.2
+     - 0
+     - +7.5
+     - 0 router violations
+     - 0
+     - 12,970
+     - signoff_review.rst

@@ -8,11 +8,11 @@ shared loop filter turns them into urgency and limit. The block is one flat leve
 `reedsport_qos`, in ASAP7 at 937.5 MHz, with 14 SRAMs: 12 reorder buffers, a tag table and a
 sub-window history.
 
-![Placement of A0](doc/placement.png)
+![Routed layout of A0](doc/routed.png)
 
-The picture is the detailed placement of the placement trial (commit 1932ef7), drawn by
-`flow/placement_image.tcl`. The routed layout of the final commit's flow (68463fd, at the derived outline) is in
-[doc/routed.png](doc/routed.png), drawn by `flow/routed_image.tcl`.
+The picture is the routed layout of commit 03efef6, at the derived outline, drawn by
+`flow/routed_image.tcl`. The detailed placement of the placement trial (commit 1932ef7) is in
+[doc/placement.png](doc/placement.png), drawn by `flow/placement_image.tcl`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review table is in
@@ -21,61 +21,65 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-A0 is not signed off. The RTL, testbench, models, constraints and the flow through detailed
-placement are complete, and CI passes on them. The flow goes on to a routed, filled layout with a
-merged GDS and the hand-off views, at the outline derived from the routed cell area.
+A0 is signed off. A whole sign-off run at commit 42796f1, of the layout that `make final` builds
+from the RTL of commit 03efef6, ended in `SIGNOFF PASS` with 28 checks passed, none open and the
+pending list empty (runs/signoff_review.rst, figures in runs/signoff.csv). Both modes were timed
+at every corner, and IR drop used the workload's power with feed points on a 50 um bump pitch.
+The figures that involve the SRAMs rest on their typical-only views and are estimates.
 
-A whole sign-off run of that layout (commit 68463fd, runs/signoff_final.rst) passed lock, design,
-size, structure, bench, coverage, mutants, gatesim, placement, crossings, equiv, lvs, grid,
-parasitics, electrical, slack (both modes, every corner), corners, power and drc. Its `rtl`
-comparison fails on the reorder buffers' read select (1,328 registers and 32 memory inputs), while
-the equivalence checker proves the same netlist equal to the RTL; the cause is not yet diagnosed.
-The session ended before the run reached its last checks, which are listed in the record as not
-judged. Every miss and every unjudged check stands in [signoff/pending](signoff/pending). B0 has not
-been started.
+RTL freeze was declared at commit 0e68b09. Since then the RTL has changed only for a failing test
+or a report:
 
-RTL freeze is declared at commit 0e68b09: the testbench covers more than 90% of the RTL's lines and
-branches, and catches the drawn mutants. From here an RTL change needs a reason from a report, a
-review or a failing test.
+* 73bdcdf answers the second review of the plan (doc/design_review.rst, DR-15 to DR-20): split
+  read and write admission counts, a bound on losses between AR and AW, a ready held beat ahead of
+  the corridor top, and a retimed reset assertion with the register command taken at its first
+  edge;
+* 03efef6 packs the return path's line-length array, which sign-off's RTL comparison had paired out
+  of order (runs/rtl_pairing.rst).
+
+After that run, the `reorder` run gained error responses in its out-of-order phase to catch the one
+mutant that survived (commit given in runs/README.rst).
 
 Closed:
 
-* the whole RTL at 12 masters, with the testbench passing every run, coverage and mutants;
+* the whole RTL at 12 masters, with every testbench run passing, coverage and mutants;
+* the six cases of the second review, each with a directed test;
 * the Murphi models of the return path and the admission loop (`make model`);
-* placement at 937.5 MHz with setup slack and the admit loop's 60 ps reserve kept;
-* routed timing in both modes at every corner, DRC, LVS, power and the grid;
+* timing in both modes at every corner, clocks, DRC, LVS, routing, power, IR drop and the grid;
 * scan chains, the scan shift simulation, the four-state reset simulation and the layout targets
   (utilization, 3:2, SLVT, spares);
 * the outline at 56% and 3:2 from the routed cell area.
 
 Open:
 
-* the `rtl` comparison of the final netlist with the RTL;
-* the checks that the whole run had not reached (listed in runs/signoff_final.rst), including static
-  IR drop, which passed on the reworked grid in a partial run (runs/grid_rework.rst);
-* B0.
+* B0, the metal-only respin, has not been started;
+* the Murphi model of admission still has one count per master, since a split-count model ran past
+  its five-minute limit;
+* the weaknesses listed in runs/signoff_review.rst and doc/design_review.rst.
 
 ## Targets and results
 
-Figures are from the runs named; each run's record is in [runs/](runs/README.rst).
+Figures are from the runs named; each run's record is in [runs/](runs/README.rst). The layout is
+that of commit 03efef6, signed off at 42796f1.
 
 | Target | Result | Run (commit) |
 |---|---|---|
-| Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | placed: +77.8 ps, TNS 0; signed-off slack: +44.7 ps (func, SS) | final layout (68463fd): outline.rst, signoff_final.rst |
-| Hold with 8 ps uncertainty at SS and FF, both modes | +7.7 ps worst (FF) | whole sign-off of the final layout (68463fd) |
-| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +133.1 ps, hold +7.7 ps | whole sign-off of the final layout (68463fd) |
-| Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc, constrained and exceptions pass (early sign-off of the placed layout) | CI dry run (68463fd) |
-| Admit loop reserve of 60 ps | +263.7 ps placed, +154.2 ps routed (the flow's own extraction) | final layout (68463fd), outline.rst |
-| One request, one write beat and one read beat per cycle | 1000, 1000 and 1000 per 1000 cycles | testbench, workload run (1932ef7) |
-| Next-in-order read beat on noc_r within 5 cycles | 3 cycles (workload), 5 (reorder stress) | testbench (1932ef7) |
-| About 50,000 cells | 69,323 standard cells, 14 memories at 12 masters | placement trial (1932ef7) |
-| Rectangle 3:2, wider than tall | die 297.81 x 200.07 um (1.4885) | own check on the final layout (68463fd) |
-| Utilization 56% with spares | 56.00% routed, at the outline derived from the routed area | own check on the final layout (68463fd), outline.rst |
-| Signals on M1 to M7, M8 and M9 power | held by the flow settings and the target check | placement trial (1932ef7) |
-| Static IR drop at most 3% per rail | VDD 1.39%, VSS 1.49% (estimate) on the reworked grid; 3.99% and 4.75% before it | power and IR run on the layout of 02:00 UTC (grid_rework.rst); the final layout's run had not reached ir |
-| SLVT at most 35% of cells | 4.40% | own check on the final layout (68463fd) |
-| Spares at least 2% of instances, a cluster within 30 um | 2.56%, 28.7 um | own check on the final layout (68463fd) |
-| DRC and LVS | both pass (3,943 grid markers in the first routed layout, cleared by the grid rework) | whole sign-off of the final layout (68463fd) |
+| Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | setup slack +29.2 ps (func, SS); placed +79.0 ps, TNS 0 | whole sign-off (42796f1); flow (03efef6) |
+| Hold with 8 ps uncertainty at SS and FF, both modes | +7.5 ps worst (FF) | whole sign-off (42796f1) |
+| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +181.1 ps (SS), hold +7.5 ps (FF) | whole sign-off (42796f1) |
+| Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc 21/21, constrained 19/19, exceptions 3/3 | whole sign-off (42796f1) |
+| Admit loop reserve of 60 ps | +167.8 ps placed, +151.4 ps routed (the flow's own extraction) | flow (03efef6) |
+| One request, one write beat and one read beat per cycle | 1000, 999 and 999 per 1000 cycles | testbench, workload run, in the whole sign-off (42796f1) |
+| Next-in-order read beat on noc_r within 5 cycles | 3 cycles (workload), 5 (reorder stress) | whole sign-off (42796f1) |
+| About 50,000 cells | 71,695 standard cells, 14 memories at 12 masters | synthesis of 03efef6 |
+| Rectangle 3:2, wider than tall | die 297.81 x 200.07 um (1.4885) | own check on the layout of 03efef6 |
+| Utilization 56% with spares | 56.48% routed | own check and sign-off (42796f1) |
+| Signals on M2 to M7, M8 and M9 power | signal wire on M2 to M7 only, 0 router violations | whole sign-off (42796f1) |
+| Static IR drop at most 3% per rail | 1.35% worst rail (estimate) | whole sign-off (42796f1) |
+| SLVT at most 35% of cells | 4.11% | own check on the layout of 03efef6 |
+| Spares at least 2% of instances, a cluster within 30 um | 2.57%, 28.2 um | own check on the layout of 03efef6 |
+| DRC and LVS | both pass, 0 markers judged | whole sign-off (42796f1) |
+| Coverage of lines and branches at least 90% | 100% and 99.76% | whole sign-off (42796f1) |
 
 ## Building and testing
 
@@ -83,7 +87,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off checks of lock, design and testbench (`--only lock,design,bench`), the flow
+It runs the sign-off checks of lock, design, testbench, coverage and mutants (`--only lock,design,bench,coverage,mutants`), the flow
 through detailed placement, the equivalence check of the placed netlist against the RTL, the
 early sign-off of the placed layout, and the floorplan and scan target check. Other targets:
 
@@ -92,7 +96,7 @@ early sign-off of the placed layout, and the floorplan and scan target check. Ot
 | `make synth` | synthesis of the RTL into `build/synth/` |
 | `make place` | layout stages through detailed placement into `build/flow/` |
 | `make route`, `make final` | clock trees, scan stitching, routing, fill, final DEF and GDS |
-| `make equiv` | equivalence of the placed netlist against the RTL |
+| `make equiv`, `make equiv-final` | equivalence of the placed, or the routed, netlist against the RTL |
 | `make bench`, `make bench RUN=workload` | the testbench runs in Verilator |
 | `make views` | hand-off views in `build/views/`: LEF abstract, netlist, SDC, and Liberty and SPEF at SS, FF and TT |
 | `make model` | the Murphi models of the return path and the admission loop (outside CI) |
