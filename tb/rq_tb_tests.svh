@@ -159,6 +159,7 @@
     int follow_checked;
     longint drops;
 
+    // Error responses make every beat kept in a ROB carry its own RRESP
     phase("reorder: out-of-order and interleaved returns to four masters");
     profile_quiet();
     gen_mode = GEN_RANDOM;
@@ -170,6 +171,7 @@
     r_latency_min = 1;
     r_latency_max = 40;
     r_interleave = 1'b1;
+    r_error_pct = 30;
     wait_cycles(1500);
     gen_mode = GEN_OFF;
     wait_idle(3000, "out-of-order phase");
