@@ -180,6 +180,7 @@
     phase("reorder: long out-of-order burst to each master");
     profile_quiet();
     r_mode = R_DIRECTED;
+    r_error_pct = 30;
     wait_max = 0;
     drops = count_rready_drops;
     for (int master = 0; master < MASTERS; master++) begin
