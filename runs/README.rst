@@ -118,3 +118,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 0
      - 12,970
      - signoff_review.rst
+   * - Bench, coverage and mutants after the reorder run gained error responses
+     - 4f2e957
+     - sign-off, ``--only bench,coverage,mutants --record``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff_review.rst

@@ -8,7 +8,7 @@ reedsport_qos,bench_model_untimed_latency_max,7
 reedsport_qos,bench_rbeat_per_kcycle,999
 reedsport_qos,bench_rd_due_wait_max,177
 reedsport_qos,bench_rd_next_latency_max,3
-reedsport_qos,bench_rd_next_stall_latency_max,8
+reedsport_qos,bench_rd_next_stall_latency_max,10
 reedsport_qos,bench_reorder_rd_next_latency_max,5
 reedsport_qos,bench_req_per_kcycle,1000
 reedsport_qos,bench_rob_follow_latency_max,11

@@ -91,5 +91,9 @@ The run printed these notes, which are the checks' own limits:
 
 The mutant that survived made every ROB write of a master overwrite the response of each of its
 slots. No run kept two beats of one master with different responses in a ROB at once. The
-``reorder`` run now returns error responses in its out-of-order phase (see the runs table for the
-bench, coverage and mutants run that judged it).
+``reorder`` run now returns error responses in its out-of-order phase and in its long burst,
+which fills every slot of every master's ROB (commits a4f3e33 and 4f2e957). With the burst alone
+changed, the mutated design fails the run (``read 1191 beat 0: RRESP 2, expected 0``) and the
+unmutated one passes. A run of ``--only bench,coverage,mutants --record`` at 4f2e957 passed all three
+checks with no mutant surviving, and renewed the bench figures in ``runs/signoff.csv``. Its
+stalled next-in-order latency rose from 8 to 10 cycles, a figure with no bound.

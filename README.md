@@ -37,8 +37,9 @@ or a report:
 * 03efef6 packs the return path's line-length array, which sign-off's RTL comparison had paired out
   of order (runs/rtl_pairing.rst).
 
-After that run, the `reorder` run gained error responses in its out-of-order phase to catch the one
-mutant that survived (commit given in runs/README.rst).
+After that run, the `reorder` run gained error responses to catch the one mutant that survived
+(commits a4f3e33 and 4f2e957, judged by a bench, coverage and mutants run listed in
+runs/README.rst).
 
 Closed:
 
