@@ -56,7 +56,15 @@ Open:
 * B0, the metal-only respin, has not been started;
 * the Murphi model of admission still has one count per master, since a split-count model ran past
   its five-minute limit;
-* the weaknesses listed in runs/signoff_review.rst and doc/design_review.rst.
+* a frame-aligned master's shortfall counts only while it lies in the last 2,048 cycles, and is not
+  carried to the end of the frame (DR-17);
+* the skew of the register reset case (DR-20) is modelled in `test=reset_write` only by a change
+  outside the repository, since the bench may not reach inside the design;
+* the stream-rate check of `test=starve` and the check that the write is served between the reads
+  in `test=same_line` have not been seen to fail, and the per-beat term of the due-read bound is
+  not driven by a test;
+* the memories' share of the power estimate rose from 39.7 to 71.7 mW between the last two whole
+  runs, and the cause has not been traced (runs/signoff_review.rst).
 
 ## Targets and results
 
