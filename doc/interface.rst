@@ -571,6 +571,51 @@ bits read 0. Every register is reset by ``rst_core_n`` and not by ``rst_reg_n``.
      - RO
      - Constant (12 masters, slot of 21 cycles)
 
+Frame tracker *k* (0 to 3) has a block of 8 words at 0x020 + 8 *k* + *j*. Words 5 to 7 of
+each block are unused.
+
+.. list-table:: Registers of frame tracker *k*
+   :header-rows: 1
+   :widths: 5 16 20 8 8 43
+
+   * - *j*
+     - Name
+     - Fields
+     - Reset
+     - Access
+     - Meaning
+   * - 0
+     - FRAME_CONTROL
+     - [0] enable, [7:4] master
+     - 0
+     - RW
+     - enable: track the frame of ``frame_start[k]`` for master *master*. A master field at or
+       above ``N_MASTERS`` names no master.
+   * - 1
+     - FRAME_TARGET
+     - [19:0] frame_target
+     - 0
+     - RW
+     - Beats of 32 bytes that the master must receive in one frame
+   * - 2
+     - FRAME_PERIOD
+     - [24:0] frame_period
+     - 0
+     - RW
+     - Cycles of ``clk_core`` in one frame
+   * - 3
+     - FRAME_EXPECTED
+     - [19:0] expected
+     - 0
+     - RO
+     - Pro-rated target since the last frame start, sampled when the read reaches the core
+   * - 4
+     - FRAME_SERVED
+     - [19:0] served
+     - 0
+     - RO
+     - Beats admitted since the last frame start, sampled when the read reaches the core
+
 Master *m* has a block of 16 words at 0x100 + 16 *m* + *k*.
 
 .. list-table:: Registers of master *m*
@@ -735,6 +780,57 @@ overwrite the restarted window, though its filter update still takes place. A fr
 close cycle itself counts as after that close. A master's frame start is seen even while the
 master is idle.
 
+Frame tracking
+~~~~~~~~~~~~~~
+
+A display or camera master owes a frame's worth of data by the end of each frame, not a steady
+rate over 2,048 cycles. A frame tracker holds it to that. Tracker *k* serves the master named in
+FRAME_CONTROL *k* and restarts at ``frame_start[k]``. While it is enabled, the filter takes that
+master's bandwidth error from the tracker and not from the window (step 5 of the filter), so a
+shortfall is carried until the master has been repaid or the next frame starts. The master's
+window, its WINDOW registers and its latency term go on as before, and MODE.frame still restarts
+the window. Masters without a tracker keep the sliding window.
+
+Each tracker keeps two counts. FRAME_SERVED adds AxLEN + 1 for each admitted request of its
+master, read or write, and saturates at 2^20 - 1. The event reaches the tracker one cycle after
+it leaves its source, as it reaches the regulator. FRAME_EXPECTED is the frame's target
+pro-rated by the cycles since the frame start, with a 25-bit remainder that grows by
+FRAME_TARGET each cycle and gives one beat each time it passes FRAME_PERIOD. In the cycle *n*
+cycles after the one in which the tracker sees its frame start (*n* of 1 or more), the two
+counts are::
+
+    expected = min(frame_target, floor(frame_target * (n - 1) / frame_period))
+    served   = beats of the master's requests admitted in cycles 1 to n - 1 after the frame start
+
+A frame start is seen in the same cycle in which a master with MODE.frame would see it (see
+Frame restart). In that cycle both counts and the remainder restart from 0, and an admission
+event that arrives in it is not counted. FRAME_TARGET must not exceed FRAME_PERIOD, because no
+master can take more than one beat a cycle. An 8 MB frame at 60 Hz is 262,144 beats in
+15,625,000 cycles, and at 30 Hz 262,144 beats in 31,250,000 cycles. The widths hold a frame of
+up to 32 MB and 35.7 ms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Frame start on time
+     - Both counts restart. A shortfall of the frame that ends is dropped.
+   * - Frame start early
+     - Both counts restart, and the rest of the old frame's target is dropped.
+   * - Frame start late or missed
+     - FRAME_EXPECTED stops at FRAME_TARGET, and the shortfall stays until the next frame start
+       or until the master is repaid.
+   * - FRAME_CONTROL.enable at 0
+     - The counts and the remainder hold 0 and the tracker serves no master. Counting starts in
+       the cycle after the write that sets enable reaches the core, as if a frame had started
+       in the write's cycle.
+   * - FRAME_TARGET or FRAME_PERIOD written while enabled
+     - The new values act from the next cycle. The counts are kept.
+   * - Two enabled trackers name one master
+     - The tracker with the lower *k* feeds the filter. Both count.
+
 Filter arithmetic
 ~~~~~~~~~~~~~~~~~
 
@@ -765,7 +861,9 @@ minus infinity), ``sat_s16(x)`` clips to -32768 to 32767 and ``clamp(x, a, b)`` 
    * - 4
      - Pro-rated target, 13 bits. ``target_now = (target * span) >> 11``.
    * - 5
-     - Bandwidth error, 15 bits signed. ``e_bw = target_now - sum_beats``.
+     - Bandwidth error, 15 bits signed. ``e_bw = target_now - sum_beats``. For a master that
+       an enabled frame tracker serves, ``e_bw = sat_s15(expected - served)`` instead, from the
+       tracker's counts in the close cycle *C_m*. ``sat_s15(x)`` clips to -16384 to 16383.
    * - 6
      - Latency excess, 24 bits signed. ``e_lat = sum_latency - latency_target *
        sum_completions``.

@@ -422,15 +422,30 @@ with the target pro-rated by the cycles since the window began, so a frame that 
 is not judged against a full window's target. The same pro-rating covers every master while its
 window fills after a reset or restart.
 
-Pro-rating ends once the window holds eight sub-windows. From the ninth close after a frame
-start on, a frame master's window slides like any other and is judged against the whole
-TARGET. TARGET is therefore a rate in beats per 2,048 cycles, not a total for the frame,
-and you derive it from the frame's size and period. An 8 MB frame at 60 Hz is 262,144 beats in
-15,625,000 cycles, or 34.4 beats a window, so TARGET is 34 at the register's resolution of one
-beat. The regulator keeps no frame total. A master that falls behind is raised while the
-shortfall lies in its window and not after, and a master on schedule sees an error near zero
-for the whole frame. The testbench run ``test=frame_total`` holds one master on schedule
-through frames of 32,768 cycles and checks that its error is zero at every close.
+Pro-rating of the window ends once it holds eight sub-windows, so the window alone judges a
+master over its last 2,048 cycles, and a display that fell behind early in a frame would be
+lowered again once the shortfall left its window. Four frame trackers, one for each
+``frame_start`` input, carry the shortfall through the frame instead (*Reedsport-QOS interface*,
+Frame tracking). Firmware assigns a tracker to a master and gives it the frame's size in beats
+and its period in cycles. The tracker counts the master's admitted beats since the frame start
+and the frame's target pro-rated by the cycles since then, and the filter takes the difference
+as that master's bandwidth error.
+
+The pro-rated target needs no divider. A 25-bit remainder grows by FRAME_TARGET each cycle,
+and each time it passes FRAME_PERIOD the period is taken off and the target count grows by one,
+which gives ``floor(frame_target * n / frame_period)`` exactly at every cycle. One compare and
+two adds of 26 bits run in a cycle of their own, outside the admit loop. The tracker's counts
+are read by the filter at the close, like the window sums, so the filter's fourteen steps do not
+change. The widths follow from the longest frame to be held, 8 MB at 30 Hz::
+
+    262,144 beats < 2^20, and 31,250,000 cycles < 2^25
+
+A tracker is 20 + 25 bits of settings, 5 of control and 65 bits of counts, so the four
+trackers add about 460 flops. Four trackers serve the four frame sources, and a tracker per
+master would cost three times as much for masters that have no frame. ``test=frame_deficit``
+holds a display master behind through most of a frame and checks that its urgency stays raised
+until it is repaid, and ``test=frame_total`` holds one master on schedule through frames of
+32,768 cycles with the frame start off the sub-window boundary.
 
 Filter slot
 ~~~~~~~~~~~
