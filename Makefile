@@ -49,6 +49,7 @@ synth: $(SYNTH_NETLIST)
 # Layout stages through placement, with the targets place and check-targets
 include flow/flow.mk
 include mk/checks.mk
+include mk/respin.mk
 FLOW_PLACED_DEF ?= $(FLOW_DIR)/8_detail_place.def
 FLOW_LAST_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
 FLOW_CHECK ?= check-targets
