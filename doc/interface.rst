@@ -800,7 +800,7 @@ cycles after the one in which the tracker sees its frame start (*n* of 1 or more
 counts are::
 
     expected = min(frame_target, floor(frame_target * (n - 1) / frame_period))
-    served   = beats of the master's requests admitted in cycles 1 to n - 1 after the frame start
+    served   = beats of the master's admission events that reach the tracker in cycles 1 to n - 1
 
 A frame start is seen in the same cycle in which a master with MODE.frame would see it (see
 Frame restart). In that cycle both counts and the remainder restart from 0, and an admission
@@ -826,7 +826,7 @@ up to 32 MB and 35.7 ms.
      - The counts and the remainder hold 0 and the tracker serves no master. Counting starts in
        the cycle after the write that sets enable reaches the core, as if a frame had started
        in the write's cycle.
-   * - FRAME_TARGET or FRAME_PERIOD written while enabled
+   * - FRAME_TARGET, FRAME_PERIOD or FRAME_CONTROL.master written while enabled
      - The new values act from the next cycle. The counts are kept.
    * - Two enabled trackers name one master
      - The tracker with the lower *k* feeds the filter. Both count.
