@@ -21,6 +21,7 @@
     "rtl/rq_loop_filter.sv",
     "rtl/rq_regs.sv",
     "rtl/rq_reg_port.sv",
+    "rtl/rq_frame_tracker.sv",
     "rtl/rq_regulation.sv",
     "rtl/reedsport_qos.sv"
   ],

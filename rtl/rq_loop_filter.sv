@@ -49,6 +49,12 @@ module rq_loop_filter
   input  logic [4*N_MASTERS-1:0]   static_urgency_flat,
   input  logic [6*N_MASTERS-1:0]   static_limit_flat,
 
+  // Frame trackers
+  input  logic [FRAME_TRACKERS-1:0]     frame_enable,
+  input  logic [4*FRAME_TRACKERS-1:0]   frame_master_flat,
+  input  logic [20*FRAME_TRACKERS-1:0]  frame_expected_flat,
+  input  logic [20*FRAME_TRACKERS-1:0]  frame_served_flat,
+
   // Outputs in use and filter state
   output logic [4*N_MASTERS-1:0]   urgency_flat,
   output logic [6*N_MASTERS-1:0]   limit_flat,
@@ -177,6 +183,24 @@ module rq_loop_filter
     end
   end
 
+  // Find the tracker that serves the closing master, the lowest enabled one first
+  logic        frame_tracked;
+  logic [19:0] frame_expected;
+  logic [19:0] frame_served;
+
+  always_comb begin
+    frame_tracked = 1'b0;
+    frame_expected = '0;
+    frame_served = '0;
+    for (int k = FRAME_TRACKERS - 1; k >= 0; k--) begin
+      if (frame_enable[k] && (frame_master_flat[4*k +: 4] == close_master)) begin
+        frame_tracked = 1'b1;
+        frame_expected = frame_expected_flat[20*k +: 20];
+        frame_served = frame_served_flat[20*k +: 20];
+      end
+    end
+  end
+
   // Take the closing master's state and settings
   logic [3:0]  work_master;
   logic        work_armed;
@@ -203,12 +227,18 @@ module rq_loop_filter
   logic [11:0] old_sum_requests;
   logic [11:0] old_sum_completions;
   logic [22:0] old_sum_latency;
+  logic        work_tracked;
+  logic [19:0] work_expected;
+  logic [19:0] work_served;
 
   // Select by comparison, so that a master index past N_MASTERS reads nothing
   always_ff @(posedge clk) begin
     if (close_valid) begin
       work_master <= close_master;
       work_phase <= phase;
+      work_tracked <= frame_tracked;
+      work_expected <= frame_expected;
+      work_served <= frame_served;
       for (int m = 0; m < N_MASTERS; m++) begin
         if (close_master == 4'(m)) begin
           work_armed <= armed[m];
@@ -339,13 +369,26 @@ module rq_loop_filter
     end
   end
 
+  // Clip the frame tracker's shortfall to 15 bits
+  logic signed [20:0] frame_difference;
+  logic               frame_overflow;
+  logic signed [14:0] frame_error;
+
+  assign frame_difference = $signed({1'b0, work_expected}) - $signed({1'b0, work_served});
+  assign frame_overflow = (frame_difference[20:14] != {7{frame_difference[14]}});
+  assign frame_error = frame_overflow ? {frame_difference[20], {14{!frame_difference[20]}}} : frame_difference[14:0];
+
   // Take the bandwidth error and add up the latency allowance (step 4)
   logic signed [14:0] bandwidth_error;
   logic        [21:0] allowance;
 
   always_ff @(posedge clk) begin
     if (step[4]) begin
-      bandwidth_error <= $signed({2'b00, target_product[23:11]}) - $signed({2'b00, next_beats});
+      if (work_tracked) begin
+        bandwidth_error <= frame_error;
+      end else begin
+        bandwidth_error <= $signed({2'b00, target_product[23:11]}) - $signed({2'b00, next_beats});
+      end
       allowance <= 22'(allowance_part[0]) + {6'd0, allowance_part[1], 3'd0}
                    + {3'd0, allowance_part[2], 6'd0} + {allowance_part[3], 9'd0};
     end

@@ -6,6 +6,7 @@ package rq_pkg;
   localparam int N_MASTERS_DEFAULT = 12;
   localparam int MAX_MASTERS = 16;
   localparam int MASTER_W = 4;
+  localparam int FRAME_TRACKERS = 4;
 
   // AXI fields
   localparam int ADDR_W = 36;

@@ -39,6 +39,10 @@ module rq_regs
   output logic [4*N_MASTERS-1:0]   limit_shift_flat,
   output logic [4*N_MASTERS-1:0]   static_urgency_flat,
   output logic [6*N_MASTERS-1:0]   static_limit_flat,
+  output logic [FRAME_TRACKERS-1:0]     frame_enable,
+  output logic [4*FRAME_TRACKERS-1:0]   frame_master_flat,
+  output logic [20*FRAME_TRACKERS-1:0]  frame_target_flat,
+  output logic [25*FRAME_TRACKERS-1:0]  frame_period_flat,
 
   // State for reads
   input  logic [4*N_MASTERS-1:0]   urgency_flat,
@@ -52,7 +56,9 @@ module rq_regs
   input  logic [12*N_MASTERS-1:0]  sum_requests_flat,
   input  logic [12*N_MASTERS-1:0]  sum_completions_flat,
   input  logic [23*N_MASTERS-1:0]  sum_latency_flat,
-  input  logic [4*N_MASTERS-1:0]   fill_flat
+  input  logic [4*N_MASTERS-1:0]   fill_flat,
+  input  logic [20*FRAME_TRACKERS-1:0]  frame_expected_flat,
+  input  logic [20*FRAME_TRACKERS-1:0]  frame_served_flat
 );
 
   localparam logic [31:0] ID_VALUE = 32'h52510A00;
@@ -60,14 +66,18 @@ module rq_regs
 
   // Decode the access
   logic       global_space;
+  logic       tracker_space;
   logic       master_space;
   logic [3:0] word;
+  logic [1:0] tracker;
   logic [3:0] selected;
   logic       write_access;
 
   assign global_space = (access_address[9:4] == 6'd0);
+  assign tracker_space = (access_address[9:5] == 5'd1);
   assign master_space = (access_address[9:8] == 2'b01) && (32'(access_address[7:4]) < N_MASTERS);
   assign word = access_address[3:0];
+  assign tracker = access_address[4:3];
   assign selected = access_address[7:4];
   assign write_access = access_valid && access_write;
 
@@ -214,6 +224,65 @@ module rq_regs
     assign static_limit_flat[6*m +: 6] = static_limit[m];
   end
 
+  // Frame tracker settings
+  logic [3:0]  frame_master [FRAME_TRACKERS];
+  logic [19:0] frame_target [FRAME_TRACKERS];
+  logic [24:0] frame_period [FRAME_TRACKERS];
+
+  for (genvar k = 0; k < FRAME_TRACKERS; k++) begin : g_tracker
+    logic hit;
+
+    assign hit = write_access && tracker_space && (tracker == 2'(k));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        frame_enable[k] <= 1'b0;
+        frame_master[k] <= '0;
+      end else if (hit && (word[2:0] == 3'd0)) begin
+        frame_enable[k] <= access_wdata[0];
+        frame_master[k] <= access_wdata[7:4];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        frame_target[k] <= '0;
+      end else if (hit && (word[2:0] == 3'd1)) begin
+        frame_target[k] <= access_wdata[19:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        frame_period[k] <= '0;
+      end else if (hit && (word[2:0] == 3'd2)) begin
+        frame_period[k] <= access_wdata[24:0];
+      end
+    end
+
+    assign frame_master_flat[4*k +: 4] = frame_master[k];
+    assign frame_target_flat[20*k +: 20] = frame_target[k];
+    assign frame_period_flat[25*k +: 25] = frame_period[k];
+  end
+
+  // Select the addressed tracker's words
+  logic [31:0] tracker_word [8];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      tracker_word[j] = '0;
+    end
+    for (int k = 0; k < FRAME_TRACKERS; k++) begin
+      if (tracker == 2'(k)) begin
+        tracker_word[0] = {24'd0, frame_master[k], 3'd0, frame_enable[k]};
+        tracker_word[1] = {12'd0, frame_target[k]};
+        tracker_word[2] = {7'd0, frame_period[k]};
+        tracker_word[3] = {12'd0, frame_expected_flat[20*k +: 20]};
+        tracker_word[4] = {12'd0, frame_served_flat[20*k +: 20]};
+      end
+    end
+  end
+
   // Select the addressed master's words
   logic [31:0] master_word [16];
 
@@ -254,6 +323,8 @@ module rq_regs
           4'd4: read_data <= {19'd0, 5'(SLOT), 3'd0, 5'(N_MASTERS)};
           default: read_data <= '0;
         endcase
+      end else if (tracker_space) begin
+        read_data <= tracker_word[word[2:0]];
       end else if (master_space) begin
         read_data <= master_word[word];
       end else begin

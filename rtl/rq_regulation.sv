@@ -110,6 +110,14 @@ module rq_regulation
   logic [N_MASTERS-1:0]     saturated;
   logic [N_MASTERS-1:0]     hold;
 
+  // Frame tracker settings and counts
+  logic [FRAME_TRACKERS-1:0]     frame_enable;
+  logic [4*FRAME_TRACKERS-1:0]   frame_master_flat;
+  logic [20*FRAME_TRACKERS-1:0]  frame_target_flat;
+  logic [25*FRAME_TRACKERS-1:0]  frame_period_flat;
+  logic [20*FRAME_TRACKERS-1:0]  frame_expected_flat;
+  logic [20*FRAME_TRACKERS-1:0]  frame_served_flat;
+
   // Regulator state
   logic [10*N_MASTERS-1:0]  sub_beats_flat;
   logic [9*N_MASTERS-1:0]   sub_requests_flat;
@@ -160,6 +168,10 @@ module rq_regulation
     .limit_shift_flat     (limit_shift_flat),
     .static_urgency_flat  (static_urgency_flat),
     .static_limit_flat    (static_limit_flat),
+    .frame_enable         (frame_enable),
+    .frame_master_flat    (frame_master_flat),
+    .frame_target_flat    (frame_target_flat),
+    .frame_period_flat    (frame_period_flat),
     .urgency_flat         (urgency_flat),
     .limit_flat           (limit_flat),
     .filter_urgency_flat  (filter_urgency_flat),
@@ -171,7 +183,9 @@ module rq_regulation
     .sum_requests_flat    (sum_requests_flat),
     .sum_completions_flat (sum_completions_flat),
     .sum_latency_flat     (sum_latency_flat),
-    .fill_flat            (fill_flat)
+    .fill_flat            (fill_flat),
+    .frame_expected_flat  (frame_expected_flat),
+    .frame_served_flat    (frame_served_flat)
   );
 
   // Register each master's selected frame start straight from the pins
@@ -185,6 +199,26 @@ module rq_regulation
         frame_pulse[m] <= frame_mode[m] && frame_start[frame_select_flat[2*m +: 2]];
       end
     end
+  end
+
+  // One frame tracker per frame start pin. Each registers its own copy of the pin, because
+  // the registered pulses above are selected per master and gate the regulators' clocks.
+  for (genvar k = 0; k < FRAME_TRACKERS; k++) begin : g_tracker
+    rq_frame_tracker #(
+      .N_MASTERS (N_MASTERS)
+    ) u_frame_tracker (
+      .clk          (clk_core),
+      .reset        (core_reset),
+      .admit_hit    (admit_hit),
+      .admit_len    (admit_len_q),
+      .frame_start  (frame_start[k]),
+      .enable       (frame_enable[k]),
+      .master       (frame_master_flat[4*k +: 4]),
+      .frame_target (frame_target_flat[20*k +: 20]),
+      .frame_period (frame_period_flat[25*k +: 25]),
+      .expected     (frame_expected_flat[20*k +: 20]),
+      .served       (frame_served_flat[20*k +: 20])
+    );
   end
 
   // One regulator per master, each behind its own clock gate
@@ -263,6 +297,10 @@ module rq_regulation
     .limit_shift_flat     (limit_shift_flat),
     .static_urgency_flat  (static_urgency_flat),
     .static_limit_flat    (static_limit_flat),
+    .frame_enable         (frame_enable),
+    .frame_master_flat    (frame_master_flat),
+    .frame_expected_flat  (frame_expected_flat),
+    .frame_served_flat    (frame_served_flat),
     .urgency_flat         (urgency_flat),
     .limit_flat           (limit_flat),
     .filter_urgency_flat  (filter_urgency_flat),
