@@ -936,3 +936,64 @@ close's update is in flight. Frame-mode targets are chosen so that a frame start
 cycles off its phase gives the same results. A last beat that a dropped ``sch_rready`` or a
 busy R channel pushes later adds to the latency sum, and the case's expectations then no longer
 hold for that master.
+
+Revision B0
+-----------
+
+B0 is a metal-only respin of A0 with two changes. Everything else in this document holds for
+both revisions. The RTL of B0 is the RTL of A0 with the patch ``eco/b0_rtl.patch`` applied.
+
+Sticky saturation bit
+~~~~~~~~~~~~~~~~~~~~~
+
+STATUS bit 16 is set in the cycle after any master's integrator saturates and is cleared by a
+read of STATUS. The access cycle of a STATUS access is the cycle in which the core performs it
+(the cycle in which ``read_data`` is loaded). A read returns the bit as it stands in its access
+cycle, which holds every saturation up to the cycle before. The read clears the bit at the end
+of the same cycle, but a saturation in that cycle sets it again, so the saturation is returned
+by the next read. A write to STATUS neither returns nor clears the bit, and its ``reg_rdata`` is
+not defined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - STATUS[16]
+   * - Saturation in cycle *t*, no STATUS access
+     - 1 from cycle *t* + 1 on
+   * - Read with access cycle *a*, no saturation in *a*
+     - Returns the bit of cycle *a*. 0 from cycle *a* + 1.
+   * - Read with access cycle *a*, saturation in *a*
+     - Returns the bit of cycle *a*. 1 from cycle *a* + 1, and the next read returns 1.
+   * - Write to STATUS
+     - Unchanged
+   * - ``rst_core_n``
+     - 0 from the edge at which the core's registers reset
+   * - ``rst_reg_n`` alone
+     - Unchanged, unless an abandoned STATUS read has its access cycle in the core (see Resets)
+
+A saturation is the one-cycle flag that the filter raises in step 14 of an update that clips
+the integrator (step 8 of Filter arithmetic), ``u_regulation.u_loop_filter.integrator_saturated_q``.
+In the RTL the change to ``rtl/rq_regs.sv`` is::
+
+    // STATUS read in the access cycle
+    logic status_read_next;
+    logic sticky_saturated;
+
+    assign status_read_next = access_valid && !access_write && global_space && (word == 4'd2);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        sticky_saturated <= 1'b0;
+      end else begin
+        sticky_saturated <= integrator_saturated || (sticky_saturated && !status_read_next);
+      end
+    end
+
+    // in the read of STATUS
+    4'd2: read_data <= {15'd0, sticky_saturated && !access_write, 16'(saturated)};
+
+``status_read_q`` loads ``status_read_next``. In the netlist the read term is an OR of the
+existing D net of ``read_data[16]`` with the D net of ``status_read_q`` ANDed with the bit, so a
+write to STATUS, which loads ``read_data`` too, returns 0 in bit 16 in both forms.
