@@ -14,14 +14,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Pin the spare cells where they now stand
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-    }
-}
-
 # Report timing at the slow corner with ideal clocks
 estimate_parasitics -placement
 set reports $flow_out/reports

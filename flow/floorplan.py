@@ -202,9 +202,23 @@ def main():
             if in_cell_area(px, py):
                 samples.append((px, py))
 
-    # Plan within the reach less the spread of a cluster's own cells about its point
-    reach = settings["spare_reach"] - settings["spare_spread"]
+    # Plan to the farthest corner of a cluster's own footprint, less a little for snapping it to sites and rows
+    cluster_width = settings["spare_cluster_width"]
+    cluster_height = 2 * ROW_HEIGHT
+    reach = settings["spare_reach"] - settings["spare_snap"]
     pitch = settings["spare_pitch"]
+
+    def reach_of(point, cluster):
+        return (abs(point[0] - cluster[0]) + abs(point[1] - cluster[1]) + cluster_width / 2 + cluster_height / 2)
+
+    def fits(centre):
+        left, right = centre[0] - cluster_width / 2, centre[0] + cluster_width / 2
+        bottom, top = centre[1] - cluster_height / 2, centre[1] + cluster_height / 2
+        if left < 0 or bottom < 0 or right > core_width or top > core_height:
+            return False
+        steps = int(math.ceil(cluster_width / step))
+        edge = [left + (right - left) * k / steps for k in range(steps + 1)]
+        return all(in_cell_area(px, py) for px in edge for py in (bottom, top))
 
     # Lay two rows of clusters in each band and a column down each corridor
     clusters = []
@@ -225,35 +239,33 @@ def main():
         low, high = pair["corridor"]
         top = max(stack_top(index, "MY"), stack_top(index, "R0"))
         half_width = (high - low) / 2
-        along = 2 * (reach - half_width)
+        along = 2 * (reach - half_width - cluster_width / 2 - cluster_height / 2)
         count = max(1, math.ceil((top - tiers[0]) / along))
         for k in range(count):
             clusters.append([(low + high) / 2, tiers[0] + (top - tiers[0]) * (k + 0.5) / count])
 
-    # Pull each point that falls in a keep-out to the nearest cell-area point
+    # Move each cluster whose footprint meets a keep-out or the core edge to the nearest place it fits
+    places = [p for p in samples if fits(p)]
     for cluster in clusters:
-        if not in_cell_area(*cluster):
-            cluster[:] = min(samples, key=lambda p: abs(p[0] - cluster[0]) + abs(p[1] - cluster[1]))
+        if not fits(cluster):
+            cluster[:] = min(places, key=lambda p: abs(p[0] - cluster[0]) + abs(p[1] - cluster[1]))
 
     # Add a cluster at the farthest point until every point is within reach, for tiers left empty
     while True:
         worst = 0.0
         worst_point = None
-        for px, py in samples:
-            nearest = min(abs(px - cx) + abs(py - cy) for cx, cy in clusters)
+        for point in samples:
+            nearest = min(reach_of(point, cluster) for cluster in clusters)
             if nearest > worst:
-                worst, worst_point = nearest, (px, py)
+                worst, worst_point = nearest, point
         if worst <= reach:
             break
-        clusters.append(list(worst_point))
-    print(f"floorplan: {len(clusters)} spare clusters, farthest cell point {worst:.1f} um from one "
+        added = min(places, key=lambda p: abs(p[0] - worst_point[0]) + abs(p[1] - worst_point[1]))
+        if list(added) in clusters:
+            sys.exit(f"floorplan: no spare cluster can reach {worst_point}")
+        clusters.append(list(added))
+    print(f"floorplan: {len(clusters)} spare clusters, farthest point {worst:.1f} um from the far corner of one, "
           f"at {worst_point}")
-
-    # Reserve two clusters for B0, beside admission and beside the registers
-    reserved = {
-        "admit": [nm(pairs[0]["corridor"][1]), nm(tiers_top + north_band / 2)],
-        "regs": [nm(pairs[0]["corridor"][0] + 4.0), nm(tiers[2] + rob_height / 2)],
-    }
 
     plan = {
         "core": [nm(margin), nm(margin), nm(margin + core_width), nm(margin + core_height)],
@@ -266,7 +278,6 @@ def main():
         "pairs": pairs, "macro_halo": halo,
         "macros": macros, "blockages": blockages, "regions": regions,
         "spare_clusters": [[nm(x), nm(y)] for x, y in clusters],
-        "spare_reserved": reserved,
         "spare_plan_reach": reach, "spare_worst_um": round(worst, 2),
     }
     os.makedirs(args.out, exist_ok=True)
@@ -292,10 +303,6 @@ def main():
     lines.append("set fp_spare_clusters {")
     for x, y in clusters:
         lines.append(f"  {{{die(x)} {die(y)}}}")
-    lines.append("}")
-    lines.append("set fp_spare_reserved {")
-    for name, (x, y) in reserved.items():
-        lines.append(f"  {{{name} {die(x)} {die(y)}}}")
     lines.append("}")
     with open(os.path.join(args.out, "plan.tcl"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -65,11 +65,17 @@ set tap_distance 25
 # Spare cells
 set spare_fraction 0.03
 set spare_reach 30.0
-set spare_spread 2.0
+set spare_cluster_width 7.0
+set spare_snap 0.25
 set spare_pitch 30.0
+set spare_cluster_cells 30
+set spare_cluster_slack 0.3
 # Reserve the B0 clusters beside the logic they change: the eligibility terms and the status bits
 set spare_admit_pattern {*u_admit.below_limit_q*}
 set spare_regs_pattern {*u_regs*}
+# Fix the reserved clusters before placement at the middle of that logic, in die um, where placement has put it
+set spare_admit_site {47.2 116.6}
+set spare_regs_site {53.1 153.7}
 
 # Scan
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
