@@ -65,4 +65,4 @@ check-final-bad:
 	! $(PYTHON) scripts/check_final.py --def tests/cases/final_bad.def --settings flow/settings.tcl \
 	    > $(CHECKS_DIR)/check_final_bad.log
 	@cat $(CHECKS_DIR)/check_final_bad.log
-	grep -q "FAIL, 5 findings: outline, utilization, slvt, spare share, spare reach" $(CHECKS_DIR)/check_final_bad.log
+	grep -q "FAIL, 6 findings: outline, utilization, slvt, spare share, spare clusters, spare reach" $(CHECKS_DIR)/check_final_bad.log

@@ -14,6 +14,9 @@ TAP = re.compile(r"^TAPCELL")
 MACRO = re.compile(r"^fake")
 SPARE = re.compile(r"^spare_(c\d+|admit|regs)_")
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+SIGNS = ((1, 1), (1, -1), (-1, 1), (-1, -1))
+# Step along the rows; the distance changes by at most one step between samples
+REACH_STEP = 0.25
 
 
 def read_settings(path):
@@ -38,6 +41,25 @@ def read_sizes(folder):
             elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def cluster_extremes(groups):
+    """Return, for each cluster of cell boxes, the largest x + y, x - y, -x + y and -x - y of its corners."""
+    extremes = []
+    for boxes in groups:
+        corners = numpy.array([(x, y) for box in boxes for x in (box[0], box[2]) for y in (box[1], box[3])])
+        extremes.append([(sign_x * corners[:, 0] + sign_y * corners[:, 1]).max()
+                         for sign_x, sign_y in SIGNS])
+    return numpy.array(extremes)
+
+
+def farthest_cell_distance(xs, y, extremes):
+    """Manhattan distance from each point (x, y) to the farthest cell corner of each cluster."""
+    distance = None
+    for column, (sign_x, sign_y) in enumerate(SIGNS):
+        term = extremes[None, :, column] - (sign_x * xs[:, None] + sign_y * y)
+        distance = term if distance is None else numpy.maximum(distance, term)
+    return distance
 
 
 def read_def(path):
@@ -93,7 +115,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    for name in ("plan_utilization", "plan_utilization_tolerance", "plan_aspect", "spare_reach"):
+    for name in ("plan_utilization", "plan_utilization_tolerance", "plan_aspect", "spare_reach", "spare_cluster_width"):
         if name not in settings:
             sys.exit(f"check_final: {args.settings} does not set {name}")
     sizes = read_sizes(args.lef_dir)
@@ -167,33 +189,46 @@ def main():
     if share < args.spare_min:
         fail("spare share", f"{100 * share:.2f}% of instances are spares")
 
-    # Spare reach: every point of the rows on a 1 um grid against each cluster's centre
+    # Spare reach: every point of the rows against the farthest cell of each cluster
     clusters = {}
     for name, master, x, y, _ in spares:
         cell_width, cell_height = sizes[master]
-        clusters.setdefault(SPARE.match(name).group(1), []).append((x + cell_width / 2, y + cell_height / 2))
+        clusters.setdefault(SPARE.match(name).group(1), []).append((x, y, x + cell_width, y + cell_height))
     reach = settings["spare_reach"]
     if not clusters:
         fail("spare reach", "no spare cluster")
     else:
-        centres = numpy.array([numpy.mean(points, axis=0) for points in clusters.values()])
-        worst, worst_point = 0.0, None
+        names = list(clusters)
+        extremes = cluster_extremes([clusters[key] for key in names])
+        worst, worst_point, worst_cluster = 0.0, None, None
         for x0, y, x1, site in rows:
-            xs = numpy.append(numpy.arange(x0, x1, 1.0), x1)
+            xs = numpy.append(numpy.arange(x0, x1, REACH_STEP), x1)
             for row_y in (y, y + sizes[site][1]):
-                distance = (numpy.abs(xs[:, None] - centres[None, :, 0]) +
-                            numpy.abs(row_y - centres[None, :, 1])).min(axis=1)
-                index = int(distance.argmax())
-                if distance[index] > worst:
-                    worst, worst_point = float(distance[index]), (float(xs[index]), row_y)
-        spread = max(max(abs(px - cx) + abs(py - cy) for px, py in clusters[key])
-                     for key, (cx, cy) in zip(clusters, centres))
-        print(f"spares: {len(clusters)} clusters, farthest point of the rows {worst:.1f} um from a cluster centre "
-              f"at ({worst_point[0]:.1f}, {worst_point[1]:.2f}), at most {reach:.0f} um; "
-              f"largest cell distance from its own centre {spread:.1f} um")
+                distance = farthest_cell_distance(xs, row_y, extremes)
+                nearest = distance.argmin(axis=1)
+                reached = distance[numpy.arange(len(xs)), nearest]
+                index = int(reached.argmax())
+                if reached[index] > worst:
+                    worst = float(reached[index])
+                    worst_point = (float(xs[index]), row_y)
+                    worst_cluster = names[int(nearest[index])]
+        boxes = {key: (min(b[0] for b in group), min(b[1] for b in group), max(b[2] for b in group),
+                       max(b[3] for b in group)) for key, group in clusters.items()}
+        widest = max(boxes, key=lambda key: boxes[key][2] - boxes[key][0])
+        tallest = max(boxes, key=lambda key: boxes[key][3] - boxes[key][1])
+        print(f"spares: {len(clusters)} clusters, widest {widest} {boxes[widest][2] - boxes[widest][0]:.2f} um, "
+              f"tallest {tallest} {boxes[tallest][3] - boxes[tallest][1]:.2f} um")
+        row_height = min(sizes[site][1] for site in sites)
+        loose = [key for key, box in boxes.items()
+                 if box[2] - box[0] > settings["spare_cluster_width"] + 1e-3 or box[3] - box[1] > 2 * row_height + 1e-3]
+        if loose:
+            fail("spare clusters", f"{len(loose)} clusters are wider than {settings['spare_cluster_width']} um or "
+                 f"span more than two rows, such as {loose[0]}")
+        print(f"spares: farthest point of the rows at ({worst_point[0]:.2f}, {worst_point[1]:.2f}) is {worst:.1f} um "
+              f"from the farthest cell of its nearest cluster {worst_cluster}, at most {reach:.0f} um")
         if worst > reach:
-            fail("spare reach", f"the point ({worst_point[0]:.1f}, {worst_point[1]:.2f}) is {worst:.1f} um "
-                 f"from the nearest cluster")
+            fail("spare reach", f"the point ({worst_point[0]:.2f}, {worst_point[1]:.2f}) is {worst:.1f} um "
+                 f"from the farthest cell of the nearest cluster {worst_cluster}")
 
     if failures:
         print(f"check_final: FAIL, {len(failures)} findings: {', '.join(failures)}")

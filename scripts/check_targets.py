@@ -9,6 +9,10 @@ import os
 import re
 import sys
 
+import numpy
+
+from check_final import cluster_extremes, farthest_cell_distance
+
 PIN_SIDES = [
     ("noc_*", "north"),
     ("sch_*", "south"),
@@ -308,22 +312,29 @@ def main():
         clusters.setdefault(SPARE_PREFIX.match(name).group(1), []).append(box_of(c, sizes))
     centres = {key: (sum((b[0] + b[2]) / 2 for b in group) / len(group),
                      sum((b[1] + b[3]) / 2 for b in group) / len(group)) for key, group in clusters.items()}
+
+    # Reach: every point of the cell area on a 1 um grid against the farthest cell of each cluster
     reach = float(settings["spare_reach"])
     worst, worst_point = 0.0, None
-    points = list(centres.values())
-    y = core[1]
-    while y <= core[3] + 1e-6:
-        x = core[0]
-        while x <= core[2] + 1e-6:
-            if points and not any(k[0] <= x <= k[2] and k[1] <= y <= k[3] for k in keepouts):
-                nearest = min(abs(x - px) + abs(y - py) for px, py in points)
-                if nearest > worst:
-                    worst, worst_point = nearest, (x, y)
-            x += 1.0
-        y += 1.0
-    print(f"spares: {len(clusters)} clusters, farthest cell point {worst:.1f} um from one")
-    if not points or worst > reach:
-        failures.add("spares", f"the point {worst_point} is {worst:.1f} um from the nearest cluster, over {reach}")
+    if clusters:
+        extremes = cluster_extremes(list(clusters.values()))
+        xs = numpy.arange(core[0], core[2] + 1e-6, 1.0)
+        for y in numpy.arange(core[1], core[3] + 1e-6, 1.0):
+            free = numpy.ones(len(xs), dtype=bool)
+            for k in keepouts:
+                if k[1] <= y <= k[3]:
+                    free &= ~((xs >= k[0]) & (xs <= k[2]))
+            if not free.any():
+                continue
+            nearest = farthest_cell_distance(xs[free], y, extremes).min(axis=1)
+            index = int(nearest.argmax())
+            if nearest[index] > worst:
+                worst, worst_point = float(nearest[index]), (round(float(xs[free][index]), 3), round(float(y), 3))
+    print(f"spares: {len(clusters)} clusters, farthest point {worst_point} {worst:.1f} um from the farthest cell "
+          f"of its nearest cluster")
+    if not clusters or worst > reach:
+        failures.add("spares", f"the point {worst_point} is {worst:.1f} um from the farthest cell of the nearest "
+                     f"cluster, over {reach}")
     for kind in ("admit", "regs"):
         if kind not in centres:
             failures.add("spares", f"no reserved cluster beside {kind}")
