@@ -73,7 +73,7 @@ set spare_cluster_slack 0.3
 # Reserve the B0 clusters beside the logic they change: the eligibility terms and the status bits
 set spare_admit_pattern {*u_admit.below_limit_q*}
 set spare_regs_pattern {*u_regs*}
-# Fix the reserved clusters before placement at the middle of that logic, in die um, where placement has put it
+# Place the reserved clusters at the middle of that logic as placement puts it, in die um
 set spare_admit_site {47.2 116.6}
 set spare_regs_site {53.1 153.7}
 

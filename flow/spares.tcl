@@ -16,7 +16,7 @@ set per_cluster [expr {max($spare_cluster_cells, int(ceil(double($needed) / [lle
 set gates {NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 OA21x2 INVx1 BUFx4 AO22x1 OA22x2 NAND3x1 NOR3x1 INVx2 BUFx2}
 puts "spares: $instances instances, [llength $clusters] clusters of $per_cluster cells"
 
-# Collect the rows by height, with the taps and blockages that already take sites in them
+# Collect the rows from the bottom up, with the taps and blockages that already take sites in them
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
