@@ -624,8 +624,8 @@ flops on the chains of their clock, stitched as a synchronizer pair. ``scan_mode
 synchronizer and its retiming flops together, so each reset follows its pin and stays released
 while the chains shift. The RTL ties ``scan_out`` low. The layout swaps each flop for its scan
 twin, keeping name, place and nets, and stitches the chains by location after detailed placement.
-The ``clk_core`` flops, the gated regulator flops and the 160 spare flops included, are ordered
-along a serpentine of bands four rows high and cut into 16 chains of 1,087 or 1,088 flops on the
+The ``clk_core`` flops, the gated regulator flops and the 172 spare flops included, are ordered
+along a serpentine of bands four rows high and cut into 16 chains of 1,088 or 1,089 flops on the
 final layout, well within the 10% balance limit. Chain 16, on ``scan_in[16]`` and
 ``scan_out[16]``, holds the 78 flops of the register port's ``clk_reg`` side and of the register
 reset's retiming. No chain mixes clocks, and a synchronizer's two stages stay next to each other,
@@ -836,28 +836,50 @@ Spare cells
 -----------
 
 Spare cells are at least 2% of the instances, in clusters placed so that every point of the
-standard-cell area is within 30 um of a cluster by Manhattan distance, which is the distance a
-reconnection is wired. On a square grid of pitch *p* the farthest point is at the centre of a
-square, *p* / 2 + *p* / 2 = *p* from its corners, so the pitch must be 30 um or less. In a band
-of height *h* with one row of clusters along its middle the farthest point is *h* / 2 + *p* / 2,
-which is 34 um in the 38 um south band. Each band therefore has two rows, at a quarter and three
-quarters of its height, which gives *h* / 4 + *p* / 2 = 24.5 um. The regulator region has two
-rows and each corridor a column of clusters. A cluster is then added at the farthest point until
-every point is within 28 um, the 30 um reach less 2 um for the spread of a cluster's own cells.
-At 12 masters that gives 78 clusters, with the farthest point 27.0 um from one in the plan and
-28.8 um after detailed placement.
+standard-cell area is within 30 um of the farthest cell of some cluster by Manhattan distance,
+which is the distance a reconnection is wired. Each cluster is packed into two abutting rows
+about 6.5 um long, so the floorplan plans with a footprint of 7.0 by 0.54 um (0.3 um is left for
+stepping over a tap) and measures every point to the far corner of that footprint, which lies
+3.5 + 0.27 = 3.77 um beyond the centre. On a square grid of pitch *p* the farthest point is at
+the centre of a square, *p* / 2 + *p* / 2 = *p* from its corners, so the pitch must be well under
+30 um. In a band of height *h* with one row of clusters along its middle the farthest point is
+*h* / 2 + *p* / 2, which is 34 um in the 38 um south band. Each band therefore has two rows, at a
+quarter and three quarters of its height, which gives *h* / 4 + *p* / 2 = 24.5 um to a centre and
+28.3 um to a far corner at a pitch of 30 um. The regulator region has two rows and each corridor
+a column of clusters. A cluster whose footprint meets a macro halo, a blockage or the core edge
+is moved to the nearest place where it fits. A cluster is then added at the farthest point until
+every point is within 29.75 um of a far corner, the reach less 0.25 um for snapping the cluster
+to rows and sites. At 12 masters that gives 84 clusters, with the farthest point 28.6 um from a
+far corner in the plan.
 
-Each cluster has 29 cells: two SDFHx1 scan flops with D tied low, a TIELO and a TIEHI, and NAND2,
+The spare stage places every cluster before global placement. It shares the cells out between
+the two rows, widest first, so that the rows have about the same length, and takes the nearest
+pair of abutting rows in which both fit within the footprint, stepping over taps. The cells are
+locked, so global placement keeps their area free and neither repair nor legalization moves
+them.
+
+Each cluster has 30 cells: two SDFHx1 scan flops with D tied low, a TIELO and a TIEHI, and NAND2,
 NOR2, AND2, OR2, AO21, OA21, AO22, OA22, NAND3 and NOR3 gates, inverters and buffers for a long
-reconnection. Gate inputs are tied low and the gates are kept from optimization. The flops are
-not kept, so that the clock tree builder can reach them. Every spare flop is clocked from the
-``clk_core`` net ahead of any clock gate, never from a gated or a ``clk_reg`` leaf, because B0
-cannot move a flop to another leaf. Two more clusters are reserved for B0. After global placement
-one moves onto the middle of the below-limit registers of admission (``u_admit.below_limit_q``),
-which feed the eligibility terms that the pressure gate changes, and one onto the middle of
-``u_regs``, for the sticky bit. The 80 clusters hold 2,320 cells, 3% of the instances
-when they are inserted and 2.86% of the 81,234 placed cells after detailed placement
-(placement trial, ``runs/placement_trial.rst``).
+reconnection. A cluster takes more cells only if 30 would put the spares below 3% of the
+instances when they are inserted. Gate inputs are tied low and the gates are kept from
+optimization. The flops are not kept, so that the clock tree builder can reach them. Every spare
+flop is clocked from the ``clk_core`` net ahead of any clock gate, never from a gated or a
+``clk_reg`` leaf, because B0 cannot move a flop to another leaf.
+
+Two more clusters are reserved for B0 and placed in the same way, at sites given in the layout
+settings (``spare_admit_site`` and ``spare_regs_site``, in die coordinates). One stands at the
+middle of the below-limit registers of admission (``u_admit.below_limit_q``), which feed the
+eligibility terms that the pressure gate changes, and one at the middle of ``u_regs``, for the
+sticky bit. The sites were read off the placement. You move a reserved cluster by changing its
+site. The target check after detailed placement fails when a reserved cluster stands more than
+30 um from the middle of its logic.
+
+On the layout of commit 7307212 (``runs/spare_clusters.rst``) the 86 clusters hold 2,580 cells,
+2.80% of the 92,293 routed instances, fill excluded. Every cluster lies within 6.80 um by two
+rows, and the farthest point of the rows is 28.5 um from the farthest cell of its nearest
+cluster. The reserved clusters stand 3.1 um (admission) and 1.5 um (``u_regs``) from the middle
+of their logic. All 172 spare flops are on the scan chains and are clocked from ``clk_core``
+through buffers and inverters alone.
 
 B0 revision
 -----------
@@ -967,8 +989,9 @@ first figures, with ideal clocks and placement parasitics.
      - +79.0 ps, total negative slack 0
    * - Spare cells
      - at least 2%, every point within 30 um
-     - 2,400 cells in 80 clusters, 2.57% of the instances after fill and taps, farthest point
-       28.2 um (own check)
+     - 2,580 cells in 86 clusters, 2.80% of the instances, every point within 28.5 um of the
+       farthest cell of a cluster (own check, layout of 7307212, ``runs/spare_clusters.rst``).
+       The layout of 03efef6 missed with 37.5 um.
    * - Scan chains
      - every chain shifts
      - 17 chains, 17,478 flops, every bit right in the shift simulation of the routed netlist

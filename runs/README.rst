@@ -128,3 +128,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - signoff_review.rst
+   * - Compact spare clusters, locked before global placement
+     - 7307212
+     - routed and filled (flow's own extraction)
+     - +33.7
+     - 0
+     - +7.4
+     - 144 tracks on 141 gcell edges (global route), 0 router violations, 1 wiring loop
+     - 
+     - 13,109 (flow's area report less the macros, 13,135 at 03efef6)
+     - spare_clusters.rst
