@@ -5,7 +5,7 @@ MODEL_THREADS ?= 3
 MODEL_TIMEOUT ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= cc
-MODELS := return_path return_path_starve admit_credit
+MODELS := return_path return_path_starve admit_credit admit_credit_writes
 
 .PHONY: model
 model: $(MODELS:%=$(MODEL_DIR)/%.log)
@@ -21,7 +21,13 @@ $(MODEL_DIR)/return_path_starve.m: model/murphi/return_path.m
 	sed -e 's/^  STARVE_CHECK: false;/  STARVE_CHECK: true;/' \
 	    -e 's/^  CHECK_BOUND: true;/  CHECK_BOUND: false;/' \
 	    -e 's/^  SHORT_MASTER_1: true;/  SHORT_MASTER_1: false;/' $< > $@
-	@grep -q "STARVE_CHECK: true" $@ || { echo "model: starvation configuration not applied"; exit 1; }
+	@grep -q "STARVE_CHECK: true" $@ || { rm -f $@; echo "model: starvation configuration not applied"; exit 1; }
+
+# Let master 1 of the admission model write instead of read
+$(MODEL_DIR)/admit_credit_writes.m: model/murphi/admit_credit.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^  MASTER_1_WRITES: false;/  MASTER_1_WRITES: true;/' $< > $@
+	@grep -q "MASTER_1_WRITES: true" $@ || { rm -f $@; echo "model: write configuration not applied"; exit 1; }
 
 # Generate and compile each verifier
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m

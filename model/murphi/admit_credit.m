@@ -7,9 +7,16 @@ const
   BDEPTH: 1;
   MAXW: 3;
   STALL_MAX: 8;
+  READ: 0;
+  WRITE: 1;
+  -- Master 0 reads and writes. Master 1 only reads, or only writes in the
+  -- second configuration, because reads and writes from both masters ran
+  -- past the time limit.
+  MASTER_1_WRITES: false;
 
 type
   master_t: 0..NM-1;
+  direction_t: 0..1;
   tag_t: 0..NT-1;
   count_t: 0..2;
   credit_t: 0..DEPTH;
@@ -54,8 +61,8 @@ var
   w_head: w_rec;
 
   -- admission
-  count: array [master_t] of count_t;
-  below: array [master_t] of boolean;
+  count: array [direction_t] of array [master_t] of count_t;
+  below: array [direction_t] of array [master_t] of boolean;
   ar_turn: boolean;
   tag_free: array [tag_t] of boolean;
   staged: array [0..1] of tag_t;
@@ -113,7 +120,7 @@ var
   b_credit_return: boolean;
 
   -- scoreboard
-  outstanding: array [master_t] of count_t;
+  outstanding: array [direction_t] of array [master_t] of count_t;
   w_beats_owed: 0..2 * MAXW;
   tag_used: array [tag_t] of boolean;
   stall: 0..STALL_MAX;
@@ -197,10 +204,12 @@ begin
   undefine w_head;
   w_head.valid := false;
   for m: master_t do
-    count[m] := 0;
-    below[m] := true;
+    for d: direction_t do
+      count[d][m] := 0;
+      below[d][m] := true;
+      outstanding[d][m] := 0;
+    endfor;
     returned[m] := 0;
-    outstanding[m] := 0;
   endfor;
   ar_turn := true;
   for t: tag_t do
@@ -281,14 +290,14 @@ end;
 -- One clock edge. The environment picks new NoC requests, the scheduler's
 -- readies (one for both address channels, one for W), which read returns
 -- its last beat, which returned read leaves on noc_r and whether the
--- scheduler sends a B. Urgencies are equal, so AR and AW alternate; master 0
--- writes one beat and master 1 two.
+-- scheduler sends a B. Urgencies are equal, so AR and AW alternate. Master 0
+-- writes two beats and master 1 one.
 ruleset new_ar: 0..NM; new_aw: 0..NM;
         addr_ready: boolean; w_ready: boolean;
         ret_tag: 0..NT; ret_master: 0..NM; send_b: boolean do
 rule "edge"
-  (new_ar = NM | !ar_head.valid)
-  & (new_aw = NM | !aw_head.valid & noc_bursts < MAXW)
+  (new_ar = NM | !ar_head.valid & (new_ar = 0 | !MASTER_1_WRITES))
+  & (new_aw = NM | !aw_head.valid & noc_bursts < MAXW & (new_aw = 0 | MASTER_1_WRITES))
   & (!addr_ready | ar_out.valid | aw_out.valid)
   & (!w_ready | w_out.valid)
   & (ret_tag = NT | sched_read[ret_tag].valid)
@@ -301,9 +310,9 @@ var
   ar_first: boolean;
   admit_ar: boolean;
   admit_aw: boolean;
-  retire_hit: boolean;
-  done_hit: boolean;
-  base: 0..3;
+  released: boolean;
+  admitted: boolean;
+  base: 0..2;
   tag_fill: boolean;
   pick: tag_t;
   any_free: boolean;
@@ -347,36 +356,43 @@ begin
   offer_w := noc_bursts > 0;
   b_ready := true;
   if new_aw < NM then
-    new_len := new_aw + 1;
+    new_len := 2 - new_aw;
   endif;
 
   -- qualify the heads
   ar_eligible := false;
   if ar_head.valid then
-    ar_eligible := below[ar_head.master] & tag_available & ar_credit_ok;
+    ar_eligible := below[READ][ar_head.master] & tag_available & ar_credit_ok;
   endif;
   aw_eligible := false;
   if aw_head.valid then
-    aw_eligible := below[aw_head.master] & aw_credit_ok;
+    aw_eligible := below[WRITE][aw_head.master] & aw_credit_ok;
   endif;
   ar_first := ar_turn;
   admit_ar := ar_eligible & (!aw_eligible | ar_first);
   admit_aw := aw_eligible & (!ar_eligible | !ar_first);
 
-  -- update the counts
+  -- update the read and write counts
   for m: master_t do
-    retire_hit := retire.valid & retire.master = m;
-    done_hit := b_cross.valid & b_cross.master = m;
-    assert count[m] >= (retire_hit ? 1 : 0) + (done_hit ? 1 : 0) "count underflow";
-    base := count[m] - (retire_hit ? 1 : 0) - (done_hit ? 1 : 0);
-    if (admit_ar & ar_head.master = m) | (admit_aw & aw_head.master = m) then
-      assert base + 1 <= limit(m) "count above limit";
-      count[m] := base + 1;
-      below[m] := base + 1 < limit(m);
-    else
-      count[m] := base;
-      below[m] := base < limit(m);
-    endif;
+    for d: direction_t do
+      if d = READ then
+        released := retire.valid & retire.master = m;
+        admitted := admit_ar & ar_head.master = m;
+      else
+        released := b_cross.valid & b_cross.master = m;
+        admitted := admit_aw & aw_head.master = m;
+      endif;
+      assert count[d][m] >= (released ? 1 : 0) "count underflow";
+      base := count[d][m] - (released ? 1 : 0);
+      if admitted then
+        assert base + 1 <= limit(m) "count above limit";
+        count[d][m] := base + 1;
+        below[d][m] := base + 1 < limit(m);
+      else
+        count[d][m] := base;
+        below[d][m] := base < limit(m);
+      endif;
+    endfor;
   endfor;
   if admit_ar then
     ar_turn := false;
@@ -385,19 +401,17 @@ begin
   endif;
 
   -- keep the scoreboard of outstanding lines
-  for m: master_t do
-    if retire.valid & retire.master = m then
-      outstanding[m] := outstanding[m] - 1;
-    endif;
-    if b_cross.valid & b_cross.master = m then
-      outstanding[m] := outstanding[m] - 1;
-    endif;
-  endfor;
+  if retire.valid then
+    outstanding[READ][retire.master] := outstanding[READ][retire.master] - 1;
+  endif;
+  if b_cross.valid then
+    outstanding[WRITE][b_cross.master] := outstanding[WRITE][b_cross.master] - 1;
+  endif;
   if admit_ar then
-    outstanding[ar_head.master] := outstanding[ar_head.master] + 1;
+    outstanding[READ][ar_head.master] := outstanding[READ][ar_head.master] + 1;
   endif;
   if admit_aw then
-    outstanding[aw_head.master] := outstanding[aw_head.master] + 1;
+    outstanding[WRITE][aw_head.master] := outstanding[WRITE][aw_head.master] + 1;
     w_beats_owed := w_beats_owed + aw_head.len;
   endif;
 
@@ -733,7 +747,7 @@ begin
   -- find a stuck state: while the environment cooperates and work is left,
   -- something must move within STALL_MAX cycles
   pending := ar_head.valid | aw_head.valid | noc_bursts > 0
-    | exists m: master_t do count[m] > 0 endexists;
+    | exists m: master_t do count[READ][m] > 0 | count[WRITE][m] > 0 endexists;
   moved := admit_ar | admit_aw | w_pop | w_take_noc | ar_take | aw_take | w_out_taken
     | ret_tag < NT | ret_master < NM | b_accept | b_pop;
   if cooperative & pending & !moved then
@@ -746,8 +760,10 @@ end;
 endruleset;
 
 -- Counts follow the lines in flight
-invariant "count matches outstanding lines"
-  forall m: master_t do count[m] = outstanding[m] endforall;
+invariant "counts match outstanding lines"
+  forall d: direction_t do
+    forall m: master_t do count[d][m] = outstanding[d][m] endforall
+  endforall;
 
 -- Credits are conserved on each south queue
 invariant "AR credits conserved"
