@@ -186,7 +186,8 @@ design was changed at the cause, and the test is now part of the bench.
      - Serious
      - Separate read and write counts per master, each compared with the limit.
      - ``test=starve,same_line,copy,arbitration``, phase "copy: ...". ``test=limits``, phase
-       with 32 reads and 32 writes at once.
+       with 32 reads and 32 writes at once. ``admit_credit.m``: each count within the limit and
+       equal to the lines in flight of its direction.
    * - DR-19
      - Single-beat reads at urgency 1 win every cycle against an AW head at urgency 0, and a
        camera write at urgency 15 waits behind it forever.

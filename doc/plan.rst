@@ -342,14 +342,17 @@ every input at each edge. ``make model`` runs both and fails a model that runs p
        both masters issue two-beat reads, and checks that a returned head beat leaves within 6
        cycles whatever the scheduler does.
    * - ``admit_credit.m``
-     - 2 masters with limits 1 and 2, 2 tags, south queues of 2 entries, B queue of 1
-     - Counts and below-limit bits, the tag staging, the issue and crossing registers, the AR, AW
-       and W credits and their return, the count of open writes that opens ``noc_wready``, the B
-       path and the count releases. It checks that counts never pass the limit or underflow and
-       equal the lines in flight, that credits are conserved, that no queue overflows, that no
-       tag is issued or freed twice, that W beats are accepted only for admitted writes and reach
-       the scheduler in AW order, and that something moves within 8 cycles while work is left
-       and the environment cooperates.
+     - 2 masters with limits 1 and 2, 2 tags, south queues of 2 entries, B queue of 1. Master 0
+       reads and writes, master 1 only reads
+     - Read and write counts and their below-limit bits, the tag staging, the issue and crossing
+       registers, the AR, AW and W credits and their return, the count of open writes that opens
+       ``noc_wready``, the B path and the count releases. It checks that no count passes the
+       limit or underflows and that each equals the lines in flight of its direction, that
+       credits are conserved, that no queue overflows, that no tag is issued or freed twice, that
+       W beats are accepted only for admitted writes and reach the scheduler in AW order, and
+       that something moves within 8 cycles while work is left and the environment cooperates.
+       A second configuration (``admit_credit_writes``) lets master 1 write one-beat bursts
+       instead of reading, so that writes of both masters meet in the AW channel.
 
 The models leave out the following, mostly to stay under five minutes. In the main
 configuration of ``return_path.m`` master 1 issues one-beat reads only (with two-beat reads from
@@ -361,13 +364,20 @@ only, single-entry NoC slices, queues of 2 instead of 8 (the credit logic is the
 workload run measures the throughput), one ready for both scheduler address channels, fixed
 write lengths per master, early W data and ``noc_bready`` held high. It opens ``noc_wready``
 from a count of writes whose last beat has not arrived, as an earlier RTL did, where the RTL now
-counts the beats that admitted writes still expect. With separate address
-readies and a B queue of 2 it also passed, in 1,814,339 states, but took 319 s, so it was cut
-to a B queue of 1. It also keeps one count per master for reads and writes together, as the RTL
-did when it was checked. With a read and a write count per master, write limits of 1 and at most
-two write bursts in the NoC, it found no error in 2,420,000 states but had not finished after
-300 s on two threads, so the split counts rest on the testbench, whose scoreboard checks each
-count against the limit on every request, and on ``test=copy``.
+counts the beats that admitted writes still expect. With separate address readies and a B
+queue of 2, the model with one count per master passed in 1,814,339 states but took 319 s, so
+the B queue was cut to 1.
+
+``admit_credit.m`` was later given a read and a write count per master, as the RTL now has. With reads and
+writes from both masters (write limits of 1 and at most two write bursts in the NoC) it found no
+error in 2,420,000 states but had not finished after 300 s on two threads. Master 0 therefore
+reads and writes two-beat bursts, and master 1 only reads or only writes. With master 1 writing
+two-beat bursts it passed in 3,249,857 states but took 864 s on one thread, so its bursts are one
+beat. Master 1 never has a read and a write outstanding at once, so both counts of one master
+are covered at a limit of 1 only, and reads of two masters never meet writes of two masters. A
+copying master, which holds back its read data until one of its own writes has gone, is not
+modelled. The deadlock that the split counts remove therefore rests on ``test=copy``, and the
+testbench's scoreboard checks each count against the limit on every request.
 
 Four decisions came out of the models and of writing them.
 
@@ -400,8 +410,13 @@ the starvation bound to 4 cycles, are caught as well. A planted bug in which the
 takes the queue slot that a timed beat needs is not caught. It needs three beats in the queue, a
 waiting beat from a buffer and a timed arrival in one cycle, which two masters with two lines
 each did not produce, even in 480 s with two-beat reads from both. That rule rests on the
-testbench, which checks the latency of every timed beat. ``admit_credit.m`` explores 1,439,708
-states in 142 s without error and found no counterexample in the request path.
+testbench, which checks the latency of every timed beat.
+
+With two threads, ``admit_credit.m`` explores 556,023 states in 77 s and ``admit_credit_writes``
+1,844,639 states in 223 s, both without error, and neither found a counterexample in the request
+path. A planted bug in which the AW head reads the read count's below-limit bits is caught in both
+configurations ("count above limit"). A planted bug in which a write response releases the read
+count is caught as well, because the counts no longer match the lines in flight.
 
 Regulation
 ----------

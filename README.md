@@ -54,8 +54,9 @@ Closed:
 Open:
 
 * B0, the metal-only respin, has not been started;
-* the Murphi model of admission still has one count per master, since a split-count model ran past
-  its five-minute limit;
+* the Murphi model of admission has a read and a write count per master, but only master 0 both
+  reads and writes, at a limit of 1, since reads and writes from both masters ran past its
+  five-minute limit;
 * a frame-aligned master's shortfall counts only while it lies in the last 2,048 cycles, and is not
   carried to the end of the frame (DR-17);
 * the skew of the register reset case (DR-20) is modelled in `test=reset_write` only by a change
