@@ -413,8 +413,9 @@ each did not produce, even in 480 s with two-beat reads from both. That rule res
 testbench, which checks the latency of every timed beat.
 
 With two threads, ``admit_credit.m`` explores 556,023 states in 77 s and ``admit_credit_writes``
-1,844,639 states in 223 s, both without error, and neither found a counterexample in the request
-path. A planted bug in which the AW head reads the read count's below-limit bits is caught in both
+1,844,639 states in 223 s and 242 s in two runs, both without error, and neither found a
+counterexample in the request path. The second configuration therefore has less than a minute
+of margin to the limit on a loaded machine. A planted bug in which the AW head reads the read count's below-limit bits is caught in both
 configurations ("count above limit"). A planted bug in which a write response releases the read
 count is caught as well, because the counts no longer match the lines in flight.
 
