@@ -137,3 +137,17 @@ endef
 $(eval $(call views_corner,SS,$(VIEWS_SHARED)))
 $(eval $(call views_corner,FF))
 $(eval $(call views_corner,TT))
+
+# Worst setup (func, SS) and hold (func, FF) paths of a sign-off run, on its own extraction
+WORST_RUN ?= build/signoff/reedsport_qos
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p build/worst
+	@for view in SS:max FF:min; do \
+	    corner=$${view%:*}; side=$${view#*:}; \
+	    WORST_RUN=$(WORST_RUN) WORST_OUT=build/worst WORST_CORNER=$$corner WORST_SIDE=$$side WORST_SDC=$(FUNC_SDC) \
+	        $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) flow/worst_paths.tcl > build/worst/$$corner.log 2>&1 \
+	        || { tail -5 build/worst/$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/path_excerpt.py build/worst/$${corner}_$$side.rpt --title "func $$corner $$side" || exit 1; \
+	    echo; \
+	done | tee build/worst/excerpt.txt
