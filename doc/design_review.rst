@@ -203,4 +203,6 @@ design was changed at the cause, and the test is now part of the bench.
        assertion is timed too. The register port takes the command at the edge that first
        sees ``reg_req`` and holds it.
      - ``test=resets,reset_write``, phase "reset_write: ...", which fails on the old RTL with
-       skew modelled and on the retiming alone.
+       skew modelled and on the retiming alone. The sign-off fault ``reset_write_skew``
+       restores the old register reset and command capture and makes the request flop take
+       the reset one ``clk_reg`` edge late, and the bench must fail on it.
