@@ -462,6 +462,9 @@ module rq_tb;
   longint own_beats [16];
   int due_wait_max = 0;
   int due_wait_free_max = 0;
+  int closest_due_wait = -1;
+  longint closest_due_beats = 0;
+  longint closest_due_slack = 0;
   longint count_due_checks = 0;
 
   // Line contents at the scheduler, counted in writes served
@@ -774,6 +777,12 @@ module rq_tb;
       due_wait_max = waited;
     if (beats == 0 && waited > due_wait_free_max)
       due_wait_free_max = waited;
+    // Keep the due read with later beats that came closest to its bound
+    if (beats > 0 && (closest_due_wait < 0 || DUE_WAIT_BOUND + DUE_WAIT_PER_BEAT * beats - waited < closest_due_slack)) begin
+      closest_due_wait = waited;
+      closest_due_beats = beats;
+      closest_due_slack = DUE_WAIT_BOUND + DUE_WAIT_PER_BEAT * beats - waited;
+    end
     if (waited > DUE_WAIT_BOUND + DUE_WAIT_PER_BEAT * beats)
       fail($sformatf("read %0d of master %0d waited %0d cycles for delivery after its last beat returned, with %0d later beats of its master returned meanwhile",
                      index, master, waited, beats));

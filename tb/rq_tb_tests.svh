@@ -1566,6 +1566,8 @@
     longint ready;
     int head;
     int wait_max;
+    int waited;
+    int delivered;
 
     // Display's line 1 returns first, then line 0 bypasses and leaves line 1 complete at the head
     phase("starve: display line 1 complete at the head against ten masters in order");
@@ -1717,7 +1719,68 @@
         wait_max = head;
     end
     $display("FIGURE starve_held_wait_max %0d", wait_max);
+
+    // Display's line 0 returns last, so that line 1 falls due behind ten masters' complete lines.
+    // One beat of its line 2 returns at sixteen offsets after the next delivery of a buffered beat
+    // of master 7, looking for an offset that writes it to the display buffer in the cycle in which
+    // the arbiter comes back to display.
+    phase("starve: display line due while one beat of its next line reaches its buffer");
+    wait_max = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      base = count_sch_ar;
+      for (int m = 1; m < MASTERS; m++) begin
+        held_master[m] = 1'b1;
+        for (int k = 0; k < 3; k++)
+          lines[m][k] = new_read(m, 1);
+      end
+      wait_sch_reads(base + 3 * (MASTERS - 1), 200, "own-beat reads");
+      directed_returns.push_back(2 * lines[1][1]);
+      directed_returns.push_back(2 * lines[1][1] + 1);
+      for (int m = 2; m < MASTERS; m++)
+        for (int k = 1; k < 3; k++) begin
+          directed_returns.push_back(2 * lines[m][k]);
+          directed_returns.push_back(2 * lines[m][k] + 1);
+        end
+      stream_on(0, 0);
+      wait_cycles(80);
+      for (int m = 2; m < MASTERS; m++) begin
+        directed_returns.push_back(2 * lines[m][0]);
+        directed_returns.push_back(2 * lines[m][0] + 1);
+      end
+      directed_returns.push_back(2 * lines[1][0]);
+      directed_returns.push_back(2 * lines[1][0] + 1);
+
+      // Return the display beat at the offset after master 7's next buffered beat
+      waited = 0;
+      while (reads[lines[1][0]].t_del[1] < 0 && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      delivered = reads[lines[7][1]].delivered + reads[lines[7][2]].delivered;
+      while (reads[lines[7][1]].delivered + reads[lines[7][2]].delivered == delivered && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (offset > 0)
+        directed_returns.push_back(-offset);
+      directed_returns.push_back(2 * lines[1][2]);
+      wait_cycles(400);
+      directed_returns.push_back(2 * lines[1][2] + 1);
+      gen_mode = GEN_OFF;
+      wait_idle(2000, "display line with its next line returning");
+      for (int m = 1; m < MASTERS; m++)
+        held_master[m] = 1'b0;
+      head = int'(reads[lines[1][1]].t_del[1] - reads[lines[1][0]].t_del[1]);
+      note($sformatf("offset %0d: display line 1 delivered %0d cycles after it was due, line 2 beat 0 returned %0d cycles before that",
+                     offset, head, reads[lines[1][1]].t_del[1] - reads[lines[1][2]].t_ret[0]));
+      if (head > wait_max)
+        wait_max = head;
+    end
+    $display("FIGURE starve_own_beat_wait_max %0d", wait_max);
     $display("FIGURE rd_due_wait_max %0d", due_wait_free_max);
+    if (closest_due_wait >= 0)
+      note($sformatf("closest due read with later beats of its master: %0d cycles with %0d such beats, %0d below the bound",
+                     closest_due_wait, closest_due_beats, closest_due_slack));
     note($sformatf("%0d due reads checked, longest wait %0d cycles, %0d with no later beat of the master returned", count_due_checks,
                    due_wait_max, due_wait_free_max));
   endtask
