@@ -378,6 +378,15 @@ its master accepted on ``sch_r`` while it waits. The bound holds whatever the ot
 traffic, including in-order returns at one beat per cycle. The testbench checks it on every
 read and reports the longest wait of a due read with no such beat as ``bench_rd_due_wait_max``.
 
+The 176-cycle term is derived in *Reedsport-QOS specification*, Reorder buffers, and no test
+reaches it. Run ``test=starve`` returns one later beat of a due master at sixteen offsets while
+ten other masters' complete lines compete and master 0 returns in order, and reports the longest
+wait as ``bench_starve_own_beat_wait_max``. No offset lengthened the wait by a turn of the arbiter. While the R output
+queue is full, the retire lane does not move in a cycle in which a beat arrives from the south,
+and the arbiter grants only in the cycle after the lane moves. The buffer write that an arriving
+beat causes one cycle later therefore never meets a grant. A write can meet a grant only while
+the queue has a free slot, and that case is not driven by any test.
+
 Throughput
 ----------
 

@@ -128,3 +128,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - signoff_review.rst
+   * - Faults check with three bad designs for the bench
+     - 0372286
+     - sign-off, ``--only faults``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_faults.rst

@@ -45,6 +45,11 @@ Closed:
 
 * the whole RTL at 12 masters, with every testbench run passing, coverage and mutants;
 * the six cases of the second review, each with a directed test;
+* three bad designs that sign-off's faults check plants, each a patch in tests/cases/ on which
+  the bench must fail: the register reset case of DR-20 with its old reset, its old command
+  capture and one `clk_reg` edge of skew on the request flop (`test=reset_write`), read issue
+  paused after each `sch_rready` drop (the stream rate of `test=starve`), and a write held while
+  reads are outstanding (`test=same_line`);
 * the Murphi models of the return path and the admission loop (`make model`);
 * timing in both modes at every corner, clocks, DRC, LVS, routing, power, IR drop and the grid;
 * scan chains, the scan shift simulation, the four-state reset simulation and the layout targets
@@ -58,11 +63,9 @@ Open:
   its five-minute limit;
 * a frame-aligned master's shortfall counts only while it lies in the last 2,048 cycles, and is not
   carried to the end of the frame (DR-17);
-* the skew of the register reset case (DR-20) is modelled in `test=reset_write` only by a change
-  outside the repository, since the bench may not reach inside the design;
-* the stream-rate check of `test=starve` and the check that the write is served between the reads
-  in `test=same_line` have not been seen to fail, and the per-beat term of the due-read bound is
-  not driven by a test;
+* the 176-cycle per-beat term of the due-read bound is derived and untested. `test=starve`
+  returns a later beat of a due master at sixteen offsets and never lengthens its wait by a
+  turn, for the reason given in doc/interface.rst, Read latency;
 * the memories' share of the power estimate rose from 39.7 to 71.7 mW between the last two whole
   runs, and the cause has not been traced (runs/signoff_review.rst).
 
