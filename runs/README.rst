@@ -138,3 +138,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 13,109 (flow's area report less the macros, 13,135 at 03efef6)
      - spare_clusters.rst
+   * - Faults check with three bad designs for the bench
+     - 0372286
+     - sign-off, ``--only faults``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_faults.rst
