@@ -137,3 +137,32 @@ endef
 $(eval $(call views_corner,SS,$(VIEWS_SHARED)))
 $(eval $(call views_corner,FF))
 $(eval $(call views_corner,TT))
+
+# B0 metal change on the routed A0 layout, and its routed timing
+ECO_DIR ?= build/flow-b0
+ECO_ENV = ECO_BASE=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+ECO_PROGRESS = '^(eco|check|stage|route|timing|FLOW FAIL)'
+
+.PHONY: eco-b0 eco-b0-timing eco-b0-timing-bad
+eco-b0: $(ECO_DIR)/final.odb
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/spares_used.txt: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/final.odb: flow/eco_b0.tcl $(FLOW_DIR)/final.odb $(FLOW_COMMON)
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "layout: B0 change"
+	@$(ECO_ENV) FLOW_OUT=$(ECO_DIR) $(PNR_RUN) flow/eco_b0.tcl > $(ECO_DIR)/logs/eco_b0.log 2>&1; \
+	status=$$?; grep -E $(ECO_PROGRESS) $(ECO_DIR)/logs/eco_b0.log; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_DIR)/logs/eco_b0.log; echo "layout: B0 change failed, see $(ECO_DIR)/logs/eco_b0.log"; fi; \
+	exit $$status
+
+eco-b0-timing: $(ECO_DIR)/final.odb
+	@echo "timing: B0 change at SS and FF"
+	@$(ECO_ENV) FLOW_OUT=$(ECO_DIR) $(PNR_RUN) flow/eco_b0_timing.tcl > $(ECO_DIR)/logs/eco_b0_timing.log 2>&1; \
+	status=$$?; grep -E $(ECO_PROGRESS) $(ECO_DIR)/logs/eco_b0_timing.log; exit $$status
+
+# Show the timing check failing on the A0 layout, which has none of the new nets
+eco-b0-timing-bad: $(FLOW_DIR)/final.odb
+	@mkdir -p build/eco-b0-bad/logs
+	@ln -sf $(abspath $(FLOW_DIR)/final.odb) build/eco-b0-bad/final.odb
+	! $(ECO_ENV) FLOW_OUT=build/eco-b0-bad $(PNR_RUN) flow/eco_b0_timing.tcl > build/eco-b0-bad/logs/eco_b0_timing.log 2>&1
+	@grep -E '^FLOW FAIL' build/eco-b0-bad/logs/eco_b0_timing.log

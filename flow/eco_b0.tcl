@@ -1,0 +1,324 @@
+# Reedsport-QOS B0 metal change
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Open the routed A0 layout, timed at both corners
+set eco_out $flow_out
+set flow_out $::env(ECO_BASE)
+open_stage final $repair_corners 1
+set flow_out $eco_out
+set_propagated_clock [all_clocks]
+file mkdir $flow_out/reports
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc micron {value} {
+    return [format %.1f [expr {double($value) / $::dbu}]]
+}
+
+# Record every cell, so that the end can show that none was added, moved or resized
+proc cell_record {} {
+    set record {}
+    foreach inst [$::block getInsts] {
+        dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $record
+}
+set cells_before [cell_record]
+
+# Find the instance of a register by its RTL name, which synthesis keeps ahead of a cell suffix
+# and the database holds with its brackets escaped
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)\$_[A-Z_]+_$} [$inst getName] -> rtl_name]} {
+        dict set registers [string map {\\ {}} $rtl_name] $inst
+    }
+}
+proc register {name} {
+    if {![dict exists $::registers $name]} {
+        flow_fail "no register $name in the layout"
+    }
+    return [dict get $::registers $name]
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    flow_fail "[$inst getName] drives no net"
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Collect the free spare cells by type. A spare is free while every input is on its cluster's tie net.
+set spares {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_(?:c\d+|admit|regs))_} [$inst getName] -> cluster]} continue
+    set type [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]
+    if {$type in {TIELOx1 TIEHIx1}} continue
+    set free 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {CLK SE SI}} continue
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${cluster}_low"} {
+            set free 0
+        }
+    }
+    if {$free} {
+        dict lappend spares $type [list $inst $cluster]
+    }
+}
+puts "eco: [llength [concat {*}[dict values $spares]]] free spare cells"
+
+# Take the free spare of a type nearest a point, and note what it does
+set used {}
+proc take_spare {type point function} {
+    global spares used
+    set best ""
+    set best_distance 0
+    foreach entry [dict get $spares $type] {
+        set gap [distance [centre [lindex $entry 0]] $point]
+        if {$best eq "" || $gap < $best_distance} {
+            set best $entry
+            set best_distance $gap
+        }
+    }
+    if {$best eq ""} {
+        flow_fail "no free $type spare left for $function"
+    }
+    dict set spares $type [lsearch -all -inline -not -exact [dict get $spares $type] $best]
+    lassign $best inst cluster
+    lappend used [list [$inst getName] [[$inst getMaster] getName] $cluster $function [micron $best_distance]]
+    return $inst
+}
+
+# Move pins between nets and keep every net that changed for rerouting.
+# Spares and their tie nets are dont_touch, so the mark is lifted for the move and put back.
+set touched {}
+proc connect_pin {inst pin net} {
+    global touched
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] 1
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_held
+    }
+    $iterm connect $net
+    dict set touched [$net getName] 1
+    $inst setDoNotTouch $held
+}
+proc new_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    dict set ::touched $name 1
+    return $net
+}
+
+# Wire a spare gate: inputs from nets, output onto a new net
+proc spare_gate {type point function output inputs} {
+    set inst [take_spare $type $point $function]
+    set net [new_net $output]
+    connect_pin $inst Y $net
+    foreach pin {A B C} input $inputs {
+        if {$input eq ""} break
+        connect_pin $inst $pin $input
+    }
+    return $net
+}
+
+# Find the pins by which admission reads an entry's valid flag: those whose cone reaches a loss count
+proc reaches_loss_count {iterm} {
+    set queue [list [$iterm getInst]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set next [$load getInst]
+                if {[string match {u_admit.a[rw]_losses_q*} [string map {\\ {}} [$next getName]]]} {
+                    return 1
+                }
+                if {[[$next getMaster] isSequential] || [$next isBlock]} continue
+                lappend queue $next
+            }
+        }
+    }
+    return 0
+}
+
+# Locate the taps of each channel's two slice entries
+set taps {}
+set tap_points {}
+foreach channel {ar aw} {
+    for {set entry 0} {$entry < 2} {incr entry} {
+        set valid [register "u_noc_slave.u_${channel}_slice.entry_valid_q\[$entry\]"]
+        set valid_net [output_net $valid]
+        set readers {}
+        foreach iterm [$valid_net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential]} continue
+            if {[reaches_loss_count $iterm]} {
+                lappend readers $iterm
+            }
+        }
+        if {![llength $readers]} {
+            flow_fail "no admission reader of [$valid getName]"
+        }
+        set urgency {}
+        for {set bit 0} {$bit < 4} {incr bit} {
+            lappend urgency [output_net [register "u_noc_slave.${channel}_entry_urgency_q\[$entry\]\[$bit\]"]]
+        }
+        dict set taps $channel$entry [list $valid_net $readers $urgency]
+        foreach iterm $readers {
+            lappend tap_points [centre [$iterm getInst]]
+            puts "eco: $channel entry $entry valid flag [$valid_net getName] read by [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+set admit_point [list [expr {round([::tcl::mathop::+ {*}[lmap point $tap_points {lindex $point 0}]] / double([llength $tap_points]))}] \
+    [expr {round([::tcl::mathop::+ {*}[lmap point $tap_points {lindex $point 1}]] / double([llength $tap_points]))}]]
+puts "eco: admission readers centred at [micron [lindex $admit_point 0]] [micron [lindex $admit_point 1]] um"
+
+# Let the global router follow the changed nets from here on
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $route_layer_adjustment
+global_route -start_incremental
+
+# Pressure flop beside admission, on its own scan position and clock leaf
+set pressure_flop [take_spare SDFHx1 $admit_point "pressure register"]
+set pressure_low [output_net $pressure_flop]
+set flop_point [centre $pressure_flop]
+set clock_net [[$pressure_flop findITerm CLK] getNet]
+while {![llength [$clock_net getBTerms]]} {
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+        flow_fail "pressure flop [$pressure_flop getName] is not clocked from a clk_core buffer tree"
+    }
+    set clock_net [[[$driver getInst] findITerm A] getNet]
+}
+if {[[lindex [$clock_net getBTerms] 0] getName] ne "clk_core"} {
+    flow_fail "pressure flop [$pressure_flop getName] is not clocked from clk_core"
+}
+
+# Buffer the pin north along the spare clusters, one buffer every pitch within a small detour
+set buffer_pitch [expr {40 * $dbu}]
+set buffer_detour [expr {12 * $dbu}]
+set pin_box [[lindex [[$block findBTerm sch_pressure] getBPins] 0] getBBox]
+set pin_point [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set direct [distance $pin_point $flop_point]
+set candidates {}
+foreach entry [dict get $spares BUFx4] {
+    set point [centre [lindex $entry 0]]
+    if {[distance $pin_point $point] + [distance $point $flop_point] - $direct <= $buffer_detour} {
+        lappend candidates [list [distance $pin_point $point] $point]
+    }
+}
+set stops {}
+set last $pin_point
+foreach candidate [lsort -integer -index 0 $candidates] {
+    set point [lindex $candidate 1]
+    if {[distance $last $point] >= $buffer_pitch && [distance $point $flop_point] >= $buffer_pitch / 2} {
+        lappend stops $point
+        set last $point
+    }
+}
+set pressure_net [[$block findBTerm sch_pressure] getNet]
+dict set touched [$pressure_net getName] 1
+set stage 0
+foreach point $stops {
+    set pressure_net [spare_gate BUFx4 $point "pressure buffer $stage" b0_sch_pressure_$stage [list $pressure_net]]
+    incr stage
+}
+connect_pin $pressure_flop D $pressure_net
+puts "eco: sch_pressure reaches [$pressure_flop getName] through $stage buffers, [micron $direct] um apart"
+
+# Gate each entry's valid flag as admission reads it, ahead of the head select.
+# The flop holds the complement of pressure and of each urgency bit (QN), so a NAND2 pair
+# and a NOR3 give pressure with urgency 0, and an OR2 adds it to the entry's not-valid flag.
+foreach key [lsort [dict keys $taps]] {
+    lassign [dict get $taps $key] valid_net readers urgency
+    set point [centre [[lindex $readers 0] getInst]]
+    set low [spare_gate NAND2x1 $point "$key urgency bits 0 and 1" b0_${key}_urgency_low [lrange $urgency 0 1]]
+    set high [spare_gate NAND2x1 $point "$key urgency bits 2 and 3" b0_${key}_urgency_high [lrange $urgency 2 3]]
+    set blocked [spare_gate NOR3x1 $point "$key held by pressure" b0_${key}_blocked [list $low $high $pressure_low]]
+    set gated [spare_gate OR2x2 $point "$key valid flag gate" b0_${key}_valid_gated [list $valid_net $blocked]]
+    foreach iterm $readers {
+        connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $gated
+    }
+}
+
+# Write the list of spares taken
+set channel [open $flow_out/spares_used.txt w]
+puts $channel "# spare cells taken by the B0 change, written by flow/eco_b0.tcl"
+puts $channel [format "%-28s %-22s %-13s %-9s %s" instance cell cluster distance function]
+foreach entry $used {
+    lassign $entry name master cluster function gap
+    puts $channel [format "%-28s %-22s %-13s %-9s %s" $name $master $cluster "$gap um" $function]
+}
+close $channel
+puts "eco: [llength $used] spare cells taken, listed in $flow_out/spares_used.txt"
+
+# Drop the old wires of every changed net and route them again
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $flow_out/reports/eco_congestion.rpt
+detailed_route -output_drc $flow_out/reports/eco_route_drc.rpt -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+
+# Count what the router left
+set antennas [check_antennas -report_file $flow_out/reports/eco_antenna.rpt]
+detailed_route -check_only -output_drc $flow_out/reports/eco_route_drc_final.rpt -verbose 0
+set report [open $flow_out/reports/eco_route_drc_final.rpt]
+set markers [regexp -all {violation type:} [read $report]]
+close $report
+set wiring [check_wiring]
+puts "route: $markers router violations, $wiring wiring faults, $antennas antenna violations"
+
+# Hold the change to wiring alone
+write_db $flow_out/eco_last.odb
+set cells_after [cell_record]
+set changed 0
+dict for {name place} $cells_before {
+    if {![dict exists $cells_after $name] || [dict get $cells_after $name] ne $place} {
+        puts "eco: cell $name was changed"
+        incr changed
+    }
+}
+incr changed [expr {[dict size $cells_after] - [dict size $cells_before]}]
+if {$changed} {
+    flow_fail "$changed cells added, moved or resized"
+}
+puts "eco: no cell added, moved or resized"
+check_supplies
+check_endpoints
+if {$markers > 0 || $antennas > 0} {
+    flow_fail "$markers router violations and $antennas antenna violations after the change"
+}
+
+write_db $flow_out/final.odb
+write_def $flow_out/final.def
+write_verilog $flow_out/final.v
+puts "stage eco_b0: saved $flow_out/final.odb"
