@@ -131,14 +131,15 @@ The AR and AW entry urgency flops are reloaded every cycle from the master's cur
 and AxQOS is taken from the same flops. Because the slice entries never move, the flops stay out
 of the loop.
 
-B0 adds one gate to each eligibility term (see B0 revision). The gate and its detour to a spare
-cluster must fit in the slack that A0 leaves, so A0 keeps at least 60 ps of setup slack in the
-loop at the slow corner. The reserve is sized from the kit's slow-corner Liberty and the
-router's wire capacitance of about 0.17 fF per um. With a 20 ps input slew, an AND2x2 takes
-38 ps into 2.9 fF and 48 ps into 5.8 fF, about 3.5 ps per fF. A detour of 15 um to the reserved
-cluster and 15 um back loads the gate with about 3 fF and the driver before it with about 2.6 fF,
-so the gate and its detour cost about 39 + 9 = 48 ps, or 50 ps with the 5% derate. The layout
-flow reports the loop's worst slack against the reserve after detailed placement.
+B0 adds one gate to each slice entry's valid flag as admission reads it (see B0 revision). The
+gate and its detour to a spare cluster must fit in the slack that A0 leaves, so A0 keeps at
+least 60 ps of setup slack in the loop at the slow corner. The reserve is sized from the kit's
+slow-corner Liberty and the router's wire capacitance of about 0.17 fF per um. With a 20 ps
+input slew, an AND2x2 takes 38 ps into 2.9 fF and 48 ps into 5.8 fF, about 3.5 ps per fF. A
+detour of 15 um to the reserved cluster and 15 um back loads the gate with about 3 fF and the
+driver before it with about 2.6 fF, so the gate and its detour cost about 39 + 9 = 48 ps, or 50
+ps with the 5% derate. The layout flow reports the loop's worst slack against the reserve after
+detailed placement.
 
 South queues and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -871,7 +872,22 @@ Pressure gate
 ~~~~~~~~~~~~~
 
 While the scheduler's queue pressure is high, a request whose master is at urgency 0 is not
-admitted.
+admitted. ``sch_pressure`` is registered once, beside admission, so a level sampled at one edge
+acts on the admission decision of the cycle that follows it.
+
+Each channel's eligibility term has three readers: the channel's own admit, the other channel's
+admit and the loss counts. The gate must act ahead of all three. A gate on the admit alone leaves
+the held head eligible to the arbiter, so every admission of the other channel counts as a loss
+of the held head. After eight of them its loss flag puts it first, and then neither channel
+admits while pressure stays high. B0 therefore gates each slice entry's valid flag where
+admission reads it, and leaves the slice's own valid flops and their next state alone. A blocked
+entry looks empty to admission and to nothing else.
+
+The gate is formed from registers ahead of the head select. The head pointer changes with every
+admission, so a zero detect selected by the head pointer and then gated would put about four
+gates (155 ps) into the loop. Here every entry gets its own blocked term from its urgency flops
+and the pressure flop, and only the OR into the entry's valid flag stands in series. That OR
+follows the valid flop directly, so it is not on the path from the below-limit bits.
 
 .. list-table::
    :header-rows: 1
@@ -883,27 +899,32 @@ admitted.
      - ``sch_pressure`` on the south edge, constrained in A0 like the other scheduler inputs
        (480 ps outside the block)
    * - Crossing
-     - A spare buffer in the south-band cluster nearest the pin, then spare buffers in the
-       corridor clusters on the way north
+     - Spare BUFx4 cells in the clusters on the way north, at least 40 um apart and at most
+       12 um off the shortest route
    * - Register
-     - A spare flop in the reserved cluster beside ``rq_admit``, which is the port register of
-       ``sch_pressure``
-   * - Taps
-     - ``u_noc_slave.ar_entry_urgency_q`` and ``aw_entry_urgency_q`` (two entries of 4 bits
-       each) and the slice head pointers ``u_noc_slave.u_ar_slice.head_ptr_q`` and
-       ``u_aw_slice.head_ptr_q``
-   * - Logic, per channel
-     - A zero detect of each entry's urgency (NOR3 and OR2), a select of the head entry's
-       detect by the head pointer (AO22 and an inverter), a NAND2 with the pressure flop, and
-       one AND2 in the channel's eligibility term. About eight gates a channel, from the reserved
-       cluster and its neighbours.
+     - A spare flop in the reserved cluster beside admission, clocked from a ``clk_core`` leaf
+       ahead of any clock gate
+   * - Taps, per slice entry
+     - ``u_noc_slave.ar_entry_urgency_q`` or ``aw_entry_urgency_q`` (4 bits), and
+       ``u_noc_slave.u_ar_slice.entry_valid_q`` or ``u_aw_slice.entry_valid_q``
+   * - Logic, per slice entry
+     - Two NAND2 and a NOR3 on the QN outputs of the urgency flops and the pressure flop give
+       pressure with urgency 0. An OR2 adds it to the entry's QN (not valid) net and drives
+       the pins by which admission reads that net. Four gates an entry, 16 for the four
+       entries.
 
-The pressure flop sits beside admission and not beside the pin so that the crossing falls in the
-input path. The input budget leaves 1066.67 - 480 - 32 = 554.7 ps inside the block, and the 140
-to 250 um from the pin through spare buffers take about 220 to 470 ps, which still fits.
-Inside the loop only the eligibility gate is in series, because the zero detects run from
-registers in parallel with the existing select by the head pointer. The gate goes into an
-eligibility term and never into the root of the admit net.
+The ECO script finds those pins by query, as the loads of the valid flop's QN net whose cone
+reaches a loss count. In A0 they are inputs of the head select of each channel's eligibility
+term (five pins in all), and the flop's other loads are the slice's own next-state logic and its
+scan successor. Because a later synthesis could share one gate between both uses, the
+equivalence check of B0's netlist against the patched RTL is what proves the choice.
+
+The input path has 1066.67 - 480 - 32 = 554.7 ps inside the block at the slow corner. From that
+come the port's driver, the 5% late derate, the flop's setup and the flop's clock arrival
+against the mean arrival from which the input delay counts. The reserved cluster lies 136 um
+from the pin by Manhattan distance, which two spare buffers cover. The pressure flop therefore
+stays beside admission, no second flop is needed in the south band, and B0 adds no cycle beyond
+the port register. The trial on A0's routed layout (``runs/b0_trial.rst``) gives the figures.
 
 Sticky saturation bit
 ~~~~~~~~~~~~~~~~~~~~~
@@ -962,6 +983,15 @@ first figures, with ideal clocks and placement parasitics.
    * - Admit loop slack, SS
      - at least 60 ps
      - +167.8 ps placed, +151.4 ps routed (the flow's own extraction)
+   * - B0 ``sch_pressure`` input slack, SS
+     - 0 ps or more, with 480 ps outside the block
+     - +321.7 ps, 161 ps from the pin to the flop (B0 trial, ``runs/b0_trial.rst``)
+   * - Admit loop slack with the B0 gate, SS
+     - at least 60 ps
+     - +145.8 ps (B0 trial)
+   * - Hold on the new B0 paths, FF
+     - 0 ps or more
+     - +37.9 ps at the pressure flop, +95.3 ps inside the block (B0 trial)
    * - Worst setup slack of ``clk_core`` at placement, SS
      - no worse than -53 ps
      - +79.0 ps, total negative slack 0
