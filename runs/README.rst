@@ -128,3 +128,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - signoff_review.rst
+   * - B0 pressure gate as an ECO on the A0 layout
+     - a80dcca
+     - ECO, routed
+     - +27.4
+     - 0
+     - +8.0
+     - 
+     - 0 router violations
+     - 
+     - b0_trial.rst
