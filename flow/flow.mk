@@ -166,3 +166,10 @@ eco-b0-timing-bad: $(FLOW_DIR)/final.odb
 	@ln -sf $(abspath $(FLOW_DIR)/final.odb) build/eco-b0-bad/final.odb
 	! $(ECO_ENV) FLOW_OUT=build/eco-b0-bad $(PNR_RUN) flow/eco_b0_timing.tcl > build/eco-b0-bad/logs/eco_b0_timing.log 2>&1
 	@grep -E '^FLOW FAIL' build/eco-b0-bad/logs/eco_b0_timing.log
+
+# Merge the cell layouts into the B0 layout, as for A0
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_DIR)/final.def --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(FLOW_LEFS) --gds $(FLOW_CELL_GDS) --top reedsport_qos --allow-empty 'fake.*' --out $@ \
+	    > $(ECO_DIR)/logs/merge_gds.log 2>&1 || { tail -5 $(ECO_DIR)/logs/merge_gds.log; exit 1; }
+	@grep '^merge: wrote' $(ECO_DIR)/logs/merge_gds.log
