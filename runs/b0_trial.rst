@@ -13,8 +13,7 @@ Change
 
 The script took 19 spare cells and rerouted the 46 nets whose pins changed. The router left 0
 violations, 0 wiring faults and 0 antenna violations, and the script's own check found no cell
-added, moved or resized. The M1 wires and patches of the routed DEF were the same 1,577 before
-and after, so only vias and the layers above them changed.
+added, moved or resized.
 
 .. list-table::
    :header-rows: 1
@@ -108,10 +107,22 @@ The loop keeps 145.8 ps against its 60 ps reserve. The 96 ps of that NAND2 come 
 wire, so more NAND2 cells in the reserved cluster would shorten the path, though the reserve
 does not need them.
 
+OpenSTA on its own, reading the ECO netlist and a SPEF written by the same extraction with both
+corners' libraries, agreed within 12 ps: +313.4 ps at the pin, +42.0 ps of hold at FF, +157.5 ps
+through the gate and +96.3 ps of hold inside the block, with +32.3 ps and +7.4 ps for the whole
+block.
+
+Layers
+------
+
+The GDS of both layouts was merged by ``scripts/merge_gds.py`` and compared layer by layer in
+KLayout. Every layer below V1 (the cell layers, V0 and M1 with its pins) showed 0 differences.
+The same comparison found 264 differences on V1 and 750 on M2, so it does see the change.
+
 Not run
 -------
 
 The trial did not check B0's function. There is no B0 RTL yet, so no equivalence check of the
-ECO netlist and no testbench run. Sign-off, the GDS merge and the XOR below V1 against A0 were
-not run on the ECO layout. ``make eco-b0-timing-bad`` showed the timing script failing on the A0
-layout, which has none of the new nets.
+ECO netlist and no testbench run. Sign-off was not run on the ECO layout.
+``make eco-b0-timing-bad`` showed the timing script failing on the A0 layout, which has none of
+the new nets.
