@@ -130,7 +130,8 @@ proc spare_gate {type point function output inputs} {
     set inst [take_spare $type $point $function]
     set net [new_net $output]
     connect_pin $inst Y $net
-    foreach pin {A B C} input $inputs {
+    set pins [expr {$type eq "AO21x1" ? {A1 A2 B} : {A B C}}]
+    foreach pin $pins input $inputs {
         if {$input eq ""} break
         connect_pin $inst $pin $input
     }
@@ -198,26 +199,32 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $route_layer_adjustment
 global_route -start_incremental
 
-# Pressure flop beside admission, on its own scan position and clock leaf
-set pressure_flop [take_spare SDFHx1 $admit_point "pressure register"]
+# Take a spare flop and check that its leaf hangs from clk_core through buffers alone
+proc core_flop {point function} {
+    set flop [take_spare SDFHx1 $point $function]
+    set clock_net [[$flop findITerm CLK] getNet]
+    while {![llength [$clock_net getBTerms]]} {
+        set driver ""
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+            flow_fail "spare flop [$flop getName] is not clocked from a clk_core buffer tree"
+        }
+        set clock_net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[[lindex [$clock_net getBTerms] 0] getName] ne "clk_core"} {
+        flow_fail "spare flop [$flop getName] is not clocked from clk_core"
+    }
+    return $flop
+}
+
+# Pressure flop beside admission
+set pressure_flop [core_flop $admit_point "pressure register"]
 set pressure_low [output_net $pressure_flop]
 set flop_point [centre $pressure_flop]
-set clock_net [[$pressure_flop findITerm CLK] getNet]
-while {![llength [$clock_net getBTerms]]} {
-    set driver ""
-    foreach iterm [$clock_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
-        flow_fail "pressure flop [$pressure_flop getName] is not clocked from a clk_core buffer tree"
-    }
-    set clock_net [[[$driver getInst] findITerm A] getNet]
-}
-if {[[lindex [$clock_net getBTerms] 0] getName] ne "clk_core"} {
-    flow_fail "pressure flop [$pressure_flop getName] is not clocked from clk_core"
-}
 
 # Buffer the pin north along the spare clusters, one buffer every pitch within a small detour
 set buffer_pitch [expr {40 * $dbu}]
@@ -265,6 +272,35 @@ foreach key [lsort [dict keys $taps]] {
         connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $gated
     }
 }
+
+# Sticky saturation bit beside the status register. Its flop has no reset, so the retimed
+# core reset clears it, taken from the synchronizer's last flop (the reset of functional mode)
+# through a spare buffer beside that flop, so that the reset tree's root keeps its load.
+set saturated [output_net [register u_regulation.u_loop_filter.integrator_saturated_q]]
+set status_flop [register u_regulation.u_regs.status_read_q]
+set status_read [output_net $status_flop]
+set status_next [[$status_flop findITerm D] getNet]
+set bit_flop [register "u_regulation.u_regs.read_data\[16\]"]
+set bit_read [output_net $bit_flop]
+set bit_next [[$bit_flop findITerm D] getNet]
+set reset_flop [register u_core_reset_sync.u_assert_sync.sync_q]
+set status_point [centre $status_flop]
+set sticky_flop [core_flop $status_point "sticky saturation register"]
+set sticky_low [output_net $sticky_flop]
+set core_reset [spare_gate BUFx4 [centre $reset_flop] "core reset to the sticky bit" b0_sticky_reset [list [output_net $reset_flop]]]
+
+# Set on saturation, hold until a STATUS read returns the bit, clear in reset
+set cleared [spare_gate NOR2x1 $status_point "STATUS read returned the sticky bit" b0_sticky_cleared [list $status_read $bit_read]]
+set released [spare_gate OR2x2 $status_point "sticky bit released" b0_sticky_released [list $sticky_low $cleared]]
+set quiet [spare_gate AND2x2 $status_point "no saturation and sticky bit released" b0_sticky_quiet [list $saturated $released]]
+set sticky_next [spare_gate NOR2x1 $status_point "sticky bit next state" b0_sticky_next [list $core_reset $quiet]]
+connect_pin $sticky_flop D $sticky_next
+
+# Return the bit in STATUS bit 16, which A0 reads as 0
+set sticky [spare_gate INVx1 $status_point "sticky bit" b0_sticky [list $sticky_low]]
+set bit_sticky [spare_gate AO21x1 [centre $bit_flop] "STATUS bit 16 with the sticky bit" b0_status_bit16 [list $status_next $sticky $bit_next]]
+connect_pin $bit_flop D $bit_sticky
+puts "eco: sticky saturation bit in [$sticky_flop getName]"
 
 # Write the list of spares taken
 set channel [open $flow_out/spares_used.txt w]

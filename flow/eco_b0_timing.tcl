@@ -29,14 +29,20 @@ puts "timing: worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] *
 
 # Report the worst path of a selection, with its slack
 proc path_report {name label args} {
-    set paths [find_timing_paths {*}$args]
+    set paths [find_timing_paths {*}$args -sort_by_slack]
     if {![llength $paths]} {
         flow_fail "no path for $label"
     }
-    report_checks {*}$args -fields {fanout cap slew} -digits 1 >> $::reports/eco_$name.txt
-    set slack [get_property [lindex $paths 0] slack]
-    set start [get_full_name [get_property [lindex $paths 0] startpoint]]
-    set end [get_full_name [get_property [lindex $paths 0] endpoint]]
+    report_checks {*}$args -sort_by_slack -fields {fanout cap slew} -digits 1 >> $::reports/eco_$name.txt
+    set worst [lindex $paths 0]
+    foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    set slack [get_property $worst slack]
+    set start [get_full_name [get_property $worst startpoint]]
+    set end [get_full_name [get_property $worst endpoint]]
     puts "timing: $label [format %.1f $slack] ps, $start to $end"
     return $slack
 }
@@ -66,6 +72,8 @@ set new_nets [get_nets b0_*]
 path_report new_paths "new paths hold at FF" -through $new_nets -path_delay min -scenes fast
 path_report new_paths "new paths hold at SS" -through $new_nets -path_delay min -scenes slow
 path_report new_paths "new paths inside the block, hold at FF" -through [get_nets {b0_*_blocked b0_*_valid_gated}] -path_delay min -scenes fast
+path_report new_paths "sticky bit setup at SS" -through [get_nets {b0_sticky* b0_status_*}] -path_delay max -scenes slow
+path_report new_paths "sticky bit hold at FF" -through [get_nets {b0_sticky* b0_status_*}] -path_delay min -scenes fast
 path_report new_paths "new paths setup at SS" -through $new_nets -path_delay max -scenes slow
 if {min($loop_slack, $gate_slack) < $admit_loop_reserve} {
     flow_fail "the admit loop keeps [format %.1f [expr {min($loop_slack, $gate_slack)}]] ps, under its reserve of $admit_loop_reserve ps"
