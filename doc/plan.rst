@@ -938,14 +938,16 @@ STATUS bit 16 is set when any integrator saturates and cleared when a read retur
    * - Part
      - Design
    * - Register
-     - A spare flop in the reserved cluster beside ``rq_regs``
+     - The free spare flop nearest ``status_read_q``, clocked from a ``clk_core`` leaf ahead of
+       any clock gate
    * - Taps
      - ``u_regulation.u_loop_filter.integrator_saturated_q`` (high for one cycle when an update
        clips), ``u_regulation.u_regs.status_read_q`` (high for one cycle after a STATUS read),
-       ``u_regulation.u_regs.read_data[16]``, and the synchronized core reset
+       ``u_regulation.u_regs.read_data[16]``, and the core reset through a spare buffer beside
+       its driver
    * - Next state
      - ``sticky = !core_reset & (integrator_saturated_q | (sticky & !(status_read_q &
-       read_data[16])))``, a NAND2, an AO21 and an AND2 with an inverter
+       read_data[16])))``, from the QN outputs by two NOR2, an OR2 and an AND2
    * - Read
      - An AO21 at the D pin of ``read_data[16]`` ORs the existing D net with the D net of
        ``status_read_q`` ANDed with ``sticky``, so a STATUS read returns the bit
@@ -954,6 +956,10 @@ The clear is qualified by the bit that the read returned. A saturation in the cy
 STATUS is sampled sets the bit after the sample, and a clear by the strobe alone would lose it.
 A saturation in the clear cycle wins over the clear. The reset term is needed because the spare
 flop has no reset of its own.
+
+The core reset has no name in A0's netlist. The ECO script finds it among the gates after the
+synchronizer's last flop as the net that equals ``!rst_core_n`` in scan mode and the flop's
+complement otherwise, for all eight values of the three inputs.
 
 Budgets and results
 -------------------
@@ -985,13 +991,14 @@ first figures, with ideal clocks and placement parasitics.
      - +167.8 ps placed, +151.4 ps routed (the flow's own extraction)
    * - B0 ``sch_pressure`` input slack, SS
      - 0 ps or more, with 480 ps outside the block
-     - +321.7 ps, 161 ps from the pin to the flop (B0 trial, ``runs/b0_trial.rst``)
+     - +322.9 ps, 160 ps from the pin to the flop (B0 trial, ``runs/b0_trial.rst``)
    * - Admit loop slack with the B0 gate, SS
      - at least 60 ps
-     - +145.8 ps (B0 trial)
+     - +148.9 ps (B0 trial)
    * - Hold on the new B0 paths, FF
      - 0 ps or more
-     - +37.9 ps at the pressure flop, +95.3 ps inside the block (B0 trial)
+     - +37.0 ps at the pressure flop, +95.3 ps inside the block, +52.7 ps into the sticky bit
+       (B0 trial)
    * - Worst setup slack of ``clk_core`` at placement, SS
      - no worse than -53 ps
      - +79.0 ps, total negative slack 0

@@ -273,9 +273,76 @@ foreach key [lsort [dict keys $taps]] {
     }
 }
 
-# Sticky saturation bit beside the status register. Its flop has no reset, so the retimed
-# core reset clears it, taken from the synchronizer's last flop (the reset of functional mode)
-# through a spare buffer beside that flop, so that the reset tree's root keeps its load.
+# Evaluate a net from the values of ports and register outputs, through the cells' functions
+proc net_value {net values} {
+    set name [$net getName]
+    if {[dict exists $values $name]} {
+        return [dict get $values $name]
+    }
+    foreach bterm [$net getBTerms] {
+        if {![dict exists $values [$bterm getName]]} {
+            error "port [$bterm getName] has no value"
+        }
+        return [dict get $values [$bterm getName]]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            error "register [$inst getName] has no value"
+        }
+        set library_pin [get_lib_pins -of_objects [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] \
+            -filter "name == [[$iterm getMTerm] getName]"]
+        set map {}
+        foreach input [lsort -decreasing -command {apply {{a b} {expr {[string length [[$a getMTerm] getName]] - [string length [[$b getMTerm] getName]]}}}} [$inst getITerms]] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            lappend map [[$input getMTerm] getName] [net_value [$input getNet] $values]
+        }
+        set function [string map {* " && " + " || "} [get_property $library_pin function]]
+        return [expr "([string map $map $function]) ? 1 : 0"]
+    }
+    error "net $name has no driver"
+}
+
+# Find the core reset net: the output of the synchronizer's select, equal to !rst_core_n in scan
+# mode and to the complement of the last flop in functional mode
+set reset_flop [register u_core_reset_sync.u_assert_sync.sync_q]
+set reset_flop_out [output_net $reset_flop]
+set core_reset ""
+set queue [list $reset_flop_out]
+for {set step 0} {$step < 3 && $core_reset eq ""} {incr step} {
+    set next {}
+    foreach net $queue {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} continue
+            set candidate [output_net $inst]
+            lappend next $candidate
+            set match 1
+            foreach {scan_mode reset_pin timed} {0 0 0 0 0 1 0 1 0 0 1 1 1 0 0 1 0 1 1 1 0 1 1 1} {
+                set values [dict create scan_mode $scan_mode rst_core_n $reset_pin [$reset_flop_out getName] [expr {!$timed}]]
+                if {[catch {net_value $candidate $values} value] || $value != ($scan_mode ? !$reset_pin : !$timed)} {
+                    set match 0
+                    break
+                }
+            }
+            if {$match} {
+                set core_reset $candidate
+                set reset_driver $inst
+                break
+            }
+        }
+        if {$core_reset ne ""} break
+    }
+    set queue $next
+}
+if {$core_reset eq ""} {
+    flow_fail "no net carries the core reset after [$reset_flop getName]"
+}
+puts "eco: core reset on net [$core_reset getName] from [$reset_driver getName]"
+
+# Sticky saturation bit beside the status register. Its flop has no reset, so the core reset
+# clears it, through a spare buffer beside the reset's driver so that the root keeps its load.
 set saturated [output_net [register u_regulation.u_loop_filter.integrator_saturated_q]]
 set status_flop [register u_regulation.u_regs.status_read_q]
 set status_read [output_net $status_flop]
@@ -283,11 +350,10 @@ set status_next [[$status_flop findITerm D] getNet]
 set bit_flop [register "u_regulation.u_regs.read_data\[16\]"]
 set bit_read [output_net $bit_flop]
 set bit_next [[$bit_flop findITerm D] getNet]
-set reset_flop [register u_core_reset_sync.u_assert_sync.sync_q]
 set status_point [centre $status_flop]
 set sticky_flop [core_flop $status_point "sticky saturation register"]
 set sticky_low [output_net $sticky_flop]
-set core_reset [spare_gate BUFx4 [centre $reset_flop] "core reset to the sticky bit" b0_sticky_reset [list [output_net $reset_flop]]]
+set core_reset [spare_gate BUFx4 [centre $reset_driver] "core reset to the sticky bit" b0_sticky_reset [list $core_reset]]
 
 # Set on saturation, hold until a STATUS read returns the bit, clear in reset
 set cleared [spare_gate NOR2x1 $status_point "STATUS read returned the sticky bit" b0_sticky_cleared [list $status_read $bit_read]]
