@@ -128,8 +128,8 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - signoff_review.rst
-   * - B0 pressure gate as an ECO on the A0 layout
-     - a80dcca
+   * - B0 pressure gate and sticky bit as an ECO on the A0 layout
+     - 5e6bedd
      - ECO, routed
      - +27.4
      - 0

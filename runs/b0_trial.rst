@@ -1,19 +1,19 @@
 B0 trial on the routed A0 layout
 ================================
 
-The trial runs the B0 pressure gate as an ECO on the routed and filled layout of commit 03efef6,
-with the script of commit a80dcca (``make eco-b0`` and ``make eco-b0-timing`` on 4 threads). It
+The trial runs both B0 changes as an ECO on the routed and filled layout of commit 03efef6,
+with the script of commit 5e6bedd (``make eco-b0`` and ``make eco-b0-timing`` on 4 threads). It
 settles whether the pressure flop can stay beside admission and what the gate costs the admit
 loop. Timing is the layout flow's own: both corners loaded, propagated clocks, the flow's
-extraction of the routed wires, 5% derates and 32 ps setup uncertainty. The sticky saturation
-bit was not part of the trial.
+extraction of the routed wires, 5% derates and 32 ps setup uncertainty.
 
 Change
 ------
 
-The script took 19 spare cells and rerouted the 46 nets whose pins changed. The router left 0
+The script took 27 spare cells and rerouted the 61 nets whose pins changed. The router left 0
 violations, 0 wiring faults and 0 antenna violations, and the script's own check found no cell
-added, moved or resized.
+added, moved or resized. ``build/flow-b0/spares_used.txt`` lists every cell with its cluster and
+function.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +36,17 @@ added, moved or resized.
    * - Valid flag gate
      - 4 OR2x2
      - reserved admission cluster, ``spare_c57``
+   * - Sticky bit register and logic
+     - 1 SDFHx1, 2 NOR2x1, OR2x2, AND2x2, INVx1, AO21x1
+     - ``spare_c40``
+   * - Core reset to the sticky bit
+     - 1 BUFx4
+     - ``spare_c55``
 
 Each cluster holds two cells of each gate type, so the eight NAND2 cells came from four
 clusters. The two for AW entry 1 stand 27 and 30 um from the pins that the entry's gate drives.
+The reserved cluster beside ``rq_regs`` lies 38 um from the STATUS registers, so the sticky bit
+took the grid cluster ``spare_c40``, 2 to 5 um from them.
 
 Timing
 ------
@@ -61,63 +69,68 @@ Timing
    * - ``sch_pressure`` to the pressure flop, setup at SS
      - 0 ps or more, 480 ps outside
      - unread
-     - +321.7 ps
+     - +322.9 ps
    * - ``sch_pressure`` to the pressure flop, hold at FF
      - 0 ps or more
      - unread
-     - +37.9 ps
+     - +37.0 ps
    * - Admit loop, SS
      - at least 60 ps
      - +151.4 ps
-     - +145.8 ps
+     - +148.9 ps
    * - Pressure flop into the admit loop, SS
      - at least 60 ps
      - 
-     - +203.0 ps
-   * - New paths inside the block, hold at FF
+     - +202.9 ps
+   * - New paths of the pressure gate inside the block, hold at FF
      - 0 ps or more
      - 
      - +95.3 ps
+   * - Sticky bit paths, setup at SS and hold at FF
+     - 0 ps or more
+     - 
+     - +212.1 ps and +52.7 ps
 
-The input path takes 161 ps from the pin to the flop's D, the port's driver included::
+The input path takes 160 ps from the pin to the flop's D, the port's driver included::
 
                       480.0  825.2 ^ input external delay
-     1    5.5   47.5   19.4  844.6 ^ sch_pressure (in)
-     1    9.2   47.5   64.5  909.0 ^ spare_c11_bufx4_21/Y (BUFx4_ASAP7_75t_R)
-     1    8.8   45.3   71.0  980.1 ^ spare_c55_bufx4_21/Y (BUFx4_ASAP7_75t_R)
-                47.7    5.9  986.0 ^ spare_admit_flop0/D (SDFHx1_ASAP7_75t_R)
+     1    5.6   48.0   19.6  844.8 ^ sch_pressure (in)
+     1    8.7   45.3   64.1  908.9 ^ spare_c11_bufx4_21/Y (BUFx4_ASAP7_75t_R)
+     1    8.9   45.9   69.6  978.5 ^ spare_c55_bufx4_21/Y (BUFx4_ASAP7_75t_R)
+                48.4    6.1  984.6 ^ spare_admit_flop0/D (SDFHx1_ASAP7_75t_R)
 
 The flop's clock arrives 36 ps ahead of the mean arrival from which the input delay counts,
-and its setup takes 36 ps, which leaves 321.7 ps. The review's estimate of 470 ps for wire and
+and its setup takes 36 ps, which leaves 322.9 ps. The review's estimate of 470 ps for wire and
 buffers assumed 140 to 250 um, but the reserved cluster lies 136 um from the pin. The pressure
 flop therefore stays beside admission, and no second flop or added cycle is needed.
 
 The admit loop's worst path now runs through the new gates, from an AW entry urgency flop
-through the far NAND2 of ``spare_c56``::
+through a far NAND2 of ``spare_c56``::
 
-     3    7.0   97.9  135.9  489.5 v u_noc_slave.aw_entry_urgency_q[0][2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-     1    7.0  125.7   96.2  585.7 ^ spare_c56_nand2x1_0/Y (NAND2x1_ASAP7_75t_R)
-     1    0.9   49.3   52.3  637.9 v spare_c57_nor3x1_25/Y (NOR3x1_ASAP7_75t_R)
-     2    1.5   18.5   50.0  688.0 v spare_c57_or2x2_17/Y (OR2x2_ASAP7_75t_R)
-     1    1.2   21.9   53.7  741.7 v _103068_/Y (OA33x2_ASAP7_75t_L)
+     3    8.9  118.8  145.6  499.6 v u_noc_slave.aw_entry_urgency_q[1][3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     1    6.2  115.5   97.1  596.7 ^ spare_c56_nand2x1_14/Y (NAND2x1_ASAP7_75t_R)
+     1    0.7   47.5   47.2  643.9 v spare_c57_nor3x1_11/Y (NOR3x1_ASAP7_75t_R)
+     1    1.5   18.9   49.5  693.4 v spare_c57_or2x2_3/Y (OR2x2_ASAP7_75t_R)
+     1    1.2   21.9   45.2  738.6 v _103068_/Y (OA33x2_ASAP7_75t_L)
     ...
-                             145.8   slack (MET)
+                             148.9   slack (MET)
 
-The loop keeps 145.8 ps against its 60 ps reserve. The 96 ps of that NAND2 come from its 24 um
-wire, so more NAND2 cells in the reserved cluster would shorten the path, though the reserve
-does not need them.
+The loop keeps 148.9 ps against its 60 ps reserve. Most of the NAND2's 97 ps comes from its
+24 um wire, so more NAND2 cells in the reserved cluster would shorten the path, though the
+reserve does not need them.
 
 OpenSTA on its own, reading the ECO netlist and a SPEF written by the same extraction with both
-corners' libraries, agreed within 12 ps: +313.4 ps at the pin, +42.0 ps of hold at FF, +157.5 ps
-through the gate and +96.3 ps of hold inside the block, with +32.3 ps and +7.4 ps for the whole
-block.
+corners' libraries, agreed within 9 ps: +314.5 ps at the pin, +41.1 ps of hold at FF, +155.6 ps
+through the gate, +96.2 ps of hold inside the block, +212.5 ps and +50.4 ps on the sticky bit,
+and +32.3 ps and +7.4 ps for the whole block.
 
 Layers
 ------
 
 The GDS of both layouts was merged by ``scripts/merge_gds.py`` and compared layer by layer in
 KLayout. Every layer below V1 (the cell layers, V0 and M1 with its pins) showed 0 differences.
-The same comparison found 264 differences on V1 and 750 on M2, so it does see the change.
+The same comparison on the pressure gate alone found 264 differences on V1 and 750 on M2, so it
+does see a change.
 
 Not run
 -------
