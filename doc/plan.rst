@@ -866,7 +866,9 @@ B0 revision
 B0 is a metal-only respin of A0 with two changes. No cell is added, moved or resized, the clock
 tree is frozen, and only V1 and above change. A script reconnects spare cells on A0's routed
 database, and its netlist is proved equal to the patched RTL. Synthesis keeps the registers that
-B0 taps by name.
+B0 taps by name. The equivalence checker pairs a spare flop with a new register of the patched
+RTL only by name, so the proof runs on a copy of B0's netlist in which each spare flop that B0
+uses carries the name of its register.
 
 Pressure gate
 ~~~~~~~~~~~~~

@@ -132,10 +132,32 @@ KLayout. Every layer below V1 (the cell layers, V0 and M1 with its pins) showed 
 The same comparison on the pressure gate alone found 264 differences on V1 and 750 on M2, so it
 does see a change.
 
+Function
+--------
+
+There is no B0 RTL yet. A scratch patch of the RTL, not committed, registered ``sch_pressure`` in
+``rq_admit``, took a head at urgency 0 out of both eligibility terms while it was high, and added
+the sticky bit to ``rq_regs`` as the plan gives it. The equivalence checker (``tools/equiv.sh``
+on 4 threads, with the stages of a synthesis of the patch) compared the ECO netlist with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+   * - ECO netlist as written
+     - undecided (exit 2) after 1,147 s, with no relation found for the registers
+   * - Copy with the two spare flops named ``u_admit.pressure_q$_DFF_P_`` and
+       ``u_regulation.u_regs.sticky_q$_DFF_P_``
+     - equivalent (exit 0) in under 2 minutes, ``scan_en`` held at 0
+   * - A0's routed netlist against the A0 RTL, for comparison
+     - equivalent (exit 0) in under 1 minute
+
+So the checker pairs the spare flops with the new registers only by name, and the B0 check needs
+a copy of the netlist in which the used spare flops carry the patched RTL's register names.
+
 Not run
 -------
 
-The trial did not check B0's function. There is no B0 RTL yet, so no equivalence check of the
-ECO netlist and no testbench run. Sign-off was not run on the ECO layout.
-``make eco-b0-timing-bad`` showed the timing script failing on the A0 layout, which has none of
-the new nets.
+No testbench run and no sign-off run was made on the ECO layout. ``make eco-b0-timing-bad``
+showed the timing script failing on the A0 layout, which has none of the new nets.
