@@ -151,3 +151,39 @@ worst-paths:
 	    $(PYTHON) scripts/path_excerpt.py build/worst/$${corner}_$$side.rpt --title "func $$corner $$side" || exit 1; \
 	    echo; \
 	done | tee build/worst/excerpt.txt
+
+# B0 metal change on the routed A0 layout, and its routed timing
+ECO_DIR ?= build/flow-b0
+ECO_ENV = ECO_BASE=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+ECO_PROGRESS = '^(eco|check|stage|route|timing|FLOW FAIL)'
+
+.PHONY: eco-b0 eco-b0-timing eco-b0-timing-bad
+eco-b0: $(ECO_DIR)/final.odb
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/spares_used.txt: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/final.odb: flow/eco_b0.tcl $(FLOW_DIR)/final.odb $(FLOW_COMMON)
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "layout: B0 change"
+	@$(ECO_ENV) FLOW_OUT=$(ECO_DIR) $(PNR_RUN) flow/eco_b0.tcl > $(ECO_DIR)/logs/eco_b0.log 2>&1; \
+	status=$$?; grep -E $(ECO_PROGRESS) $(ECO_DIR)/logs/eco_b0.log; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_DIR)/logs/eco_b0.log; echo "layout: B0 change failed, see $(ECO_DIR)/logs/eco_b0.log"; fi; \
+	exit $$status
+
+eco-b0-timing: $(ECO_DIR)/final.odb
+	@echo "timing: B0 change at SS and FF"
+	@$(ECO_ENV) FLOW_OUT=$(ECO_DIR) $(PNR_RUN) flow/eco_b0_timing.tcl > $(ECO_DIR)/logs/eco_b0_timing.log 2>&1; \
+	status=$$?; grep -E $(ECO_PROGRESS) $(ECO_DIR)/logs/eco_b0_timing.log; exit $$status
+
+# Show the timing check failing on the A0 layout, which has none of the new nets
+eco-b0-timing-bad: $(FLOW_DIR)/final.odb
+	@mkdir -p build/eco-b0-bad/logs
+	@ln -sf $(abspath $(FLOW_DIR)/final.odb) build/eco-b0-bad/final.odb
+	! $(ECO_ENV) FLOW_OUT=build/eco-b0-bad $(PNR_RUN) flow/eco_b0_timing.tcl > build/eco-b0-bad/logs/eco_b0_timing.log 2>&1
+	@grep -E '^FLOW FAIL' build/eco-b0-bad/logs/eco_b0_timing.log
+
+# Merge the cell layouts into the B0 layout, as for A0
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_DIR)/final.def --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(FLOW_LEFS) --gds $(FLOW_CELL_GDS) --top reedsport_qos --allow-empty 'fake.*' --out $@ \
+	    > $(ECO_DIR)/logs/merge_gds.log 2>&1 || { tail -5 $(ECO_DIR)/logs/merge_gds.log; exit 1; }
+	@grep '^merge: wrote' $(ECO_DIR)/logs/merge_gds.log

@@ -148,3 +148,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - bench_faults.rst
+   * - B0 pressure gate and sticky bit as an ECO on the A0 layout
+     - 5e6bedd
+     - ECO, routed
+     - +27.4
+     - 0
+     - +8.0
+     - 
+     - 0 router violations
+     - 
+     - b0_trial.rst
