@@ -969,7 +969,8 @@ the port register. The trial on A0's routed layout (``runs/b0_trial.rst``) gives
 Sticky saturation bit
 ~~~~~~~~~~~~~~~~~~~~~
 
-STATUS bit 16 is set when any integrator saturates and cleared when a read returns it.
+STATUS bit 16 is set when any integrator saturates and cleared by a read of STATUS
+(*Reedsport-QOS interface*, Sticky saturation bit).
 
 .. list-table::
    :header-rows: 1
@@ -982,20 +983,22 @@ STATUS bit 16 is set when any integrator saturates and cleared when a read retur
        any clock gate
    * - Taps
      - ``u_regulation.u_loop_filter.integrator_saturated_q`` (high for one cycle when an update
-       clips), ``u_regulation.u_regs.status_read_q`` (high for one cycle after a STATUS read),
-       ``u_regulation.u_regs.read_data[16]``, and the core reset through a spare buffer beside
-       its driver
+       clips), the D net of ``u_regulation.u_regs.status_read_q`` (high in the access cycle of
+       a STATUS read), the D net of ``u_regulation.u_regs.read_data[16]``, and the core reset
+       through a spare buffer beside its driver
    * - Next state
-     - ``sticky = !core_reset & (integrator_saturated_q | (sticky & !(status_read_q &
-       read_data[16])))``, from the QN outputs by two NOR2, an OR2 and an AND2
+     - ``sticky = !core_reset & (integrator_saturated_q | (sticky & !status_read_next))``, from
+       the QN outputs by an OR2, an AND2 and a NOR2
    * - Read
-     - An AO21 at the D pin of ``read_data[16]`` ORs the existing D net with the D net of
-       ``status_read_q`` ANDed with ``sticky``, so a STATUS read returns the bit
+     - An AO21 at the D pin of ``read_data[16]`` ORs the existing D net with
+       ``status_read_next`` ANDed with ``sticky``, so a STATUS read returns the bit
 
-The clear is qualified by the bit that the read returned. A saturation in the cycle in which
-STATUS is sampled sets the bit after the sample, and a clear by the strobe alone would lose it.
-A saturation in the clear cycle wins over the clear. The reset term is needed because the spare
-flop has no reset of its own.
+The clear is taken from the read strobe in the access cycle, in which ``read_data`` samples the
+bit, and a saturation in that cycle wins over it. A saturation that arrives while the bit is
+already set is therefore returned by the next read, which a clear one cycle after the sample
+would lose. ``read_data`` loads on writes of STATUS too, and the strobe is low for a write, so
+bit 16 of a write's read data is 0 in the netlist as in the RTL. The reset term is needed
+because the spare flop has no reset of its own.
 
 The core reset has no name in A0's netlist. The ECO script finds it among the gates after the
 synchronizer's last flop as the net that equals ``!rst_core_n`` in scan mode and the flop's

@@ -345,19 +345,17 @@ puts "eco: core reset on net [$core_reset getName] from [$reset_driver getName]"
 # clears it, through a spare buffer beside the reset's driver so that the root keeps its load.
 set saturated [output_net [register u_regulation.u_loop_filter.integrator_saturated_q]]
 set status_flop [register u_regulation.u_regs.status_read_q]
-set status_read [output_net $status_flop]
 set status_next [[$status_flop findITerm D] getNet]
 set bit_flop [register "u_regulation.u_regs.read_data\[16\]"]
-set bit_read [output_net $bit_flop]
 set bit_next [[$bit_flop findITerm D] getNet]
 set status_point [centre $status_flop]
 set sticky_flop [core_flop $status_point "sticky saturation register"]
 set sticky_low [output_net $sticky_flop]
 set core_reset [spare_gate BUFx4 [centre $reset_driver] "core reset to the sticky bit" b0_sticky_reset [list $core_reset]]
 
-# Set on saturation, hold until a STATUS read returns the bit, clear in reset
-set cleared [spare_gate NOR2x1 $status_point "STATUS read returned the sticky bit" b0_sticky_cleared [list $status_read $bit_read]]
-set released [spare_gate OR2x2 $status_point "sticky bit released" b0_sticky_released [list $sticky_low $cleared]]
+# Set on saturation, clear in the access cycle of a STATUS read, and clear in reset. The read's
+# strobe is the D net of status_read_q, so a saturation in the access cycle wins over the clear.
+set released [spare_gate OR2x2 $status_point "sticky bit released" b0_sticky_released [list $sticky_low $status_next]]
 set quiet [spare_gate AND2x2 $status_point "no saturation and sticky bit released" b0_sticky_quiet [list $saturated $released]]
 set sticky_next [spare_gate NOR2x1 $status_point "sticky bit next state" b0_sticky_next [list $core_reset $quiet]]
 connect_pin $sticky_flop D $sticky_next
