@@ -207,8 +207,8 @@ and each ready input acts on the output stage of its own channel.
    * - ``sch_pressure``
      - in
      - 1
-     - Reserved for the B0 revision. A0 does not read it. Tie it low or drive it from the
-       scheduler's queue pressure signal.
+     - Queue pressure from the scheduler (B0, see Revision B0). A0 does not read it. Tie it
+       low or drive it from the scheduler's queue pressure signal.
 
 .. list-table:: Frame starts and register port (west edge)
    :header-rows: 1
@@ -951,6 +951,30 @@ Revision B0
 
 B0 is a metal-only respin of A0 with two changes. Everything else in this document holds for
 both revisions. The RTL of B0 is the RTL of A0 with the patch ``eco/b0_rtl.patch`` applied.
+
+Queue pressure
+~~~~~~~~~~~~~~
+
+While ``sch_pressure`` is high, a request whose master is at urgency 0 is not admitted. The pin
+is registered at every edge, with no reset. A request at the head of its channel is held at
+edge *N* + 1 if ``sch_pressure`` was high at edge *N* and the urgency that it would carry on
+AxQOS is 0, which is its master's urgency in use in the cycle before (see Admission). A
+pressure level that falls at edge *N* lets the head be admitted at edge *N* + 1.
+
+A held head is treated as if its channel were empty:
+
+- it takes no tag, credit or count, and its master's counts are unchanged;
+- the other channel's head is admitted whenever it can be, at its full rate, and an admission
+  of the other channel is not a loss of the held head, so the held head's loss count neither
+  grows nor clears (see Admission, the bound of eight losses);
+- requests behind it in the same channel wait with it, because each channel is a queue in
+  arrival order.
+
+A head is held for as long as pressure stays high and its master stays at urgency 0, without
+bound. It is admitted once pressure falls or the filter raises its master's urgency, and the
+scheduler must not hold pressure high for longer than the NoC can wait. During a core reset
+nothing is admitted, and the pressure register keeps sampling the pin, so the first request
+after the reset is held or not by the level at the edge before it.
 
 Sticky saturation bit
 ~~~~~~~~~~~~~~~~~~~~~
