@@ -1,7 +1,7 @@
 # Reedsport-QOS clock trees and timing repair
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage 9_scan_stitch $repair_corners
+open_stage 9_scan_stitch $clock_tree_corners
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,37 +53,42 @@ foreach inst [$block getInsts] {
     lappend tree_buffers [list $net [get_property $pin arrival_max_rise] $x $y]
 }
 
-# Hang each memory clock pin on the nearby tree net whose arrival comes closest to the aim
-proc hang_memory {iterm aim} {
-    global tree_buffers memory_clock_reach dbu
-    set reach [expr {round($memory_clock_reach * $dbu)}]
-    lassign [$iterm getAvgXY] - px py
-    set best ""
+# Try a buffer input on the nearby tree nets whose arrival fits the aim best, and keep the one that measures closest
+proc hang_on_tree {input aim measure} {
+    global tree_buffers memory_clock_reach clock_hang_trials dbu
+    set driver [lindex [get_pins -of_objects [get_nets [[$input getNet] getName]] -filter "direction == output"] 0]
+    set late [expr {[eval $measure] - [get_property $driver arrival_max_rise]}]
+    lassign [$input getAvgXY] - px py
+    set ranked {}
     foreach buffer $tree_buffers {
         lassign $buffer net arrival x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$distance > $reach} continue
-        set cost [expr {abs($arrival - $aim) + 0.2 * $distance / $dbu}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net $arrival]
+        set distance [expr {double(abs($x - $px) + abs($y - $py)) / $dbu}]
+        if {$distance > $memory_clock_reach} continue
+        lappend ranked [list [expr {abs($arrival + $late - $aim) + 0.2 * $distance}] $net]
+    }
+    if {![llength $ranked]} {
+        flow_fail "no clk_core tree net within $memory_clock_reach um of [[$input getInst] getName]"
+    }
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$clock_hang_trials - 1}]] {
+        $input disconnect
+        $input connect [lindex $candidate 1]
+        estimate_parasitics -placement
+        set error [expr {abs([eval $measure] - $aim)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error [lindex $candidate 1]]
         }
     }
-    if {$best eq ""} {
-        flow_fail "no clk_core tree net within $memory_clock_reach um of [[$iterm getInst] getName]"
-    }
-    lassign $best - net arrival
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $net
+    $input disconnect
+    $input connect [lindex $best 1]
+    estimate_parasitics -placement
 }
-proc memory_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+proc pin_arrival {iterm} {
+    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-# Give each memory clock pin a buffer of its own beside it, so that its arrival depends on the tree net alone
-set db [ord::get_db]
-set memory_buffer_master [$db findMaster $memory_clock_buffer]
+# Give each memory clock pin a buffer of its own beside it, on the nearest tree net for a start
+set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
 set memory_buffers {}
 set index 0
 foreach entry $memory_clocks {
@@ -96,24 +101,28 @@ foreach entry $memory_clocks {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lappend memory_buffers [list $iterm [$buffer findITerm A]]
-    hang_memory [$buffer findITerm A] [expr {$memory_target - $memory_buffer_delay}]
+    set nearest [lindex [lsort -real -index 0 [lmap tree_buffer $tree_buffers {
+        lassign $tree_buffer tree_net - x y
+        list [expr {abs($x - $px) + abs($y - $py)}] $tree_net
+    }]] 0 1]
+    [$buffer findITerm A] connect $nearest
+    lappend memory_buffers [list [$buffer findITerm A] $iterm]
     incr index
 }
 estimate_parasitics -placement
 
-# Move each buffer once more by what its input wire and its own delay add to the tree net's arrival
-foreach entry $memory_buffers {
-    lassign $entry iterm input
-    set driver [get_property [lindex [get_pins -of_objects [get_nets [[$input getNet] getName]] -filter "direction == output"] 0] arrival_max_rise]
-    set late [expr {[get_property [memory_pin $iterm] arrival_max_rise] - $driver}]
-    hang_memory $input [expr {$memory_target - $late}]
+# Hang each memory where its measured arrival comes out the planned lead ahead of the mean, twice over,
+# because every buffer loads a tree net and moves the memories hung before it
+foreach round {1 2} {
+    foreach entry $memory_buffers {
+        lassign $entry input iterm
+        hang_on_tree $input $memory_target [list pin_arrival $iterm]
+    }
 }
-estimate_parasitics -placement
 foreach entry $memory_buffers {
-    lassign $entry iterm input
-    set arrival [get_property [memory_pin $iterm] arrival_max_rise]
-    puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [[$input getNet] getName], [format %.1f [expr {$core_mean - $arrival}]] ps ahead of the mean"
+    lassign $entry input iterm
+    puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [[$input getNet] getName],\
+        [format %.1f [expr {$core_mean - [pin_arrival $iterm]}]] ps ahead of the mean"
 }
 
 # Read the constraints again, now that port budgets can count from the built tree

@@ -81,13 +81,15 @@ set place_density 0.60
 
 # Clock tree and repair, timed at both corners
 set repair_corners {slow SS fast FF}
+# Build the tree with the fast corner first, so that it is balanced where hold is tightest
+set clock_tree_corners {fast FF slow SS}
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set memory_clock_lead 60
 set memory_clock_reach 150.0
 set memory_clock_buffer BUFx4_ASAP7_75t_L
-set memory_buffer_delay 15
+set clock_hang_trials 8
 set hold_margin 5
 
 # Routing
