@@ -18,7 +18,7 @@ FLOW_ENV = FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(FLOW_
 FLOW_COMMON = flow/common.tcl flow/checks.tcl flow/settings.tcl
 FLOW_PROGRESS = '^(floorplan|check|stage|spares|scan|place|clock|route|timing|FLOW FAIL)'
 
-.PHONY: floorplan place place-image check-targets check-targets-bad flow-inputs route final clock-skew clock-skew-bad
+.PHONY: floorplan place place-image floorplan-image check-targets check-targets-bad flow-inputs route final clock-skew clock-skew-bad
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/8_detail_place.odb
@@ -91,6 +91,14 @@ clock-skew-bad:
 # Draw the placement from the DEF, since the router's own database does not open elsewhere
 $(FLOW_DIR)/placement.png: $(FLOW_DIR)/8_detail_place.odb flow/placement_image.tcl
 	FLOW_OUT=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/placement_image.tcl > $(FLOW_DIR)/logs/placement_image.log 2>&1
+
+# Draw the floorplan for the README: memories, cells coloured by unit, and pins by edge
+FLOORPLAN_LEFS = $(foreach flavour,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(foreach memory,fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64,$(FLOW_PLATFORM)/lef/$(memory).lef)
+floorplan-image: doc/floorplan.png
+doc/floorplan.png: $(FLOW_DIR)/final.odb flow/floorplan_image.py
+	$(KLAYOUT_PYTHON) flow/floorplan_image.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
+	    --lef $(FLOORPLAN_LEFS) --width 600 --out $@
 
 # Hold the placed design to the floorplan and scan targets
 check-targets: $(FLOW_DIR)/8_detail_place.odb
