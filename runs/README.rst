@@ -128,3 +128,63 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - signoff_review.rst
+   * - Power check on the layout of 03efef6
+     - 02cc43e, layout of 03efef6
+     - sign-off, ``--only power``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - memory_power.rst
+   * - Input port registers on clock branches of their own (not kept)
+     - from 03efef6, not committed
+     - routed and filled (flow's own extraction)
+     - +28.8
+     - 0
+     - +7.9
+     - 0 router markers
+     - 
+     - 
+     - hold_repair.rst
+   * - Clock tree balanced at the fast corner, earlier memory hang (not kept)
+     - from 03efef6, not committed
+     - routed and filled (flow's own extraction)
+     - +44.2
+     - 0
+     - +6.8
+     - 0 router markers
+     - 
+     - 
+     - hold_repair.rst
+   * - Clock tree balanced at the fast corner, memories hung by measurement
+     - a3ceaf2
+     - routed and filled (flow's own extraction)
+     - +40.4
+     - 0
+     - +7.2
+     - 0 router markers
+     - 
+     - 
+     - hold_repair.rst
+   * - Global routing without its last hold repair (trial, not kept)
+     - a3ceaf2 up to the clock tree, not committed
+     - routed and filled (flow's own extraction)
+     - +41.6
+     - 0
+     - +1.6
+     - 0 router markers
+     - 
+     - 
+     - hold_repair.rst
+   * - Sign-off slack and clocks on the clock tree balanced at the fast corner
+     - a3ceaf2
+     - sign-off, ``--only slack,clocks``
+     - +58.0
+     - 0
+     - +7.7
+     - 
+     - 
+     - 
+     - hold_repair.rst
