@@ -207,3 +207,114 @@ design was changed at the cause, and the test is now part of the bench.
        skew modelled and on the retiming alone. The sign-off fault ``reset_write_skew``
        restores the old register reset and command capture and makes the request flop take
        the reset one ``clk_reg`` edge late, and the bench must fail on it.
+
+Third review
+------------
+
+A reading of the signed-off A0 against the requirements, before B0 was cut from it, raised six
+findings on A0 (R-1 to R-6) and five on the B0 plan (B-1 to B-5). The B0 findings had to be
+settled while A0 could still change, because B0 can add no cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - A display master with an 8 MB frame at 60 Hz falls 300 beats behind early in its frame
+       while other traffic holds the channel. About 2,048 cycles later its window no longer
+       holds the shortfall, and once it catches up part of the way its window error turns
+       negative and its urgency falls while it is still behind.
+     - Serious
+     - Four frame trackers, one for each ``frame_start`` input, count the assigned master's
+       beats and the frame's target pro-rated by the cycles since the frame start. The filter
+       takes their difference as that master's bandwidth error, so a shortfall is carried to
+       the end of the frame (*Reedsport-QOS interface*, Frame tracking).
+     - FRAME_DEFICIT_COVER
+   * - R-2
+     - Three bench checks (the reset skew case of ``test=reset_write``, the stream rate of
+       ``test=starve`` and the write between two reads of ``test=same_line``) had never been
+       seen to fail, and no test drove the per-beat term of the due-read bound.
+     - Minor
+     - Each check has a bad design under ``tests/cases`` that sign-off's faults check applies
+       before it runs the bench. The per-beat term could not be reached by any traffic that was
+       tried, and the interface specification says it is derived and untested.
+     - Faults ``reset_write_skew``, ``starve_stream`` and ``same_line_write``
+       (``runs/bench_faults.rst``). ``test=starve``, phase with a due read behind later own
+       beats, ``starve_own_beat_wait_max`` 144 against 376.
+   * - R-3
+     - Spare reach was measured to each cluster's centre, while a cluster's cells spread over 6
+       to 26 um. Measured to the farthest cell of the nearest cluster, the worst point of the
+       layout of 03efef6 was 37.5 um from a spare, against 30 um.
+     - Serious
+     - Each cluster is packed into two abutting rows (6.8 um wide at most) and fixed before
+       global placement, with 86 clusters in place of 80. The layout check measures every point
+       to the farthest cell of the nearest cluster.
+     - ``make checks`` (spare reach, cluster size), which fails on the layout of 03efef6.
+       ``runs/spare_clusters.rst``.
+   * - R-4
+     - The outline was derived before the second review's RTL, and the frame trackers add
+       about 2,900 cells, so utilization drifts above 56%.
+     - Minor
+     - The outline is derived once more from the routed area of the final RTL at 56.0% and
+       3:2, and stays fixed from there on, B0 included.
+     - ``runs/outline.rst``, ``make checks`` (utilization, aspect).
+   * - R-5
+     - The run records gave no worst paths, did not say where the 3,569 hold buffers sit, and
+       reported a rise of the memories' power from 39.7 to 71.7 mW without a cause.
+     - Minor
+     - The ten worst setup and hold paths of the final run are in its record. No hold buffer
+       serves a memory path. Three quarters serve input ports whose minimum delay is 0, and the
+       memory clock lead was brought to 59 to 83 ps by the tree. The memory power did not rise,
+       because the earlier figure came from a stopped run that summed Liberty power alone.
+     - ``make worst-paths``, ``runs/hold_repair.rst``, ``runs/memory_power.rst``
+   * - R-6
+     - The admission model kept one count per master, while the RTL keeps a read count and a
+       write count.
+     - Minor
+     - The model keeps both counts. Two configurations finish within the five-minute cap.
+     - ``admit_credit.m`` and its write configuration (``make model``)
+   * - B-1
+     - With a gate on one channel's admit only, a held urgency-0 AR head stays eligible to the
+       arbiter. Eight AW admissions set its loss flag, after which neither channel admits while
+       pressure stays high.
+     - Serious
+     - B0 gates each slice entry's valid flag where admission reads it, ahead of the head
+       select, so both admits and the loss counts see a held head as an empty channel.
+     - B0 run with an urgency-0 AR head held and steady AW traffic (open until B0's bench runs).
+       Equivalence of B0's netlist with the patched RTL.
+   * - B-2
+     - The plan allowed 470 ps of wire and buffers on the ``sch_pressure`` input against 554.7 ps
+       less driver, derate, setup and clock offset, about 14 ps short.
+     - Moderate
+     - Measured on the routed A0: two spare BUFx4 cells bring the pin to the pressure flop
+       beside admission, and the path has over 300 ps of setup slack at SS. No second flop
+       and no added cycle.
+     - ``make eco-b0-timing``, ``runs/b0_trial.rst``
+   * - B-3
+     - A zero detect selected by the head pointer and then gated puts about four gates (155 ps)
+       into the admit loop against its 60 ps reserve.
+     - Serious
+     - Each entry's blocked term comes from its urgency flops and the pressure flop, and only
+       an OR2 after the entry's valid flop is in series.
+     - ``make eco-b0-timing``: admit loop reserve left after the gate
+   * - B-4
+     - With the sticky bit set by master 0, master 1 saturates in the STATUS access cycle. The
+       read returns 1, and the plan's clear in the next cycle drops master 1's event, so the next
+       read returns 0.
+     - Moderate
+     - The bit is cleared by the read strobe of the access cycle, and a saturation in that
+       cycle wins (*Reedsport-QOS interface*, Sticky saturation bit).
+     - B0 run with a saturation in the access cycle (open until B0's bench runs)
+   * - B-5
+     - ``read_data`` loads on reads and writes of STATUS alike, while the plan's gate used the
+       read strobe, so a plain RTL change and the ECO differ on a write while the bit is set.
+     - Moderate
+     - Bit 16 is the sticky bit ANDed with not-write, in the RTL and in the netlist. The exact
+       RTL change is in the interface specification.
+     - Equivalence of B0's netlist with the patched RTL, and a B0 run that writes STATUS while
+       the bit is set

@@ -11,7 +11,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 set memory_lef_copies {fakeregfile_128x64}
 
 # Floorplan plan figures
-set plan_cell_area 12833
+set plan_cell_area 13460
 set plan_utilization 0.56
 set plan_utilization_tolerance 0.03
 set plan_aspect 1.5

@@ -69,3 +69,63 @@ The same run's placement gave +77.8 ps of setup slack and +263.7 ps on the admit
 route closed with no router marker, +42.8 ps of setup and +7.9 ps of hold slack by the flow's own
 extraction. The scan shift simulation read every bit of the 17 chains back, and the four-state
 reset simulation of the routed netlist found no control output unknown.
+
+Outline at the final RTL
+------------------------
+
+The frame trackers and the compact spare clusters (86 in place of 80) raised the routed area.
+``make final`` and ``make checks`` on the merged tree at commit 1c4d8f2, still at the old
+outline, read:
+
+.. code-block:: text
+
+   utilization: 57.05% (13460 um2 cells, 19315 um2 macros, core 293.490 x 195.750 um)
+
+The outline was derived once more from that area:
+
+.. code-block:: text
+
+   core area = (13,460 + 19,315.2) / 0.56 = 58,527 um2
+   width     = sqrt(58,527 x 1.5) = 296.30 um,  height = 197.53 um
+
+Rounded up to whole sites and rows, the floorplan script gives a core of 296.298 x 197.640 um
+(58,560 um2, planned utilization 55.97%) and a die of 300.618 x 201.960 um, 60,713 um2, width
+over height 1.4885. This outline stays fixed from here on, for A0 and for B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``plan_cell_area``
+     - 12,833 um2
+     - 13,460 um2
+   * - Core
+     - 293.490 x 195.750 um
+     - 296.298 x 197.640 um
+   * - Die
+     - 297.810 x 200.070 um
+     - 300.618 x 201.960 um
+   * - Corridors
+     - 29.996 to 29.998 um
+     - 30.932 to 30.934 um
+   * - Routed utilization
+     - 57.05%
+     - 56.23%
+
+At the new outline the routed cell area came out 1.1% above the figure it was derived from
+(13,612 um2), so utilization is 56.23%, within the plan's tolerance of 3 points. The same run
+(``make final`` and ``make checks`` on 8 threads) read:
+
+.. code-block:: text
+
+   outline: die 300.618 x 201.960 um, width over height 1.4885, target 1.5 within 1%
+   utilization: 56.23% (13612 um2 cells, 19315 um2 macros, core 296.298 x 197.640 um)
+   spares: 2580 of 96068 instances (2.69%, at least 2%)
+   spares: farthest point of the rows at (269.91, 173.88) is 29.1 um from the farthest cell of its nearest cluster c72, at most 30 um
+   checks: 4 passed, 0 failed
+
+The flow's own timing gave +39.7 ps of setup slack after detailed placement, +4.8 ps and +7.5 ps
+of setup and hold at global route, and +29.4 ps and +7.3 ps routed, with the admit loop at
++138.1 ps and no router violation.
