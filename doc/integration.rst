@@ -11,7 +11,7 @@ the register map are in *Reedsport-QOS interface*, and the design and floorplan 
 Outline and pins
 ----------------
 
-The die is 297.810 x 200.070 um, with the core 2.16 um inside it on each side. The outline is
+The die is 300.618 x 201.960 um, with the core 2.16 um inside it on each side. The outline is
 derived from the cell area measured on the routed layout at RTL freeze. The supply pins are the
 M9 mesh, 2.0 um straps on a 6 um pitch.
 

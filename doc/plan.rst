@@ -663,18 +663,18 @@ Outline
 
 The floorplan script derives the outline from two figures. The macro area is read from the
 LEFs: 12 reorder buffers of 33.25 x 46.8 um, the tag table of 8.36 x 33.6 um and the history
-memory of 16.72 x 21.6 um, 19,315.2 um2 in all. The standard-cell area is the 12,833 um2 of cells,
-spares, taps, clock tree and repair buffers measured on the routed layout at 12 masters (own
-check on the layout of 01:24 UTC, ``runs/outline.rst``), fill excluded::
+memory of 16.72 x 21.6 um, 19,315.2 um2 in all. The standard-cell area is the 13,460 um2 of cells,
+spares, taps, clock tree and repair buffers measured on the routed layout of the final RTL at the
+previous outline (own check, ``runs/outline.rst``), fill excluded::
 
-    core area = (12,833 + 19,315.2) / 0.56 = 57,407 um2
-    width = sqrt(57,407 x 1.5) = 293.45 um, height = 195.63 um
+    core area = (13,460 + 19,315.2) / 0.56 = 58,527 um2
+    width = sqrt(58,527 x 1.5) = 296.30 um, height = 197.53 um
 
-Rounded up to whole sites (0.054 um) and rows (0.27 um), the core is 293.490 x 195.750 um, and
-the planned utilization 55.96%. The die adds 2.16 um on each side, a common multiple of the site,
-the row and the M4 track pitch, and is 297.810 x 200.070 um. Every position below follows from the
-cell area figure, which was 12,400 um2 for the placement trial and the first routed layout (core
-291.492 x 194.400 um).
+Rounded up to whole sites (0.054 um) and rows (0.27 um), the core is 296.298 x 197.640 um, and
+the planned utilization 55.97%. The die adds 2.16 um on each side, a common multiple of the site,
+the row and the M4 track pitch, and is 300.618 x 201.960 um (60,713 um2). Every position below
+follows from the cell area figure. It was 12,400 um2 for the placement trial and 12,833 um2 at RTL
+freeze (cores of 291.492 x 194.400 um and 293.490 x 195.750 um).
 
 Arrangement
 ~~~~~~~~~~~
@@ -694,9 +694,9 @@ port and frame starts.
 The pairs stand back to back with 2 um gaps, flush with the west and east core edges, so the
 three corridors share what the six columns and two gaps leave of the core width::
 
-    corridor = (293.490 - 6 x 33.25 - 2 x 2) / 3 = 29.997 um
+    corridor = (296.298 - 6 x 33.25 - 2 x 2) / 3 = 30.933 um
 
-Rounded down to 1 nm, the corridors are 29.996, 29.998 and 29.996 um wide, the middle one taking
+Rounded down to 1 nm, the corridors are 30.932, 30.934 and 30.932 um wide, the middle one taking
 the 2 nm left over. The gaps are placement blockages as high as the memories beside them, and a
 2 um halo without rows surrounds each macro.
 
@@ -724,10 +724,10 @@ area reaches down over them.
      - y 85.008 to 131.808
      - ROB 2, 3, 6, 7, 10, 11
    * - Regulator region
-     - x 0 to 95.830, y 132.000 to 178.800
+     - x 0 to 97.432, y 132.000 to 178.800
      - regulators, loop filter, history memory at its foot, registers, register port
    * - North area
-     - y 131.808 to 194.400 east of x 97.830, and y 178.800 to 194.400 above the regulator
+     - y 131.808 to 197.640 east of x 99.432, and y 178.800 to 197.640 above the regulator
        region
      - NoC slices, admission, return decisions, R output queue
 
@@ -741,18 +741,18 @@ area reaches down over them.
      - Masters
    * - West
      - 0
-     - 33.250 to 62.580
-     - 62.580
+     - 33.250 to 64.182
+     - 64.182
      - 0 to 3
    * - Middle
-     - 97.830
-     - 131.080 to 160.412
-     - 160.412
+     - 99.432
+     - 132.682 to 163.616
+     - 163.616
      - 4 to 7
    * - East
-     - 195.662
-     - 228.912 to 258.242
-     - 258.242
+     - 198.866
+     - 232.116 to 263.048
+     - 263.048
      - 8 to 11
 
 Each pair is filled tier by tier from the south, MY column first, and within a corridor the read
@@ -781,13 +781,13 @@ which is the natural route north for the beats returning from the tag table.
      - Order, west to east or south to north
    * - North
      - 698
-     - 3.0 to 292.812
+     - 3.0 to 297.618
      - 0.384
      - M5
      - AR, AW, B, W, then R
    * - South
      - 699
-     - 3.0 to 292.812
+     - 3.0 to 297.618
      - 0.384
      - M5
      - AR, AW, B, ``sch_pressure``, W, then R
@@ -805,8 +805,8 @@ which is the natural route north for the beats returning from the tag table.
      - ``rst_core_n``, ``clk_core``, ``frame_start[3:0]``, ``clk_reg``, ``rst_reg_n``
    * - West, north part
      - 77
-     - 125.0 to 195.72
-     - 0.912
+     - 125.0 to 198.96
+     - 0.960
      - M4
      - register port
 
