@@ -6,8 +6,9 @@ import random
 import re
 from pathlib import Path
 
-from rq_model import (ADDRESS_CONTROL, RESET_SETTINGS, SUBWINDOW_CYCLES, Entry, Regulator,
-                      Settings, close_phase, master_address, self_test, slot_cycles)
+from rq_model import (ADDRESS_CONTROL, FRAME_WORD_CONTROL, FRAME_WORD_PERIOD, FRAME_WORD_TARGET,
+                      RESET_SETTINGS, SUBWINDOW_CYCLES, Entry, Regulator, Settings, close_phase,
+                      frame_address, frame_expected, master_address, self_test, slot_cycles)
 
 # Timing the testbench keeps around every close. A frame start exactly
 # FRAME_AFTER_CLOSE cycles after a close is allowed as well: it lands while
@@ -18,6 +19,10 @@ EXPECT_AFTER_CLOSE = 16
 TRAFFIC_END = 200
 TRAFFIC_START_MIN = 32
 ROUND_REQUESTS_MAX = 160
+
+# Traffic of the frame_deficit case starts late in the sub-window, so that a tracker read
+# that follows a close sees no admission of its master
+DEFICIT_START = 100
 
 # Cycles that a request holds its line beyond the read latency: admission,
 # crossing, queues and the return to the NoC, with room to spare
@@ -48,12 +53,51 @@ class Case:
         self.settings = [Settings() for _ in range(masters)]
         self.traffic = {}
         self.frames = []
+        self.trackers = {}
 
     def add_traffic(self, round_index, master, reads, writes, latency, start):
         self.traffic[(round_index, master)] = (reads, writes, latency, start)
 
     def add_frame(self, round_index, line, phase):
         self.frames.append((round_index, line, phase))
+
+    def add_tracker(self, tracker, master, frame_target, frame_period, enable=1):
+        assert frame_target <= frame_period
+        self.trackers[tracker] = (enable, master, frame_target, frame_period)
+
+    def feeding_tracker(self, master):
+        """The lowest enabled tracker that names the master, or None."""
+        for tracker in sorted(self.trackers):
+            enable, named, _, _ = self.trackers[tracker]
+            if enable and named == master and named < self.masters:
+                return tracker
+        return None
+
+    def traffic_span(self, round_index, master):
+        """First and last cycle of a master's requests in a round, counted from round 0."""
+        reads, writes, _, start = self.traffic[(round_index, master)]
+        first = SUBWINDOW_CYCLES * round_index + close_phase(master, self.masters) + start
+        return first, first + 4 * max(reads, writes)
+
+    def tracker_error(self, master, round_index):
+        """expected - served of the master's tracker in its close cycle of the round."""
+        tracker = self.feeding_tracker(master)
+        if tracker is None:
+            return None
+        _, _, frame_target, frame_period = self.trackers[tracker]
+        closing = SUBWINDOW_CYCLES * round_index + close_phase(master, self.masters)
+        starts = [SUBWINDOW_CYCLES * r + phase for r, line, phase in self.frames if line == tracker]
+        starts = [at for at in starts if at < closing]
+        assert starts, f"{self.name}: tracker {tracker} has no frame start before close {round_index} of master {master}"
+        frame_at = max(starts)
+        served = 0
+        for (traffic_round, traffic_master), (reads, writes, _, _) in self.traffic.items():
+            if traffic_master != master or traffic_round >= round_index or not reads + writes:
+                continue
+            first, _ = self.traffic_span(traffic_round, master)
+            if first > frame_at:
+                served += 2 * (reads + writes)
+        return frame_expected(frame_target, frame_period, closing - frame_at) - served
 
     def frames_of(self, master):
         """Frame starts of one master as (sub-window, offset after its close, round, phase)."""
@@ -81,6 +125,23 @@ class Case:
                 if traffic and sum(traffic[:2]):
                     assert offset + CLOSE_MARGIN <= traffic[3], \
                         f"{self.name}: master {master} traffic in sub-window {subwindow} starts before its frame start"
+        for tracker, (enable, master, _, _) in self.trackers.items():
+            if not enable or master >= self.masters:
+                continue
+            closing = close_phase(master, self.masters)
+            for round_index, line, phase in self.frames:
+                if line != tracker:
+                    continue
+                offset = (phase - closing) % SUBWINDOW_CYCLES
+                assert CLOSE_MARGIN <= offset <= SUBWINDOW_CYCLES - CLOSE_MARGIN, \
+                    f"{self.name}: frame at round {round_index} phase {phase} too near a close of tracked master {master}"
+                frame_at = SUBWINDOW_CYCLES * round_index + phase
+                for (traffic_round, traffic_master), traffic in self.traffic.items():
+                    if traffic_master != master or not sum(traffic[:2]):
+                        continue
+                    first, last = self.traffic_span(traffic_round, master)
+                    assert first >= frame_at + CLOSE_MARGIN or last + CLOSE_MARGIN <= frame_at, \
+                        f"{self.name}: tracked master {master} traffic in round {traffic_round} meets the frame start at {frame_at}"
         for round_index in range(self.rounds):
             total = sum(sum(t[:2]) for (r, _), t in self.traffic.items() if r == round_index)
             assert total <= ROUND_REQUESTS_MAX, f"{self.name}: round {round_index} has {total} requests"
@@ -102,7 +163,8 @@ class Case:
                 if traffic:
                     reads, writes, latency, _ = traffic
                     entry = Entry.from_traffic(reads, writes, latency + latency_offset)
-                regulator.close(settings, entry)
+                frame_error = self.tracker_error(master, round_index) if round_index > 0 else None
+                regulator.close(settings, entry, frame_error)
                 for subwindow, offset, _, phase in frames:
                     if subwindow == round_index and offset < EXPECT_AFTER_CLOSE:
                         regulator.frame_start(phase)
@@ -151,6 +213,10 @@ class Case:
             for word, value in settings.words().items():
                 if value != reset_words[word]:
                     lines.append(f"reg {master_address(master, word):03x} {value:08x}")
+        for tracker, (enable, master, frame_target, frame_period) in sorted(self.trackers.items()):
+            lines.append(f"reg {frame_address(tracker, FRAME_WORD_TARGET):03x} {frame_target:08x}")
+            lines.append(f"reg {frame_address(tracker, FRAME_WORD_PERIOD):03x} {frame_period:08x}")
+            lines.append(f"reg {frame_address(tracker, FRAME_WORD_CONTROL):03x} {enable | master << 4:08x}")
         lines.append(f"reg {ADDRESS_CONTROL:03x} {self.enable:08x}")
         lines.append("restart")
         for round_index, line, phase in sorted(self.frames):
@@ -159,6 +225,15 @@ class Case:
             if reads + writes:
                 lines.append(f"traffic {round_index} {master} {reads} {writes} {latency} {start}")
         for round_index, master, state in expected:
+            tracker = self.feeding_tracker(master)
+            if tracker is not None and round_index > 0:
+                error = self.tracker_error(master, round_index)
+                _, _, frame_target, frame_period = self.trackers[tracker]
+                closing = SUBWINDOW_CYCLES * round_index + close_phase(master, self.masters)
+                frame_at = max(SUBWINDOW_CYCLES * r + phase for r, line, phase in self.frames
+                               if line == tracker and SUBWINDOW_CYCLES * r + phase < closing)
+                counted = frame_expected(frame_target, frame_period, closing - frame_at)
+                lines.append(f"tracker {round_index} {tracker} {counted} {counted - error}")
             fields = " ".join(str(state[name]) for name in (
                 "urgency", "limit", "filter_urgency", "filter_limit", "integrator", "saturated",
                 "hold", "fill", "beats", "requests", "completions", "latency"))
@@ -289,6 +364,88 @@ def case_latency(masters):
     return case
 
 
+def case_tracker(masters):
+    case = Case("filter_tracker", masters, 16, 1, seed=15)
+    for master in range(masters):
+        random_settings(case, master)
+    random_traffic(case, case.rounds, range(masters), 28)
+
+    # Tracker 0 holds master 3 to one beat in 16 cycles, and its traffic keeps it on schedule.
+    # Its window is not frame-aligned, and its latency term still counts.
+    case.add_tracker(0, 3, 1024, 16384)
+    case.settings[3].latency_enable = 1
+    case.settings[3].latency_target = 24
+    case.settings[3].latency_shift = 2
+    closing = close_phase(3, masters)
+    for round_index, offset in ((0, 90), (9, 58)):
+        case.add_frame(round_index, 0, closing + offset)
+    for round_index in range(case.rounds):
+        case.add_traffic(round_index, 3, 4, 4, 28, 40)
+    for round_index, offset in ((0, 90), (9, 58)):
+        beats = frame_expected(1024, 16384, SUBWINDOW_CYCLES - offset)
+        case.add_traffic(round_index, 3, beats // 4, beats // 2 - beats // 4, 28, offset + CLOSE_MARGIN)
+
+    # Master 1 restarts its window on line 0 without a tracker of its own
+    case.settings[1].frame = 1
+    case.settings[1].frame_select = 0
+    case.settings[1].target = 96
+
+    # Tracker 1 reaches its cap within the case: the frame start that would follow never comes.
+    # Master 6 also restarts its window there.
+    case.add_tracker(1, 6, 300, 1500)
+    case.settings[6].frame = 1
+    case.settings[6].frame_select = 1
+    case.settings[6].gain_shift = 3
+    case.add_frame(0, 1, close_phase(6, masters) + 44)
+
+    # Trackers 2 and 3 both name master 9, and the lower one feeds its filter
+    case.add_tracker(2, 9, 500, 4000)
+    case.add_tracker(3, 9, 4000, 4000)
+    case.add_frame(0, 2, close_phase(9, masters) + 36)
+    case.add_frame(0, 3, close_phase(9, masters) + 52)
+
+    # Keep traffic clear of the frame starts
+    for master in (1, 6):
+        for subwindow, offset, _, _ in case.frames_of(master):
+            key = (subwindow, master)
+            if key in case.traffic:
+                reads, writes, latency, start = case.traffic[key]
+                case.traffic[key] = (reads, writes, latency, max(start, offset + 32))
+    for master in (6, 9):
+        for round_index, line, phase in case.frames:
+            if round_index == 0 and (master, line) in ((6, 1), (9, 2), (9, 3)):
+                case.traffic.pop((0, master), None)
+    return case
+
+
+def case_deficit(masters):
+    """A display master that falls behind early in a frame, then is served at its rate, then catches up.
+
+    The frame of 64 sub-windows stands in for an 8 MB frame at 60 Hz, which needs 336 beats in
+    its first 20,000 cycles and gets 36 there.
+    """
+    display = 2
+    rounds = 68
+    case = Case("frame_deficit", masters, rounds, 1, seed=16)
+    case.settings[display] = Settings(frame=1, frame_select=1, target=128, gain_mult=1, gain_shift=2,
+                                      urgency_base=2, urgency_shift=7, limit_base=32, limit_shift=15)
+    case.add_tracker(1, display, 1024, 16384)
+    closing = close_phase(display, masters)
+    case.add_frame(0, 1, closing + 60)
+    case.add_frame(64, 1, closing + 60)
+
+    # Behind for eight sub-windows, at the rate for ten, then twice the rate until well ahead
+    for round_index in range(rounds):
+        if round_index < 8:
+            reads = 1
+        elif round_index < 18 or round_index >= 32:
+            reads = 8
+        else:
+            reads = 16
+        case.add_traffic(round_index, display, reads, 0, 20, DEFICIT_START)
+    return case
+
+
 def design_masters(root):
     """The default master count of the RTL package."""
     text = (root / "rtl" / "rq_pkg.sv").read_text()
@@ -308,7 +465,7 @@ def main():
 
     self_test()
     assert 12 <= arguments.masters <= 16, "the design takes 12 to 16 masters"
-    builders = [case_basic, case_frame, case_static, case_latency]
+    builders = [case_basic, case_frame, case_static, case_latency, case_tracker, case_deficit]
     folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
     for build in builders:

@@ -25,11 +25,22 @@ WORD_INTEGRATOR = 9
 WORD_WINDOW_BEATS = 10
 WORD_WINDOW_COUNT = 11
 WORD_WINDOW_LATENCY = 12
+FRAME_BASE = 0x020
+FRAME_WORD_CONTROL = 0
+FRAME_WORD_TARGET = 1
+FRAME_WORD_PERIOD = 2
+FRAME_WORD_EXPECTED = 3
+FRAME_WORD_SERVED = 4
+FRAME_TRACKERS = 4
 
 # Accumulator and window widths
 SUB_BITS = {"beats": 10, "requests": 9, "completions": 9, "latency": 20}
 SUM_BITS = {"beats": 13, "requests": 12, "completions": 12, "latency": 23}
 LATENCY_CYCLES_MAX = (1 << 12) - 1
+
+# Frame tracker widths
+FRAME_COUNT_MAX = (1 << 20) - 1
+FRAME_PERIOD_MAX = (1 << 25) - 1
 
 
 def slot_cycles(masters):
@@ -50,6 +61,21 @@ def clamp(value, low, high):
 
 def saturate_s16(value):
     return clamp(value, -32768, 32767)
+
+
+def saturate_s15(value):
+    return clamp(value, -16384, 16383)
+
+
+def frame_address(tracker, word):
+    return FRAME_BASE + 8 * tracker + word
+
+
+def frame_expected(frame_target, frame_period, cycles):
+    """FRAME_EXPECTED in the cycle that lies the given number of cycles after the frame start."""
+    if cycles < 1:
+        return 0
+    return min(frame_target, frame_target * (cycles - 1) // frame_period)
 
 
 @dataclass
@@ -113,6 +139,74 @@ class Entry:
                 "completions": self.completions, "latency": self.latency}
 
 
+class FrameTracker:
+    """One frame tracker, cycle by cycle.
+
+    Call step() once a cycle with what the tracker sees in that cycle. The
+    counts are register values, so a step changes what the next cycle shows.
+    """
+
+    def __init__(self, masters):
+        self.masters = masters
+        self.enable = 0
+        self.master = 0
+        self.frame_target = 0
+        self.frame_period = 0
+        self.clear()
+
+    def clear(self):
+        self.expected = 0
+        self.served = 0
+        self.remainder = 0
+
+    def control_word(self):
+        return self.enable | (self.master << 4)
+
+    def write(self, word, value):
+        """A register write performed in this cycle; it acts from the next cycle."""
+        if word == FRAME_WORD_CONTROL:
+            self.enable = value & 1
+            self.master = (value >> 4) & 0xF
+        elif word == FRAME_WORD_TARGET:
+            self.frame_target = value & FRAME_COUNT_MAX
+        elif word == FRAME_WORD_PERIOD:
+            self.frame_period = value & FRAME_PERIOD_MAX
+
+    def read(self, word):
+        return {FRAME_WORD_CONTROL: self.control_word(), FRAME_WORD_TARGET: self.frame_target,
+                FRAME_WORD_PERIOD: self.frame_period, FRAME_WORD_EXPECTED: self.expected,
+                FRAME_WORD_SERVED: self.served}.get(word, 0)
+
+    def serves(self, master):
+        return bool(self.enable) and self.master == master and self.master < self.masters
+
+    def step(self, frame_start=False, beats=0, writes=()):
+        """One cycle: the frame start seen, the beats of an admission event that arrives, register writes."""
+        assert self.frame_target <= self.frame_period or not self.enable, "FRAME_TARGET exceeds FRAME_PERIOD"
+        if not self.enable or frame_start:
+            self.clear()
+        else:
+            self.served = min(FRAME_COUNT_MAX, self.served + beats)
+            self.remainder += self.frame_target
+            if self.remainder >= self.frame_period:
+                self.remainder -= self.frame_period
+                self.expected = min(self.frame_target, self.expected + 1)
+        assert self.remainder < (1 << 25)
+        for word, value in writes:
+            self.write(word, value)
+
+    def error(self):
+        return saturate_s15(self.expected - self.served)
+
+
+def feeding_tracker(trackers, master):
+    """The tracker that gives the master its bandwidth error: the lowest enabled one that names it."""
+    for tracker in trackers:
+        if tracker.serves(master):
+            return tracker
+    return None
+
+
 class Regulator:
     """One master's regulator and its share of the loop filter, at sub-window level."""
 
@@ -145,7 +239,8 @@ class Regulator:
         self.fill = 0
         self.restart_phase = phase % SUBWINDOW_CYCLES
 
-    def close(self, settings, entry):
+    def close(self, settings, entry, frame_error=None):
+        """One close. frame_error is expected - served of a tracker that serves the master."""
         if self.armed:
             self._restart_close(settings)
             return
@@ -172,6 +267,8 @@ class Regulator:
         # Steps 4 to 7: target and error
         target_now = (settings.target * span) >> 11
         bandwidth_error = target_now - self.sums.beats
+        if frame_error is not None:
+            bandwidth_error = saturate_s15(frame_error)
         latency_excess = self.sums.latency - settings.latency_target * self.sums.completions
         latency_term = (latency_excess >> settings.latency_shift) if settings.latency_enable else 0
         error = saturate_s16(bandwidth_error + latency_term)
@@ -190,7 +287,8 @@ class Regulator:
             self.hold = int(urgency > self.filter_urgency or limit > self.filter_limit)
             self.filter_urgency = urgency
             self.filter_limit = limit
-        self.last = {"span": span, "target_now": target_now, "error": error, "increment": increment}
+        self.last = {"span": span, "target_now": target_now, "bandwidth_error": bandwidth_error,
+                     "error": error, "increment": increment}
 
     def _restart_close(self, settings):
         self.armed = False
@@ -340,6 +438,76 @@ def self_test():
         if index >= 48:
             assert regulator.last["span"] == 2048 and regulator.last["target_now"] == 256
     assert regulator.in_use(paced, 1) == (4, 16)
+
+    # Check a frame start one cycle past the request grid: the window is one beat ahead until it fills
+    regulator.frame_start(regulator.close_phase + 97)
+    for index in range(12):
+        regulator.close(paced, Entry.from_traffic(10 if index == 0 else 16, 0, 10))
+        assert regulator.last["error"] == (-1 if index < 8 else 0), (index, regulator.last)
+    assert regulator.integrator == -8 and regulator.in_use(paced, 1) == (3, 15)
+
+    # Check the tracker's remainder against the closed form, through the cap
+    tracker = FrameTracker(12)
+    tracker.step(writes=[(FRAME_WORD_TARGET, 37), (FRAME_WORD_PERIOD, 1000), (FRAME_WORD_CONTROL, 0x31)])
+    for n in range(1, 1300):
+        assert tracker.expected == frame_expected(37, 1000, n), (n, tracker.expected)
+        tracker.step()
+    assert tracker.expected == 37 and tracker.serves(3) and not tracker.serves(2)
+
+    # Check that a frame start clears both counts and drops the event of its own cycle
+    tracker.step(beats=2)
+    assert tracker.served == 2
+    tracker.step(frame_start=True, beats=4)
+    assert (tracker.expected, tracker.served, tracker.remainder) == (0, 0, 0)
+    tracker.step(beats=4)
+    assert tracker.served == 4 and tracker.expected == 0
+
+    # Check a frame of the full widths, one beat a cycle, and the saturation of the error
+    tracker = FrameTracker(12)
+    tracker.step(writes=[(FRAME_WORD_TARGET, FRAME_COUNT_MAX), (FRAME_WORD_PERIOD, FRAME_COUNT_MAX),
+                         (FRAME_WORD_CONTROL, 0x21)])
+    for _ in range(20000):
+        tracker.step()
+    assert tracker.expected == 20000 and tracker.error() == 16383
+    tracker.served = FRAME_COUNT_MAX - 1
+    tracker.step(beats=4)
+    assert tracker.served == FRAME_COUNT_MAX and tracker.error() == -16384
+
+    # Check an 8 MB frame at 30 Hz in the widths, and the 60 Hz display a frame start after 20,000 cycles
+    assert 262144 <= FRAME_COUNT_MAX and 31250000 <= FRAME_PERIOD_MAX
+    assert frame_expected(262144, 15625000, 20001) == 335
+
+    # Check that enable clears, and that a master out of range gets no tracker
+    tracker.step(writes=[(FRAME_WORD_CONTROL, 0x20)])
+    tracker.step()
+    assert (tracker.expected, tracker.served) == (0, 0)
+    tracker.write(FRAME_WORD_CONTROL, 0xF1)
+    assert not any(tracker.serves(m) for m in range(12))
+
+    # Check that the lower tracker feeds a master that two trackers name
+    trackers = [FrameTracker(12) for _ in range(FRAME_TRACKERS)]
+    trackers[1].write(FRAME_WORD_CONTROL, 0x51)
+    trackers[3].write(FRAME_WORD_CONTROL, 0x51)
+    assert feeding_tracker(trackers, 5) is trackers[1]
+    trackers[1].write(FRAME_WORD_CONTROL, 0x50)
+    assert feeding_tracker(trackers, 5) is trackers[3]
+
+    # Check that the tracker's error replaces the window's and keeps a shortfall after the window forgets it
+    regulator = Regulator(1, 12)
+    tracked = Settings(frame=1, target=128, gain_mult=1)
+    regulator.close(tracked, Entry())
+    expected = served = integrator = 0
+    for index in range(16):
+        beats = 2 if index < 4 else 16
+        expected += 16
+        served += beats
+        regulator.close(tracked, Entry.from_traffic(beats // 2, 0, 10), frame_error=expected - served)
+        integrator += expected - served
+        assert regulator.last["bandwidth_error"] == min(14 * (index + 1), 56)
+        assert regulator.integrator == integrator
+    assert regulator.last["target_now"] - regulator.sums.beats == 0
+    regulator.close(tracked, Entry(), frame_error=40000)
+    assert regulator.last["bandwidth_error"] == 16383
 
     # Check the static path and the order checker
     assert Regulator(5, 16).in_use(Settings(static_limit=0, static_urgency=3), 0) == (3, 1)
