@@ -46,7 +46,7 @@
       "+test=reorder +seed=3",
       "+test=limits",
       "+test=filter +cases=tests/cases/filter_basic.txt,tests/cases/filter_static.txt",
-      "+test=frame,frame_total +cases=tests/cases/filter_frame.txt,tests/cases/filter_latency.txt",
+      "+test=frame,frame_total,frame_deficit +cases=tests/cases/filter_frame.txt,tests/cases/filter_latency.txt,tests/cases/filter_tracker.txt",
       "+test=registers",
       "+test=resets,reset_write",
       "+test=urgency +seed=4",

@@ -178,8 +178,9 @@ design was changed at the cause, and the test is now part of the bench.
      - Not a fault of this design. TARGET is a rate per 2,048-cycle window, and pro-rating ends
        once the window holds eight sub-windows, so the target never exceeds TARGET. The plan
        shows how to derive TARGET from a frame's size and period.
-     - ``test=frame,frame_total``, phase "frame_total": three frames on schedule, error 0 at
-       every close. It fails with the span allowed to grow past 2,048.
+     - ``test=frame,frame_total,frame_deficit``, phase "frame_total": three frames on
+       schedule, with the error that the pro-rated target gives at every close, and 0 once the
+       window is full. It fails with the span allowed to grow past 2,048.
    * - DR-18
      - A DMA master with a 16-line buffer has 32 reads outstanding and its R beats wait for a
        write, which waits for the shared count, while its beat holds ``noc_r`` for every master.

@@ -890,7 +890,8 @@ Reference vectors
 -----------------
 
 The reference model writes the filter cases in ``tests/cases`` (``filter_basic``,
-``filter_frame``, ``filter_static`` and ``filter_latency``). Line 1 says that the file is
+``filter_frame``, ``filter_static``, ``filter_latency``, ``filter_tracker`` and
+``frame_deficit``). Line 1 says that the file is
 generated, and lines that begin with ``#`` are comments. Every other line is a keyword followed
 by decimal numbers, except ``reg``, whose two numbers are hexadecimal. Rounds count from the
 restart round (round 0), the round that follows the arming phase 255.
@@ -927,12 +928,18 @@ restart round (round 0), the round that follows the arming phase 255.
        WINDOW registers show it from phase *C_m* + 16 of round *R* to phase *C_m* of round
        *R* + 1. Requests of that master admitted in that interval carry URGENCY on AxQOS, and its
        read and write counts never exceed LIMIT.
+   * - ``tracker R K EXPECTED SERVED``
+     - FRAME_EXPECTED and FRAME_SERVED of tracker *K* in the close cycle of its master in round
+       *R*, for the tracker that feeds that master's filter
    * - ``end``
      - End of the case
 
 The cases keep traffic and frame starts at least 24 cycles from every close of the master they
 affect, except a frame start placed exactly 4 cycles after a close, which lands while that
 close's update is in flight. Frame-mode targets are chosen so that a frame start one to three
-cycles off its phase gives the same results. A last beat that a dropped ``sch_rready`` or a
+cycles off its phase gives the same results. A tracked master's counts are exact to the cycle
+of its frame start, so the testbench drives that cycle exactly. Every enabled tracker has a
+frame start before the first close after the restart, because the cycle in which the write
+that enables it reaches the core is not known at the pins. A last beat that a dropped ``sch_rready`` or a
 busy R channel pushes later adds to the latency sum, and the case's expectations then no longer
 hold for that master.

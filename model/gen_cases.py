@@ -428,7 +428,7 @@ def case_deficit(masters):
     rounds = 68
     case = Case("frame_deficit", masters, rounds, 1, seed=16)
     case.settings[display] = Settings(frame=1, frame_select=1, target=128, gain_mult=1, gain_shift=2,
-                                      urgency_base=2, urgency_shift=7, limit_base=32, limit_shift=15)
+                                      urgency_base=2, urgency_shift=6, limit_base=32, limit_shift=15)
     case.add_tracker(1, display, 1024, 16384)
     closing = close_phase(display, masters)
     case.add_frame(0, 1, closing + 60)

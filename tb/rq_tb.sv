@@ -29,6 +29,12 @@ module rq_tb;
   localparam int K_WINDOW_BEATS = 10;
   localparam int K_WINDOW_COUNT = 11;
   localparam int K_WINDOW_LATENCY = 12;
+  localparam logic [9:0] REG_FRAME_BASE = 10'h020;
+  localparam int J_FRAME_CONTROL = 0;
+  localparam int J_FRAME_TARGET = 1;
+  localparam int J_FRAME_PERIOD = 2;
+  localparam int J_FRAME_EXPECTED = 3;
+  localparam int J_FRAME_SERVED = 4;
 
   // Scheduler return and response modes
   localparam int R_INORDER = 0;
@@ -1543,6 +1549,10 @@ module rq_tb;
   // Static registers of a master
   function automatic logic [9:0] master_reg(int master, int k);
     return REG_MASTER_BASE + 10'(16 * master + k);
+  endfunction
+
+  function automatic logic [9:0] frame_reg(int tracker, int j);
+    return REG_FRAME_BASE + 10'(8 * tracker + j);
   endfunction
 
   task automatic set_static(int master, int urgency, int limit);

@@ -891,6 +891,7 @@
   int traffic_fields [$][6];
   int frame_fields [$][3];
   int expect_fields [$][14];
+  int tracker_fields [$][4];
 
   function automatic void split_list(string text, ref string parts [$]);
     string part;
@@ -924,6 +925,7 @@
     traffic_fields.delete();
     frame_fields.delete();
     expect_fields.delete();
+    tracker_fields.delete();
     handle = $fopen(file, "r");
     if (handle == 0) begin
       fail($sformatf("cannot open vector file %s", file));
@@ -969,6 +971,11 @@
         if (count != 3)
           fail($sformatf("%s: bad line %s", file, text));
         frame_fields.push_back('{values[0], values[1], values[2]});
+      end else if (word == "tracker") begin
+        count = $sscanf(text, "tracker %d %d %d %d", values[0], values[1], values[2], values[3]);
+        if (count != 4)
+          fail($sformatf("%s: bad line %s", file, text));
+        tracker_fields.push_back('{values[0], values[1], values[2], values[3]});
       end else if (word == "expect") begin
         count = $sscanf(text, "expect %d %d %d %d %d %d %d %d %d %d %d %d %d %d", values[0], values[1], values[2], values[3],
                         values[4], values[5], values[6], values[7], values[8], values[9], values[10], values[11], values[12], values[13]);
@@ -983,6 +990,23 @@
     end
     $fclose(handle);
   endtask
+
+  // Value that the case's reg lines leave in a register, or the given default
+  function automatic int case_register(logic [9:0] address, int value);
+    foreach (case_reg_address[k])
+      if (case_reg_address[k] == int'(address))
+        value = case_reg_data[k];
+    return value;
+  endfunction
+
+  // Master that an enabled tracker of the case serves, or -1
+  function automatic int case_tracked_master(int tracker);
+    int control;
+    control = case_register(frame_reg(tracker, J_FRAME_CONTROL), 0);
+    if (!control[0] || control[7:4] >= MASTERS)
+      return -1;
+    return control[7:4];
+  endfunction
 
   function automatic int expected_limit(int round, int master);
     foreach (expect_fields[k])
@@ -1121,11 +1145,16 @@
     checked = 0;
     skipped = 0;
 
-    // Frame masters get an integrator read every round, since their pro-rated target shows there
-    for (int m = 0; m < MASTERS; m++)
-      foreach (case_reg_address[k])
-        if (case_reg_address[k] == int'(master_reg(m, K_MODE)) && case_reg_data[k][0])
-          framed.push_back(m);
+    // Frame and tracked masters get an integrator read every round, since their pro-rated target shows there
+    for (int m = 0; m < MASTERS; m++) begin
+      bit tracked;
+      tracked = 1'b0;
+      for (int t = 0; t < 4; t++)
+        if (case_tracked_master(t) == m)
+          tracked = 1'b1;
+      if (case_register(master_reg(m, K_MODE), 0) % 2 == 1 || tracked)
+        framed.push_back(m);
+    end
 
     for (int k = 0; k < expect_fields.size(); k++) begin
       round = expect_fields[k][0];
@@ -1170,7 +1199,7 @@
       fail($sformatf("%s: no expected value was compared", name));
   endtask
 
-  task automatic run_case(string file);
+  task automatic run_case(string file, bit deficit = 1'b0);
     bit usable;
     bit restart;
     int rounds;
@@ -1193,7 +1222,7 @@
     wait_cycles(20);
     profile_quiet();
     r_mode = R_TIMED;
-    qos_checked = 1'b1;
+    qos_checked = !deficit;
     urgency_reset(cycle, -1);
     for (int k = 0; k < case_reg_address.size(); k++)
       reg_write(10'(case_reg_address[k]), case_reg_data[k]);
@@ -1227,7 +1256,10 @@
 
     fork
       issue_case_traffic(round0);
-      check_case_expects(round0, file);
+      if (deficit)
+        check_deficit(round0, rounds);
+      else
+        check_case_expects(round0, file);
     join
     last_round = rounds;
     closing = round0 + 256 * (last_round + 1);
@@ -1238,6 +1270,7 @@
     frame_cycle.delete();
     frame_line.delete();
     r_mode = R_INORDER;
+    qos_checked = 1'b1;
   endtask
 
   task automatic test_vectors();
@@ -1294,12 +1327,20 @@
   localparam int FRAME_COUNT = 3;
   localparam int FRAME_TARGET = 256;
   localparam int FRAME_PERIOD = 16;
-  localparam int FRAME_OFFSET = 224;
+  localparam int FRAME_ISSUE_PHASE = 4;
   bit on_schedule = 1'b0;
 
+  // Frame starts after a close of the master. The first lies on the request grid, the second one
+  // cycle after it, so that the first sub-window of that frame is one cycle short of whole requests.
+  localparam int FRAME_OFFSET [FRAME_COUNT] = '{224, 97, 190};
+
+  // Issue on a grid 4 cycles after the master's closes, so that no admission lands within a few
+  // cycles of a close or of a frame start
   task automatic issue_on_schedule();
     longint at;
     at = cycle + 1;
+    while ((at - phase0_cycle - SLOT * FRAME_MASTER - FRAME_ISSUE_PHASE) % FRAME_PERIOD != 0)
+      at++;
     while (on_schedule && !finished) begin
       wait_until(at);
       void'(new_read(FRAME_MASTER, 1));
@@ -1319,15 +1360,24 @@
   // Read the error, urgency and limit after every close of the frame master
   task automatic check_frame_closes(longint round0, int rounds, longint frames [$]);
     logic [31:0] data;
+    logic [31:0] output_expected;
     longint closing;
     longint window_start;
+    longint from;
     int fill_before;
+    int first_length;
+    int span;
+    int expected;
     int integrator;
     int previous;
     int error;
     int error_max;
+    int urgency;
+    int limit;
+    int nonzero;
     previous = 0;
     error_max = 0;
+    nonzero = 0;
     for (int r = 1; r <= rounds && !finished; r++) begin
       closing = round0 + 256 * r + SLOT * FRAME_MASTER;
 
@@ -1340,22 +1390,39 @@
       if (fill_before > 8)
         fill_before = 8;
 
-      // Take the error from the integrator, which gains it whole at a gain of 1
+      // Pro-rate the target over the window's span and take off the beats that the window holds
       wait_until(closing + 16);
+      first_length = int'((closing - window_start) % 256);
+      if (first_length == 0)
+        first_length = 256;
+      span = fill_before == 8 ? 2048 : first_length + 256 * fill_before;
+      from = fill_before == 8 ? closing - 2048 : window_start;
+      expected = ((FRAME_TARGET * span) >>> 11) - frame_total(from, closing);
+      if (expected != 0)
+        nonzero++;
+
+      // Take the error from the integrator, which gains it whole at a gain of 1
       reg_read(master_reg(FRAME_MASTER, K_INTEGRATOR), data);
       integrator = int'(data);
       error = integrator - previous;
       previous = integrator;
       if ((error < 0 ? -error : error) > error_max)
         error_max = error < 0 ? -error : error;
-      if (error != 0)
-        fail($sformatf("round %0d: error %0d on schedule with %0d sub-windows in the window, expected 0", r, error, fill_before));
+      if (error != expected)
+        fail($sformatf("round %0d: error %0d on schedule with %0d sub-windows in the window over %0d cycles, expected %0d", r, error,
+                       fill_before, span, expected));
 
-      // Check the urgency and limit in use, or the window sum, on alternate rounds
+      // Check the urgency and limit in use, or the window sum, on alternate rounds. The integrator
+      // only falls here, so the outputs are never held.
       if (r % 2 == 0) begin
+        urgency = 4 + (integrator >>> 4);
+        urgency = urgency < 0 ? 0 : urgency > 15 ? 15 : urgency;
+        limit = 16 + (integrator >>> 4);
+        limit = limit < 1 ? 1 : limit > 32 ? 32 : limit;
+        output_expected = {2'b00, 6'(limit), 4'h0, 4'(urgency), 2'b00, 6'(limit), 4'h0, 4'(urgency)};
         reg_read(master_reg(FRAME_MASTER, K_OUTPUT), data);
-        if (data != 32'h1004_1004)
-          fail($sformatf("round %0d: OUTPUT %08h on schedule, expected urgency 4 and limit 16, not held or saturated", r, data));
+        if (data != output_expected)
+          fail($sformatf("round %0d: OUTPUT %08h on schedule, expected %08h", r, data, output_expected));
       end else begin
         reg_read(master_reg(FRAME_MASTER, K_WINDOW_BEATS), data);
         if (fill_before == 8 && (data[12:0] != 13'(FRAME_TARGET) || data[19:16] != 4'd8))
@@ -1367,7 +1434,10 @@
                          r, data[12:0], frame_total(window_start, closing), error, integrator));
       end
     end
-    note($sformatf("frame_total: largest error %0d beats over %0d closes, integrator ends at %0d", error_max, rounds, previous));
+    note($sformatf("frame_total: largest error %0d beats over %0d closes, %0d closes expected a nonzero error, integrator ends at %0d",
+                   error_max, rounds, nonzero, previous));
+    if (nonzero == 0)
+      fail("frame_total: no close expected a nonzero error, so the off-grid frame start was not tested");
   endtask
 
   task automatic test_frame_total();
@@ -1397,12 +1467,11 @@
     if (cycle >= round0 - 56)
       fail("restart write reached the core too late in its round");
 
-    // Place frame starts 32 cycles before a close of the master, FRAME_ROUNDS rounds apart.
-    // The first sub-window of a frame then spans two request periods exactly.
-    first = round0 + 256 * 2 + SLOT * FRAME_MASTER + FRAME_OFFSET;
+    // Place frame starts FRAME_ROUNDS rounds apart, each at its own offset after a close of the master
+    first = round0 + 256 * 2 + SLOT * FRAME_MASTER;
     for (int k = 0; k < FRAME_COUNT; k++) begin
-      frames.push_back(first + 256 * FRAME_ROUNDS * k);
-      frame_cycle.push_back(first + 256 * FRAME_ROUNDS * k);
+      frames.push_back(first + 256 * FRAME_ROUNDS * k + FRAME_OFFSET[k]);
+      frame_cycle.push_back(first + 256 * FRAME_ROUNDS * k + FRAME_OFFSET[k]);
       frame_line.push_back(0);
     end
     rounds = 2 + FRAME_ROUNDS * (FRAME_COUNT - 1) + 12;
@@ -1413,6 +1482,242 @@
     frame_cycle.delete();
     frame_line.delete();
     wait_idle(500, "frame_total drain");
+  endtask
+
+  // A frame master that falls behind early in its frame
+  localparam string DEFICIT_CASE = "tests/cases/frame_deficit.txt";
+  localparam int DEFICIT_REPORTS = 6;
+  int deficit_reported = 0;
+  int deficit_mismatches = 0;
+  string deficit_first = "";
+
+  // Report a broken rule in full a few times, then only count it
+  function automatic void deficit_fail(string text);
+    deficit_reported++;
+    if (deficit_reported <= DEFICIT_REPORTS)
+      fail(text);
+    else
+      errors++;
+  endfunction
+
+  // Count a register that differs from the model, and report only the first
+  function automatic void deficit_mismatch(string text);
+    deficit_mismatches++;
+    if (deficit_mismatches == 1) begin
+      deficit_first = text;
+      fail(text);
+    end
+  endfunction
+
+  function automatic bit case_traffic_in(int round, int master);
+    foreach (traffic_fields[k])
+      if (traffic_fields[k][0] == round && traffic_fields[k][1] == master && traffic_fields[k][2] + traffic_fields[k][3] > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // FRAME_EXPECTED in a cycle, from the frame start that the tracker saw
+  function automatic longint frame_count_at(longint at, longint frame_at, longint target, longint period);
+    longint count;
+    if (at - frame_at < 1)
+      return 0;
+    count = target * (at - frame_at - 1) / period;
+    return count < target ? count : target;
+  endfunction
+
+  // Beats of a master's reads whose NoC handshake lies in the interval
+  function automatic longint beats_between(int master, longint from, longint ending);
+    longint beats;
+    beats = 0;
+    for (int k = 0; k < read_total; k++)
+      if (reads[k].master == master && reads[k].t_noc > from && reads[k].t_noc < ending)
+        beats += reads[k].len + 1;
+    return beats;
+  endfunction
+
+  // After each close of the tracked master, check the rules of a shortfall and compare with the model
+  task automatic check_deficit(longint round0, int rounds);
+    logic [31:0] data;
+    longint closing;
+    longint frame_at;
+    longint access_start;
+    longint low;
+    longint high;
+    int tracker;
+    int master;
+    int quant;
+    int base;
+    int target;
+    int period;
+    int model_expected;
+    int model_served;
+    int behind;
+    int integrator;
+    int previous;
+    int urgency;
+    int floor_urgency;
+    int peak_urgency;
+    int model_row;
+    bit returned;
+    bit repaid;
+
+    // Find the tracker that the case sets up, and the master that it serves
+    tracker = -1;
+    if (tracker_fields.size() > 0)
+      tracker = tracker_fields[0][1];
+    master = tracker >= 0 ? case_tracked_master(tracker) : -1;
+    if (master < 0) begin
+      fail("frame_deficit: the case has no enabled tracker");
+      return;
+    end
+    target = case_register(frame_reg(tracker, J_FRAME_TARGET), 0);
+    period = case_register(frame_reg(tracker, J_FRAME_PERIOD), 1);
+    quant = case_register(master_reg(master, K_QUANT), 32'h0820_0800);
+    base = quant[3:0];
+    note($sformatf("frame_deficit: tracker %0d serves master %0d, %0d beats in %0d cycles, urgency base %0d",
+                   tracker, master, target, period, base));
+
+    previous = 0;
+    floor_urgency = 0;
+    peak_urgency = 0;
+    returned = 1'b0;
+    repaid = 1'b0;
+    deficit_reported = 0;
+    deficit_mismatches = 0;
+    for (int r = 1; r <= rounds && !finished; r++) begin
+      closing = round0 + 256 * r + SLOT * master;
+
+      // Take the frame start before this close, and the model's counts in the close cycle
+      frame_at = -1;
+      foreach (frame_fields[k])
+        if (frame_fields[k][1] == tracker && round0 + 256 * frame_fields[k][0] + frame_fields[k][2] < closing)
+          frame_at = round0 + 256 * frame_fields[k][0] + frame_fields[k][2];
+      model_expected = -1;
+      model_served = -1;
+      foreach (tracker_fields[k])
+        if (tracker_fields[k][0] == r && tracker_fields[k][1] == tracker) begin
+          model_expected = tracker_fields[k][2];
+          model_served = tracker_fields[k][3];
+        end
+      model_row = -1;
+      foreach (expect_fields[k])
+        if (expect_fields[k][0] == r && expect_fields[k][1] == master)
+          model_row = k;
+      if (frame_at < 0 || model_expected < 0 || model_row < 0) begin
+        fail($sformatf("frame_deficit round %0d: the case gives no frame start, tracker counts or state", r));
+        return;
+      end
+      wait_until(closing + 16);
+      if (frame_count_at(closing, frame_at, target, period) != model_expected)
+        fail($sformatf("frame_deficit round %0d: the case expects %0d beats, the frame formula %0d", r, model_expected,
+                       frame_count_at(closing, frame_at, target, period)));
+      if (beats_between(master, frame_at, closing) != model_served)
+        fail($sformatf("frame_deficit round %0d: %0d beats were issued in the frame, the case counts %0d", r,
+                       beats_between(master, frame_at, closing), model_served));
+      behind = model_expected - model_served;
+
+      // Read one tracker or output register while the master has no traffic, then the integrator
+      access_start = cycle;
+      case (r % 3)
+        0: begin
+          reg_read(master_reg(master, K_OUTPUT), data);
+          if (int'(data[3:0]) != expect_fields[model_row][2] || int'(data[19:16]) != expect_fields[model_row][4]
+              || int'(data[13:8]) != expect_fields[model_row][3] || int'(data[30]) != expect_fields[model_row][8])
+            deficit_mismatch($sformatf("frame_deficit round %0d: OUTPUT %08h, the model expects urgency %0d limit %0d hold %0d",
+                                       r, data, expect_fields[model_row][2], expect_fields[model_row][3], expect_fields[model_row][8]));
+        end
+        1: begin
+          reg_read(frame_reg(tracker, J_FRAME_SERVED), data);
+          high = model_served + beats_between(master, closing, cycle);
+          if (int'(data) < model_served || int'(data) > high)
+            deficit_mismatch($sformatf("frame_deficit round %0d: FRAME_SERVED %0d, the model expects %0d to %0d", r, data,
+                                       model_served, high));
+        end
+        default: begin
+          reg_read(frame_reg(tracker, J_FRAME_EXPECTED), data);
+          low = frame_count_at(access_start, frame_at, target, period);
+          high = frame_count_at(cycle, frame_at, target, period);
+          if (int'(data) < low || int'(data) > high)
+            deficit_mismatch($sformatf("frame_deficit round %0d: FRAME_EXPECTED %0d, the model expects %0d to %0d", r, data,
+                                       low, high));
+        end
+      endcase
+      reg_read(master_reg(master, K_INTEGRATOR), data);
+      integrator = int'(data);
+      if (integrator != expect_fields[model_row][6])
+        deficit_mismatch($sformatf("frame_deficit round %0d: INTEGRATOR %0d, the model expects %0d", r, integrator,
+                                   expect_fields[model_row][6]));
+
+      // Take the urgency from the master's requests of this round, which carry it on ARQOS
+      wait_until(closing + 250);
+      urgency = -1;
+      for (int k = 0; k < read_total; k++)
+        if (reads[k].master == master && reads[k].t_noc > closing + 16 && reads[k].t_sch >= 0 && reads[k].t_sch < closing + 250) begin
+          if (urgency >= 0 && int'(reads[k].qos) != urgency)
+            deficit_fail($sformatf("frame_deficit round %0d: master %0d requests carry urgency %0d and %0d in one sub-window",
+                                   r, master, urgency, reads[k].qos));
+          urgency = int'(reads[k].qos);
+        end
+      if (urgency < 0) begin
+        if (case_traffic_in(r, master))
+          fail($sformatf("frame_deficit round %0d: master %0d issued no request to show its urgency", r, master));
+        previous = integrator;
+        continue;
+      end
+      if (urgency != expect_fields[model_row][2])
+        deficit_mismatch($sformatf("frame_deficit round %0d: ARQOS %0d, the model expects urgency %0d", r, urgency,
+                                   expect_fields[model_row][2]));
+
+      // While the master is behind, neither its integrator nor its urgency may fall
+      if (behind > 0) begin
+        if (repaid)
+          note($sformatf("frame_deficit round %0d: behind again after repayment", r));
+        if (integrator < previous)
+          deficit_fail($sformatf("frame_deficit round %0d: master %0d is %0d beats behind its frame (expected %0d, served %0d) but its integrator fell from %0d to %0d",
+                                 r, master, behind, model_expected, model_served, previous, integrator));
+        if (urgency < floor_urgency)
+          deficit_fail($sformatf("frame_deficit round %0d: master %0d is %0d beats behind its frame but its urgency fell from %0d to %0d",
+                                 r, master, behind, floor_urgency, urgency));
+        if (urgency > floor_urgency)
+          floor_urgency = urgency;
+        if (urgency > peak_urgency)
+          peak_urgency = urgency;
+      end else begin
+        if (!repaid)
+          note($sformatf("frame_deficit round %0d: repaid (expected %0d, served %0d), urgency %0d, integrator %0d", r,
+                         model_expected, model_served, urgency, integrator));
+        repaid = 1'b1;
+        floor_urgency = 0;
+        if (urgency <= base && peak_urgency > base && !returned) begin
+          note($sformatf("frame_deficit round %0d: urgency back at %0d, %0d beats ahead", r, urgency, -behind));
+          returned = 1'b1;
+        end
+      end
+      if (r % 8 == 0)
+        note($sformatf("frame_deficit round %0d: %0d beats behind, integrator %0d, urgency %0d", r, behind, integrator, urgency));
+      previous = integrator;
+    end
+
+    // The shortfall must have raised the master, and repayment must have lowered it again
+    if (peak_urgency < base + 2)
+      fail($sformatf("frame_deficit: the shortfall raised master %0d only to urgency %0d from a base of %0d", master, peak_urgency, base));
+    if (!repaid)
+      fail("frame_deficit: the master was never repaid");
+    else if (!returned)
+      fail($sformatf("frame_deficit: master %0d was repaid but its urgency never returned to %0d", master, base));
+    if (deficit_reported > DEFICIT_REPORTS)
+      fail($sformatf("frame_deficit: %0d shortfall rules broken in all", deficit_reported));
+    if (deficit_mismatches > 1)
+      fail($sformatf("frame_deficit: %0d register values differ from the model in all, the first: %s", deficit_mismatches, deficit_first));
+    note($sformatf("frame_deficit: peak urgency %0d, %0d rules broken, %0d values differ from the model", peak_urgency,
+                   deficit_reported, deficit_mismatches));
+  endtask
+
+  task automatic test_frame_deficit();
+    cases_run = 0;
+    run_case(DEFICIT_CASE, 1'b1);
+    if (cases_run == 0)
+      fail("frame_deficit: the case was not made for this design's master count");
   endtask
 
   // Counterexamples of the ordering models
@@ -1965,6 +2270,7 @@
       "filter": test_vectors();
       "frame": test_frame();
       "frame_total": test_frame_total();
+      "frame_deficit": test_frame_deficit();
       "registers": test_registers();
       "resets": test_resets();
       "reset_write": test_reset_write();
