@@ -6,7 +6,7 @@ import random
 import re
 from pathlib import Path
 
-from rq_model import (ADDRESS_CONTROL, FRAME_WORD_CONTROL, FRAME_WORD_PERIOD, FRAME_WORD_TARGET,
+from rq_model import (ADDRESS_CONTROL, FRAME_COUNT_MAX, FRAME_WORD_CONTROL, FRAME_WORD_PERIOD, FRAME_WORD_TARGET,
                       RESET_SETTINGS, SUBWINDOW_CYCLES, Entry, Regulator, Settings, close_phase,
                       frame_address, frame_expected, master_address, self_test, slot_cycles)
 
@@ -433,6 +433,12 @@ def case_deficit(masters):
     closing = close_phase(display, masters)
     case.add_frame(0, 1, closing + 60)
     case.add_frame(64, 1, closing + 60)
+
+    # An idle master on tracker 0 owes a beat a cycle, so its error reaches the 15-bit clip
+    wide = 5
+    case.settings[wide] = Settings(gain_mult=1, gain_shift=5)
+    case.add_tracker(0, wide, FRAME_COUNT_MAX, FRAME_COUNT_MAX)
+    case.add_frame(0, 0, close_phase(wide, masters) + 60)
 
     # Behind for eight sub-windows, at the rate for ten, then twice the rate until well ahead
     for round_index in range(rounds):

@@ -550,6 +550,57 @@
     gen_mode = GEN_OFF;
     wait_idle(3000, "register traffic");
     restore_statics();
+    check_frame_registers();
+  endtask
+
+  // Frame tracker fields, and counts that need no frame start
+  task automatic check_frame_registers();
+    int master;
+
+    phase("registers: frame tracker reset values");
+    for (int t = 0; t < 4; t += 3)
+      for (int j = 0; j < 8; j++)
+        reg_expect(frame_reg(t, j), '1, 32'h0, "frame tracker reset");
+
+    phase("registers: frame tracker fields");
+    for (int t = 1; t < 3; t++) begin
+      for (int j = 1; j < 8; j++)
+        reg_write(frame_reg(t, j), 32'hFFFF_FFFF);
+      reg_write(frame_reg(t, J_FRAME_CONTROL), 32'hFFFF_FFFE);
+      reg_expect(frame_reg(t, J_FRAME_CONTROL), '1, 32'h0000_00F0, "FRAME_CONTROL read back");
+      reg_write(frame_reg(t, J_FRAME_CONTROL), 32'h0000_00F1);
+      reg_expect(frame_reg(t, J_FRAME_CONTROL), '1, 32'h0000_00F1, "FRAME_CONTROL naming no master");
+      reg_write(frame_reg(t, J_FRAME_CONTROL), 32'h0000_00F0);
+      reg_expect(frame_reg(t, J_FRAME_TARGET), '1, 32'h000F_FFFF, "FRAME_TARGET read back");
+      reg_expect(frame_reg(t, J_FRAME_PERIOD), '1, 32'h01FF_FFFF, "FRAME_PERIOD read back");
+      for (int j = 3; j < 8; j++)
+        reg_expect(frame_reg(t, j), '1, 32'h0, "read-only or unused word of a disabled tracker");
+    end
+
+    // Enable tracker 2 with a frame of 40 beats in 40 cycles, which reaches its cap within an access
+    phase("registers: frame tracker counts while enabled");
+    master = MASTERS - 2;
+    reg_write(frame_reg(2, J_FRAME_TARGET), 32'd40);
+    reg_write(frame_reg(2, J_FRAME_PERIOD), 32'd40);
+    reg_write(frame_reg(2, J_FRAME_CONTROL), 32'(master << 4 | 1));
+    reg_expect(frame_reg(2, J_FRAME_EXPECTED), '1, 32'd40, "FRAME_EXPECTED at its cap");
+    reg_expect(frame_reg(2, J_FRAME_SERVED), '1, 32'd0, "FRAME_SERVED with no traffic");
+    for (int k = 0; k < 3; k++)
+      void'(new_read(master, 1));
+    void'(new_write(master, 0));
+    void'(new_write(master, 1));
+    void'(new_read(master - 1, 1));
+    wait_idle(500, "tracked master traffic");
+    reg_expect(frame_reg(2, J_FRAME_SERVED), '1, 32'd9, "FRAME_SERVED after reads and writes of its master");
+    reg_expect(frame_reg(1, J_FRAME_SERVED), '1, 32'd0, "FRAME_SERVED of a disabled tracker");
+
+    // Keep the counts over a new period, then clear them with enable
+    reg_write(frame_reg(2, J_FRAME_PERIOD), 32'd1000);
+    reg_expect(frame_reg(2, J_FRAME_EXPECTED), '1, 32'd40, "FRAME_EXPECTED after a new period");
+    reg_expect(frame_reg(2, J_FRAME_SERVED), '1, 32'd9, "FRAME_SERVED after a new period");
+    reg_write(frame_reg(2, J_FRAME_CONTROL), 32'(master << 4));
+    reg_expect(frame_reg(2, J_FRAME_EXPECTED), '1, 32'd0, "FRAME_EXPECTED after disable");
+    reg_expect(frame_reg(2, J_FRAME_SERVED), '1, 32'd0, "FRAME_SERVED after disable");
   endtask
 
   // Resets, each alone, in mid-traffic
@@ -1558,14 +1609,24 @@
     int floor_urgency;
     int peak_urgency;
     int model_row;
+    int wide;
+    int wide_row;
     bit returned;
     bit repaid;
 
-    // Find the tracker that the case sets up, and the master that it serves
+    // Find the tracker of the master with traffic, and another tracked master that idles
     tracker = -1;
-    if (tracker_fields.size() > 0)
-      tracker = tracker_fields[0][1];
-    master = tracker >= 0 ? case_tracked_master(tracker) : -1;
+    master = -1;
+    wide = -1;
+    for (int t = 0; t < 4; t++)
+      if (case_tracked_master(t) >= 0) begin
+        if (case_traffic_in(1, case_tracked_master(t))) begin
+          tracker = t;
+          master = case_tracked_master(t);
+        end else begin
+          wide = case_tracked_master(t);
+        end
+      end
     if (master < 0) begin
       fail("frame_deficit: the case has no enabled tracker");
       return;
@@ -1618,7 +1679,16 @@
 
       // Read one tracker or output register while the master has no traffic, then the integrator
       access_start = cycle;
-      case (r % 3)
+      wide_row = -1;
+      foreach (expect_fields[k])
+        if (expect_fields[k][0] == r && expect_fields[k][1] == wide && r > rounds - 8)
+          wide_row = k;
+      if (wide_row >= 0) begin
+        reg_read(master_reg(wide, K_INTEGRATOR), data);
+        if (int'(data) != expect_fields[wide_row][6])
+          deficit_mismatch($sformatf("frame_deficit round %0d: INTEGRATOR %0d of idle master %0d, the model expects %0d", r,
+                                     int'(data), wide, expect_fields[wide_row][6]));
+      end else case (r % 3)
         0: begin
           reg_read(master_reg(master, K_OUTPUT), data);
           if (int'(data[3:0]) != expect_fields[model_row][2] || int'(data[19:16]) != expect_fields[model_row][4]
