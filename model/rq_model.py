@@ -190,7 +190,8 @@ class FrameTracker:
             self.remainder += self.frame_target
             if self.remainder >= self.frame_period:
                 self.remainder -= self.frame_period
-                self.expected = min(self.frame_target, self.expected + 1)
+                if self.expected < self.frame_target:
+                    self.expected += 1
         assert self.remainder < (1 << 25)
         for word, value in writes:
             self.write(word, value)

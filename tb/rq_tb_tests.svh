@@ -1679,16 +1679,7 @@
 
       // Read one tracker or output register while the master has no traffic, then the integrator
       access_start = cycle;
-      wide_row = -1;
-      foreach (expect_fields[k])
-        if (expect_fields[k][0] == r && expect_fields[k][1] == wide && r > rounds - 8)
-          wide_row = k;
-      if (wide_row >= 0) begin
-        reg_read(master_reg(wide, K_INTEGRATOR), data);
-        if (int'(data) != expect_fields[wide_row][6])
-          deficit_mismatch($sformatf("frame_deficit round %0d: INTEGRATOR %0d of idle master %0d, the model expects %0d", r,
-                                     int'(data), wide, expect_fields[wide_row][6]));
-      end else case (r % 3)
+      if (wide < 0 || r <= rounds - 8) case (r % 3)
         0: begin
           reg_read(master_reg(master, K_OUTPUT), data);
           if (int'(data[3:0]) != expect_fields[model_row][2] || int'(data[19:16]) != expect_fields[model_row][4]
@@ -1717,6 +1708,19 @@
       if (integrator != expect_fields[model_row][6])
         deficit_mismatch($sformatf("frame_deficit round %0d: INTEGRATOR %0d, the model expects %0d", r, integrator,
                                    expect_fields[model_row][6]));
+
+      // Read the idle master's integrator in the last rounds, once its own close of the round has passed
+      wide_row = -1;
+      foreach (expect_fields[k])
+        if (expect_fields[k][0] == r && expect_fields[k][1] == wide && r > rounds - 8)
+          wide_row = k;
+      if (wide_row >= 0) begin
+        wait_until(round0 + 256 * r + SLOT * wide + 16);
+        reg_read(master_reg(wide, K_INTEGRATOR), data);
+        if (int'(data) != expect_fields[wide_row][6])
+          deficit_mismatch($sformatf("frame_deficit round %0d: INTEGRATOR %0d of idle master %0d, the model expects %0d", r,
+                                     int'(data), wide, expect_fields[wide_row][6]));
+      end
 
       // Take the urgency from the master's requests of this round, which carry it on ARQOS
       wait_until(closing + 250);
