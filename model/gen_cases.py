@@ -440,11 +440,11 @@ def case_deficit(masters):
     case.add_tracker(0, wide, FRAME_COUNT_MAX, FRAME_COUNT_MAX)
     case.add_frame(0, 0, close_phase(wide, masters) + 60)
 
-    # Behind for eight sub-windows, at the rate for ten, then twice the rate until well ahead
+    # Behind for eight sub-windows, at the rate for 22, then twice the rate until well ahead
     for round_index in range(rounds):
         if round_index < 8:
             reads = 1
-        elif round_index < 18 or round_index >= 32:
+        elif round_index < 30 or round_index >= 46:
             reads = 8
         else:
             reads = 16
