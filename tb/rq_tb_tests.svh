@@ -555,8 +555,6 @@
 
   // Frame tracker fields, and counts that need no frame start
   task automatic check_frame_registers();
-    int master;
-
     phase("registers: frame tracker reset values");
     for (int t = 0; t < 4; t += 3)
       for (int j = 0; j < 8; j++)
@@ -577,28 +575,37 @@
         reg_expect(frame_reg(t, j), '1, 32'h0, "read-only or unused word of a disabled tracker");
     end
 
-    // Enable tracker 2 with a frame of 40 beats in 40 cycles, which reaches its cap within an access
+    // Enable every tracker with a frame of 40 beats in 40 cycles, which reaches its cap within an
+    // access, each for its own master. Master 11 also issues, with a count that no tracker expects.
     phase("registers: frame tracker counts while enabled");
-    master = MASTERS - 2;
-    reg_write(frame_reg(2, J_FRAME_TARGET), 32'd40);
-    reg_write(frame_reg(2, J_FRAME_PERIOD), 32'd40);
-    reg_write(frame_reg(2, J_FRAME_CONTROL), 32'(master << 4 | 1));
-    reg_expect(frame_reg(2, J_FRAME_EXPECTED), '1, 32'd40, "FRAME_EXPECTED at its cap");
-    reg_expect(frame_reg(2, J_FRAME_SERVED), '1, 32'd0, "FRAME_SERVED with no traffic");
-    for (int k = 0; k < 3; k++)
-      void'(new_read(master, 1));
-    void'(new_write(master, 0));
-    void'(new_write(master, 1));
-    void'(new_read(master - 1, 1));
+    for (int t = 0; t < 4; t++) begin
+      reg_write(frame_reg(t, J_FRAME_TARGET), 32'd40);
+      reg_write(frame_reg(t, J_FRAME_PERIOD), 32'd40);
+      reg_write(frame_reg(t, J_FRAME_CONTROL), 32'((3 * t + 1) << 4 | 1));
+    end
+    for (int t = 0; t < 4; t++) begin
+      reg_expect(frame_reg(t, J_FRAME_EXPECTED), '1, 32'd40, "FRAME_EXPECTED at its cap");
+      reg_expect(frame_reg(t, J_FRAME_SERVED), '1, 32'd0, "FRAME_SERVED with no traffic");
+    end
+    for (int t = 0; t < 4; t++) begin
+      for (int k = 0; k <= t; k++)
+        void'(new_read(3 * t + 1, 1));
+      for (int k = 0; k < t; k++)
+        void'(new_write(3 * t + 1, 1));
+    end
+    for (int k = 0; k < 4; k++)
+      void'(new_read(MASTERS - 1, 1));
+    void'(new_write(MASTERS - 1, 0));
     wait_idle(500, "tracked master traffic");
-    reg_expect(frame_reg(2, J_FRAME_SERVED), '1, 32'd9, "FRAME_SERVED after reads and writes of its master");
-    reg_expect(frame_reg(1, J_FRAME_SERVED), '1, 32'd0, "FRAME_SERVED of a disabled tracker");
+    for (int t = 0; t < 4; t++)
+      reg_expect(frame_reg(t, J_FRAME_SERVED), '1, 32'(4 * t + 2), $sformatf("FRAME_SERVED of tracker %0d after reads and writes of its master", t));
 
     // Keep the counts over a new period, then clear them with enable
     reg_write(frame_reg(2, J_FRAME_PERIOD), 32'd1000);
     reg_expect(frame_reg(2, J_FRAME_EXPECTED), '1, 32'd40, "FRAME_EXPECTED after a new period");
-    reg_expect(frame_reg(2, J_FRAME_SERVED), '1, 32'd9, "FRAME_SERVED after a new period");
-    reg_write(frame_reg(2, J_FRAME_CONTROL), 32'(master << 4));
+    reg_expect(frame_reg(2, J_FRAME_SERVED), '1, 32'd10, "FRAME_SERVED after a new period");
+    for (int t = 0; t < 4; t++)
+      reg_write(frame_reg(t, J_FRAME_CONTROL), 32'((3 * t + 1) << 4));
     reg_expect(frame_reg(2, J_FRAME_EXPECTED), '1, 32'd0, "FRAME_EXPECTED after disable");
     reg_expect(frame_reg(2, J_FRAME_SERVED), '1, 32'd0, "FRAME_SERVED after disable");
   endtask
