@@ -604,8 +604,24 @@
     reg_write(frame_reg(2, J_FRAME_PERIOD), 32'd1000);
     reg_expect(frame_reg(2, J_FRAME_EXPECTED), '1, 32'd40, "FRAME_EXPECTED after a new period");
     reg_expect(frame_reg(2, J_FRAME_SERVED), '1, 32'd10, "FRAME_SERVED after a new period");
+
+    // Move trackers 0 and 1 to masters that do not exist and trackers 2 and 3 to master 0 while
+    // enabled. The counts are kept, and only master 0's beats add to them.
+    phase("registers: frame tracker masters changed while enabled");
+    reg_write(frame_reg(0, J_FRAME_CONTROL), 32'h0000_00F1);
+    reg_write(frame_reg(1, J_FRAME_CONTROL), 32'(MASTERS << 4 | 1));
+    reg_write(frame_reg(2, J_FRAME_CONTROL), 32'h0000_0001);
+    reg_write(frame_reg(3, J_FRAME_CONTROL), 32'h0000_0001);
+    for (int k = 0; k < 3; k++)
+      void'(new_read(0, 1));
+    void'(new_read(MASTERS - 1, 1));
+    wait_idle(500, "master 0 traffic");
     for (int t = 0; t < 4; t++)
-      reg_write(frame_reg(t, J_FRAME_CONTROL), 32'((3 * t + 1) << 4));
+      reg_expect(frame_reg(t, J_FRAME_SERVED), '1, 32'(4 * t + 2 + (t >= 2 ? 6 : 0)),
+                 $sformatf("FRAME_SERVED of tracker %0d after its master changed", t));
+
+    for (int t = 0; t < 4; t++)
+      reg_write(frame_reg(t, J_FRAME_CONTROL), 32'h0);
     reg_expect(frame_reg(2, J_FRAME_EXPECTED), '1, 32'd0, "FRAME_EXPECTED after disable");
     reg_expect(frame_reg(2, J_FRAME_SERVED), '1, 32'd0, "FRAME_SERVED after disable");
   endtask
