@@ -128,3 +128,23 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - signoff_review.rst
+   * - Testbench with the frame trackers: ``frame_deficit`` on 03efef6 and on the merge
+     - 03efef6, b2c0c35
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - frame_tracking.rst
+   * - Bench, coverage and mutants with the frame trackers
+     - b2c0c35 with the testbench of 7e2d28d
+     - sign-off, ``--only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - frame_tracking.rst
