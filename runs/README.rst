@@ -141,6 +141,9 @@ the sign-off deck's markers; area is the standard-cell area in um2.
    * - Faults check with three bad designs for the bench
      - 0372286
      - sign-off, ``--only faults``
+   * - Testbench with the frame trackers: ``frame_deficit`` on 03efef6 and on the merge
+     - 03efef6, b2c0c35
+     - testbench
      - 
      - 
      - 
@@ -161,6 +164,10 @@ the sign-off deck's markers; area is the standard-cell area in um2.
    * - Power check on the layout of 03efef6
      - 02cc43e, layout of 03efef6
      - sign-off, ``--only power``
+     - frame_tracking.rst
+   * - Bench, coverage and mutants with the frame trackers
+     - b2c0c35 with the testbench of 7e2d28d
+     - sign-off, ``--only lock,design,bench,coverage,mutants``
      - 
      - 
      - 
@@ -218,3 +225,4 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - hold_repair.rst
+     - frame_tracking.rst
