@@ -175,12 +175,11 @@ design was changed at the cause, and the test is now part of the bench.
      - A frame-aligned master's pro-rated target grows through the whole frame while its
        window sum covers 2,048 cycles, so an on-schedule display saturates.
      - None
-     - Not a fault of this design. TARGET is a rate per 2,048-cycle window, and pro-rating ends
-       once the window holds eight sub-windows, so the target never exceeds TARGET. The plan
-       shows how to derive TARGET from a frame's size and period.
-     - ``test=frame,frame_total,frame_deficit``, phase "frame_total": three frames on
-       schedule, with the error that the pro-rated target gives at every close, and 0 once the
-       window is full. It fails with the span allowed to grow past 2,048.
+     - Not a fault as raised. TARGET is a rate per 2,048-cycle window, and pro-rating ends once
+       the window holds eight sub-windows, so the target never exceeds TARGET. The related
+       weakness, a shortfall that is forgotten after 2,048 cycles, is fixed under R-1.
+     - ``test=frame,frame_total,frame_deficit``, phase "frame_total": frames on schedule, one
+       starting off the sub-window grid, error exact at every close.
    * - DR-18
      - A DMA master with a 16-line buffer has 32 reads outstanding and its R beats wait for a
        write, which waits for the shared count, while its beat holds ``noc_r`` for every master.
@@ -235,7 +234,11 @@ settled while A0 could still change, because B0 can add no cell.
        beats and the frame's target pro-rated by the cycles since the frame start. The filter
        takes their difference as that master's bandwidth error, so a shortfall is carried to
        the end of the frame (*Reedsport-QOS interface*, Frame tracking).
-     - FRAME_DEFICIT_COVER
+     - ``test=frame,frame_total,frame_deficit``, phase "frame_deficit": a display 1,024 beats a
+       frame of 64 sub-windows falls behind and is repaid at sub-window 37. Its integrator and
+       urgency must not fall while it is behind. It fails on the RTL of 03efef6 (10 rules broken,
+       ``runs/frame_tracking.rst``). The ``filter_tracker`` vectors hold a tracked master on
+       schedule at error 0.
    * - R-2
      - Three bench checks (the reset skew case of ``test=reset_write``, the stream rate of
        ``test=starve`` and the write between two reads of ``test=same_line``) had never been

@@ -836,7 +836,9 @@ up to 32 MB and 35.7 ms.
        the cycle after the write that sets enable reaches the core, as if a frame had started
        in the write's cycle.
    * - FRAME_TARGET, FRAME_PERIOD or FRAME_CONTROL.master written while enabled
-     - The new values act from the next cycle. The counts are kept.
+     - The new values act from the next cycle, and the counts and the remainder are kept, so
+       the formula above no longer holds until the next frame start. A FRAME_EXPECTED already
+       above a new FRAME_TARGET stays as it is and stops growing.
    * - Two enabled trackers name one master
      - The tracker with the lower *k* feeds the filter. Both count.
 

@@ -450,7 +450,7 @@ as that master's bandwidth error.
 
 The pro-rated target needs no divider. A 25-bit remainder grows by FRAME_TARGET each cycle,
 and each time it passes FRAME_PERIOD the period is taken off and the target count grows by one,
-which gives ``floor(frame_target * n / frame_period)`` exactly at every cycle. One compare and
+which gives the frame's target pro-rated exactly to the cycle, rounded down. One compare and
 two adds of 26 bits run in a cycle of their own, outside the admit loop. The tracker's counts
 are read by the filter at the close, like the window sums, so the filter's fourteen steps do not
 change. The widths follow from the longest frame to be held, 8 MB at 30 Hz::
