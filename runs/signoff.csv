@@ -18,17 +18,18 @@ reedsport_qos,bench_starve_display_line_wait_max,17
 reedsport_qos,bench_starve_display_wait_max,5
 reedsport_qos,bench_starve_held_wait_max,88
 reedsport_qos,bench_starve_masters_wait_max,177
+reedsport_qos,bench_starve_own_beat_wait_max,144
 reedsport_qos,bench_wbeat_per_kcycle,999
-reedsport_qos,cell_area_um2,12970.1
-reedsport_qos,core_area_um2,57450.7
-reedsport_qos,die_area_um2,59582.8
-reedsport_qos,excepted_endpoints,23868
+reedsport_qos,cell_area_um2,13445.9
+reedsport_qos,core_area_um2,58560.3
+reedsport_qos,die_area_um2,60712.8
+reedsport_qos,excepted_endpoints,26522
 reedsport_qos,exceptions,24
-reedsport_qos,hold_slack_ns,0.00754
+reedsport_qos,hold_slack_ns,0.007347
 reedsport_qos,max_delays_ns,6
 reedsport_qos,period_ns,1.06667
-reedsport_qos,power_mw,113.249
-reedsport_qos,setup_slack_ns,0.02917
-reedsport_qos,synth_cells,71695
-reedsport_qos,timed_endpoints,77669
-reedsport_qos,wire_length_um,907159
+reedsport_qos,power_mw,114.417
+reedsport_qos,setup_slack_ns,0.052593
+reedsport_qos,synth_cells,74574
+reedsport_qos,timed_endpoints,79728
+reedsport_qos,wire_length_um,934456
