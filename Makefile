@@ -50,6 +50,7 @@ synth: $(SYNTH_NETLIST)
 include flow/flow.mk
 include mk/checks.mk
 include mk/respin.mk
+include mk/b0.mk
 FLOW_PLACED_DEF ?= $(FLOW_DIR)/8_detail_place.def
 FLOW_LAST_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
 FLOW_CHECK ?= check-targets
