@@ -3,10 +3,13 @@
 B0_DIR := build/b0
 B0_DESIGN := design_b0.json
 B0_SYNTH_DIR := $(B0_DIR)/synth
-B0_NETLIST := $(B0_SYNTH_DIR)/$(TOP).v
 B0_BASE_RTL := $(wildcard rtl/*.sv rtl/models/*.sv)
 
-.PHONY: rtl-b0 synth-b0
+# Spare flops that B0 uses, by the function that the B0 change lists, and their RTL registers
+B0_SPARE_NAMES := --register "pressure register=u_noc_slave.pressure_q" \
+    --register "sticky saturation register=u_regulation.u_regs.sticky_saturated"
+
+.PHONY: rtl-b0 synth-b0 equiv-b0 equiv-b0-bad
 
 # Patch a copy of the A0 RTL, which stays as it is
 rtl-b0: $(B0_DIR)/rtl.stamp
@@ -22,3 +25,24 @@ $(B0_DIR)/rtl.stamp: eco/b0_rtl.patch $(B0_BASE_RTL)
 # Synthesize the patched RTL with the A0 script and constraints
 synth-b0: rtl-b0
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(B0_DESIGN) SYNTH_DIR=$(B0_SYNTH_DIR)
+
+# Prove the routed B0 netlist equal to the B0 RTL, on a copy in which the spare flops carry their register names
+equiv-b0: synth-b0
+	@test -s $(ECO_DIR)/final.v || { echo "equiv-b0: $(ECO_DIR)/final.v is missing, run make b0"; exit 1; }
+	@mkdir -p $(B0_DIR)/equiv
+	@$(PYTHON) scripts/name_spare_flops.py --netlist $(ECO_DIR)/final.v --used $(ECO_DIR)/spares_used.txt \
+	    $(B0_SPARE_NAMES) --out $(B0_DIR)/equiv/final_named.v
+	@$(EQUIV_RUN) build/equiv-b0 $(B0_DIR)/equiv/final_named.v $(B0_SYNTH_DIR)/stages $(B0_SYNTH_DIR)/sources.f
+
+# Show the check failing on the B0 netlist with two inputs of the STATUS bit 16 gate exchanged
+equiv-b0-bad: synth-b0
+	@test -s $(ECO_DIR)/final.v || { echo "equiv-b0-bad: $(ECO_DIR)/final.v is missing, run make b0"; exit 1; }
+	@mkdir -p $(B0_DIR)/equiv
+	@$(PYTHON) scripts/name_spare_flops.py --netlist $(ECO_DIR)/final.v --used $(ECO_DIR)/spares_used.txt \
+	    $(B0_SPARE_NAMES) \
+	    --swap "STATUS bit 16 with the sticky bit:A1:B" --out $(B0_DIR)/equiv/final_swapped.v
+	@if $(EQUIV_RUN) build/equiv-b0-bad $(B0_DIR)/equiv/final_swapped.v $(B0_SYNTH_DIR)/stages $(B0_SYNTH_DIR)/sources.f; then \
+	    echo "equiv-b0-bad: the exchanged pins were not found"; exit 1; \
+	else \
+	    echo "equiv-b0-bad: failed as expected"; \
+	fi
