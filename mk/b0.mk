@@ -9,7 +9,7 @@ B0_BASE_RTL := $(wildcard rtl/*.sv rtl/models/*.sv)
 B0_SPARE_NAMES := --register "pressure register=u_noc_slave.pressure_q" \
     --register "sticky saturation register=u_regulation.u_regs.sticky_saturated"
 
-.PHONY: rtl-b0 synth-b0 equiv-b0 equiv-b0-bad
+.PHONY: b0 rtl-b0 synth-b0 equiv-b0 equiv-b0-bad
 
 # Patch a copy of the A0 RTL, which stays as it is
 rtl-b0: $(B0_DIR)/rtl.stamp
@@ -46,3 +46,10 @@ equiv-b0-bad: synth-b0
 	else \
 	    echo "equiv-b0-bad: failed as expected"; \
 	fi
+
+# Build B0 from the A0 layout in order: RTL patch, synthesis, metal change, GDS
+b0:
+	@$(MAKE) --no-print-directory rtl-b0
+	@$(MAKE) --no-print-directory synth-b0
+	@$(MAKE) --no-print-directory eco-b0
+	@$(MAKE) --no-print-directory $(ECO_DIR)/final.gds
