@@ -158,3 +158,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 0 router violations
      - 
      - b0_trial.rst
+   * - B0 RTL against the ECO layout: equivalence, layers below V1, logic sign-off
+     - ac88955, ECO layout of 11:55 UTC
+     - sign-off, ``--only lock,design,equiv,rtl,frozen``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b0_logic.rst
