@@ -1,0 +1,55 @@
+# B0 revision
+
+B0_DIR := build/b0
+B0_DESIGN := design_b0.json
+B0_SYNTH_DIR := $(B0_DIR)/synth
+B0_BASE_RTL := $(wildcard rtl/*.sv rtl/models/*.sv)
+
+# Spare flops that B0 uses, by the function that the B0 change lists, and their RTL registers
+B0_SPARE_NAMES := --register "pressure register=u_noc_slave.pressure_q" \
+    --register "sticky saturation register=u_regulation.u_regs.sticky_saturated"
+
+.PHONY: b0 rtl-b0 synth-b0 equiv-b0 equiv-b0-bad
+
+# Patch a copy of the A0 RTL, which stays as it is
+rtl-b0: $(B0_DIR)/rtl.stamp
+
+$(B0_DIR)/rtl.stamp: eco/b0_rtl.patch $(B0_BASE_RTL)
+	@echo "b0: applying eco/b0_rtl.patch to a copy of rtl/ in $(B0_DIR)/rtl"
+	@rm -rf $(B0_DIR)/rtl $@
+	@mkdir -p $(B0_DIR)
+	@cp -r rtl $(B0_DIR)/rtl
+	@patch -d $(B0_DIR) -p1 --no-backup-if-mismatch --quiet < eco/b0_rtl.patch
+	@touch $@
+
+# Synthesize the patched RTL with the A0 script and constraints
+synth-b0: rtl-b0
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(B0_DESIGN) SYNTH_DIR=$(B0_SYNTH_DIR)
+
+# Prove the routed B0 netlist equal to the B0 RTL, on a copy in which the spare flops carry their register names
+equiv-b0: synth-b0
+	@test -s $(ECO_DIR)/final.v || { echo "equiv-b0: $(ECO_DIR)/final.v is missing, run make b0"; exit 1; }
+	@mkdir -p $(B0_DIR)/equiv
+	@$(PYTHON) scripts/name_spare_flops.py --netlist $(ECO_DIR)/final.v --used $(ECO_DIR)/spares_used.txt \
+	    $(B0_SPARE_NAMES) --out $(B0_DIR)/equiv/final_named.v
+	@$(EQUIV_RUN) build/equiv-b0 $(B0_DIR)/equiv/final_named.v $(B0_SYNTH_DIR)/stages $(B0_SYNTH_DIR)/sources.f
+
+# Show the check failing on the B0 netlist with two inputs of the STATUS bit 16 gate exchanged
+equiv-b0-bad: synth-b0
+	@test -s $(ECO_DIR)/final.v || { echo "equiv-b0-bad: $(ECO_DIR)/final.v is missing, run make b0"; exit 1; }
+	@mkdir -p $(B0_DIR)/equiv
+	@$(PYTHON) scripts/name_spare_flops.py --netlist $(ECO_DIR)/final.v --used $(ECO_DIR)/spares_used.txt \
+	    $(B0_SPARE_NAMES) \
+	    --swap "STATUS bit 16 with the sticky bit:A1:B" --out $(B0_DIR)/equiv/final_swapped.v
+	@if $(EQUIV_RUN) build/equiv-b0-bad $(B0_DIR)/equiv/final_swapped.v $(B0_SYNTH_DIR)/stages $(B0_SYNTH_DIR)/sources.f; then \
+	    echo "equiv-b0-bad: the exchanged pins were not found"; exit 1; \
+	else \
+	    echo "equiv-b0-bad: failed as expected"; \
+	fi
+
+# Build B0 from the A0 layout in order: RTL patch, synthesis, metal change, GDS
+b0:
+	@$(MAKE) --no-print-directory rtl-b0
+	@$(MAKE) --no-print-directory synth-b0
+	@$(MAKE) --no-print-directory eco-b0
+	@$(MAKE) --no-print-directory $(ECO_DIR)/final.gds
