@@ -50,6 +50,8 @@ def main():
     period = design["clocks"][0]["period_ns"]
     timescale = bench.get("timescale", "1ns/1ps")
     includes = [f"-I{folder}" for folder in bench.get("inc", [])]
+    defines = [f"+define+{name}" for name in design.get("defines") or []]
+    defines += [f"+define+{name}" for name in bench.get("defines") or []]
     os.makedirs(args.build, exist_ok=True)
     files_list = os.path.join(args.build, "files.f")
     with open(files_list, "w") as handle:
@@ -60,7 +62,7 @@ def main():
         binary = os.path.join(args.build, "obj_dir", bench["top"])
         command = ["verilator", "--binary", "--timing", "--timescale", timescale, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-j", args.threads, "--Mdir", os.path.join(args.build, "obj_dir"), "--top-module", bench["top"],
-                   "-o", bench["top"], "-f", files_list] + includes
+                   "-o", bench["top"], "-f", files_list] + includes + defines
         print(f"bench: building {bench['top']} with Verilator", flush=True)
         started = time.time()
         result = subprocess.run(command, capture_output=True, text=True)
@@ -82,7 +84,7 @@ def main():
         count += 1
         words = shlex.split(plusargs) + [f"+period_ns={period}"]
         if args.simulator:
-            command = shlex.split(args.simulator) + ["-f", files_list, "--timescale", timescale, "--top", bench["top"]] + includes + words
+            command = shlex.split(args.simulator) + ["-f", files_list, "--timescale", timescale, "--top", bench["top"]] + includes + defines + words
         else:
             command = [binary] + words
         started = time.time()
