@@ -2,6 +2,13 @@
 
 module rq_tb;
 
+  // Revision that the bench expects, which B0's design file defines
+`ifdef BENCH_B0
+  localparam bit REVISION_B0 = 1'b1;
+`else
+  localparam bit REVISION_B0 = 1'b0;
+`endif
+
   localparam int MASTERS = rq_pkg::N_MASTERS_DEFAULT;
   localparam int TAGS = 128;
   localparam int LIMIT_MAX = 32;
@@ -1581,6 +1588,7 @@ module rq_tb;
   endfunction
 
   `include "rq_tb_tests.svh"
+  `include "rq_tb_b0.svh"
 
   // Test sequence
   initial begin

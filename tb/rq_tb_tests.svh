@@ -528,7 +528,7 @@
     wait_cycles(300);
     reg_expect(REG_CONTROL, '1, 32'h0, "CONTROL after a restart");
 
-    // A0 has no clear-on-read bit, so a STATUS read is seen only by its effect on later reads
+    // In B0 the first read clears bit 16, and test=sticky checks when a saturation sets it again
     phase("registers: saturate master 3 and read STATUS twice");
     reg_write(master_reg(3, K_TARGET), 32'h1FFF);
     reg_write(master_reg(3, K_GAIN), 32'h0000_000F);
@@ -537,8 +537,12 @@
     reg_read(REG_STATUS, again);
     if (data[3] !== 1'b1 || again[3] !== 1'b1)
       fail($sformatf("STATUS %08h then %08h, master 3 saturated expected in both", data, again));
-    if (data[31:16] !== 16'h0 || again[31:16] !== 16'h0)
-      fail("STATUS upper half is not zero");
+    if (data[31:17] !== 15'h0 || again[31:17] !== 15'h0)
+      fail("STATUS bits 31 to 17 are not zero");
+    if (data[16] !== REVISION_B0)
+      fail($sformatf("STATUS bit 16 is %0d after saturations, %0d expected", data[16], REVISION_B0));
+    if (!REVISION_B0 && again[16] !== 1'b0)
+      fail("STATUS bit 16 is set in A0");
     reg_expect(master_reg(3, K_OUTPUT), 32'h8000_0000, 32'h8000_0000, "OUTPUT saturated");
     reg_expect(master_reg(3, K_INTEGRATOR), '1, 32'h0000_7FFF, "INTEGRATOR at its bound");
     reg_write(master_reg(3, K_GAIN), 32'h0);
@@ -2037,6 +2041,10 @@
       "same_line": test_same_line();
       "copy": test_copy();
       "arbitration": test_arbitration();
+      "pressure": test_pressure();
+      "pressure_losses": test_pressure_losses();
+      "pressure_reset": test_pressure_reset();
+      "sticky": test_sticky();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
