@@ -238,6 +238,72 @@ class Regulator:
         }
 
 
+class Status:
+    """Bit 16 of STATUS, the sticky saturation bit of B0, one core cycle at a time."""
+
+    def __init__(self, revision="B0"):
+        self.revision = revision
+        self.sticky = 0
+
+    def reset(self):
+        self.sticky = 0
+
+    def cycle(self, saturation=False, access=None):
+        """Advance one cycle and return bit 16 of a STATUS read performed in it.
+
+        access is "read" or "write" for a STATUS access whose access cycle this is. A write
+        returns None, because its read data is not defined at the port.
+        """
+        if self.revision != "B0":
+            return 0 if access == "read" else None
+        returned = self.sticky if access == "read" else None
+        cleared = access == "read"
+        self.sticky = int(saturation or (self.sticky and not cleared))
+        return returned
+
+
+class Admission:
+    """The choice between the AR and AW heads at each edge, with the B0 pressure register."""
+
+    LOSSES_MAX = 8
+
+    def __init__(self, revision="B0"):
+        self.revision = revision
+        self.pressure = 0
+        self.reset()
+
+    def reset(self):
+        # The pressure register has no reset and keeps sampling the pin
+        self.ar_turn = True
+        self.losses = {"ar": 0, "aw": 0}
+
+    def edge(self, ar, aw, pressure):
+        """Admit at most one head at an edge.
+
+        ar and aw are the urgency of each channel's head in the cycle before the edge, or
+        None when the head could not be admitted (empty, or held by its limit, a tag or a
+        credit). pressure is the pin's level at the edge, which acts at the next edge.
+        Returns "ar", "aw" or None.
+        """
+        held = self.revision == "B0" and self.pressure
+        if held and ar == 0:
+            ar = None
+        if held and aw == 0:
+            aw = None
+        self.pressure = int(pressure)
+        if ar is None and aw is None:
+            return None
+        ar_urgent = ar is not None and aw is not None and (ar > aw or (ar == aw and self.ar_turn))
+        ar_first = self.losses["ar"] >= self.LOSSES_MAX or (self.losses["aw"] < self.LOSSES_MAX and ar_urgent)
+        admitted = "ar" if ar is not None and (aw is None or ar_first) else "aw"
+        other = "aw" if admitted == "ar" else "ar"
+        self.losses[admitted] = 0
+        if (aw if other == "aw" else ar) is not None:
+            self.losses[other] += 1
+        self.ar_turn = admitted == "aw"
+        return admitted
+
+
 def check_read_order(admitted, delivered):
     """Check AXI order per master.
 
@@ -348,6 +414,35 @@ def self_test():
     bad = [(1, 0x11, 1), (1, 0x10, 0), (1, 0x10, 1), (2, 0x20, 1)]
     assert check_read_order(admitted, good) == []
     assert check_read_order(admitted, bad) != []
+
+    # Check the sticky bit: a saturation in the access cycle survives the read's clear
+    status = Status()
+    status.cycle(saturation=True)
+    assert status.cycle(access="read") == 1 and status.cycle(access="read") == 0
+    status.cycle(saturation=True)
+    assert status.cycle(saturation=True, access="read") == 1 and status.cycle(access="read") == 1
+    status.cycle(saturation=True)
+    assert status.cycle(access="write") is None and status.cycle(access="read") == 1
+    status.cycle(saturation=True)
+    status.reset()
+    assert status.cycle(access="read") == 0
+    assert Status("A0").cycle(saturation=True) is None
+
+    # Check that pressure holds an urgency-0 head without counting losses
+    for losses in range(Admission.LOSSES_MAX):
+        admission = Admission()
+        admission.edge(None, 5, losses == 0)
+        for index in range(losses):
+            assert admission.edge(0, 5, index == losses - 1) == "aw"
+        for _ in range(100):
+            assert admission.edge(0, 5, 1) == "aw"
+        outcome = [admission.edge(0, 5, 0) for _ in range(Admission.LOSSES_MAX - losses + 2)]
+        assert outcome == ["aw"] * (Admission.LOSSES_MAX - losses + 1) + ["ar"], (losses, outcome)
+    admission = Admission()
+    admission.edge(0, None, 1)
+    assert admission.edge(0, None, 0) is None and admission.edge(0, None, 0) == "ar"
+    assert admission.edge(3, None, 1) == "ar" and admission.edge(3, None, 1) == "ar"
+    assert Admission("A0").edge(0, None, 1) == "ar"
     print("model self-test passed")
 
 
