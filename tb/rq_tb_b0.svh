@@ -774,7 +774,7 @@
         if (trial_first[k] != first || trial_second[k] != second) begin
           wrong++;
           fail($sformatf("sticky: read at %0d against a saturation at %0d, bit %s before: returned %0d then %0d, expected %0d then %0d",
-                         trial_access[k], low, trial_set[k] ? "set" : "clear", trial_first[k], trial_second[k], first, second));
+                         trial_access[k], low, trial_set[k] ? string'("set") : string'("clear"), trial_first[k], trial_second[k], first, second));
         end
       end
       note($sformatf("sticky: saturation in cycle C_1 + %0d, %0d of %0d reads met it in their access cycle, %0d of them with the bit set",
