@@ -2045,6 +2045,7 @@
       "pressure_losses": test_pressure_losses();
       "pressure_reset": test_pressure_reset();
       "sticky": test_sticky();
+      "tracker_masters": test_tracker_masters();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
