@@ -793,41 +793,55 @@
     reg_write(master_reg(3, K_TARGET), 32'h0);
   endtask
 
-  // Each frame tracker counts only its own master's beats
+  // Each frame tracker counts only its own master's beats, and none for a master field at or
+  // above MASTERS
   localparam logic [9:0] REG_TRACKER_BASE = 10'h020;
+  localparam int TRACKER_PASSES = 3;
+  localparam int TRACKER_MASTERS [TRACKER_PASSES][4] = '{'{4, 5, 6, 7}, '{0, 15, 0, 12}, '{12, 0, 13, 0}};
+  localparam int TRAFFIC_MASTERS [8] = '{10, 4, 0, 5, 11, 6, 0, 7};
 
   task automatic test_tracker_masters();
     int beats [16];
     int master;
+    int expected;
     logic [31:0] data;
 
-    phase("tracker_masters: trackers 0 to 3 on masters 4 to 7, with masters 10 and 11 busier");
-    profile_quiet();
-    for (int k = 0; k < 4; k++) begin
-      reg_write(REG_TRACKER_BASE + 10'(8 * k + 2), 32'h0100_0000);
-      reg_write(REG_TRACKER_BASE + 10'(8 * k), {24'h0, 4'(4 + k), 4'h1});
-    end
-    for (int m = 0; m < 16; m++)
-      beats[m] = 0;
-    for (int k = 0; k < 40; k++) begin
-      master = k % 2 == 0 ? 10 + (k / 2) % 2 : 4 + (k / 2) % 4;
-      if (k % 3 == 0) begin
-        void'(new_write(master, k % 4 == 0 ? 0 : 1));
-        beats[master] += k % 4 == 0 ? 1 : 2;
-      end else begin
-        void'(new_read(master, k % 5 == 0 ? 0 : 1));
-        beats[master] += k % 5 == 0 ? 1 : 2;
+    for (int pass = 0; pass < TRACKER_PASSES; pass++) begin
+      phase($sformatf("tracker_masters: trackers 0 to 3 on masters %0d, %0d, %0d and %0d", TRACKER_MASTERS[pass][0],
+                      TRACKER_MASTERS[pass][1], TRACKER_MASTERS[pass][2], TRACKER_MASTERS[pass][3]));
+      profile_quiet();
+      for (int k = 0; k < 4; k++) begin
+        reg_write(REG_TRACKER_BASE + 10'(8 * k + 2), 32'h0100_0000);
+        reg_write(REG_TRACKER_BASE + 10'(8 * k), {24'h0, 4'(TRACKER_MASTERS[pass][k]), 4'h1});
       end
-      wait_cycles(3);
+
+      // Issue one- and two-beat reads and writes, with masters 0, 10 and 11 the busiest
+      for (int m = 0; m < 16; m++)
+        beats[m] = 0;
+      for (int k = 0; k < 40; k++) begin
+        master = TRAFFIC_MASTERS[(k + pass) % 8];
+        if (k % 3 == 0) begin
+          void'(new_write(master, k % 4 == 0 ? 0 : 1));
+          beats[master] += k % 4 == 0 ? 1 : 2;
+        end else begin
+          void'(new_read(master, k % 5 == 0 ? 0 : 1));
+          beats[master] += k % 5 == 0 ? 1 : 2;
+        end
+        wait_cycles(3);
+      end
+      wait_idle(600, "tracker traffic");
+
+      // Compare each tracker's count, then stop it so that the next pass starts from 0
+      for (int k = 0; k < 4; k++) begin
+        master = TRACKER_MASTERS[pass][k];
+        expected = master < MASTERS ? beats[master] : 0;
+        reg_read(REG_TRACKER_BASE + 10'(8 * k + 4), data);
+        if (data !== 32'(expected))
+          fail($sformatf("tracker %0d on master %0d served %0d beats, expected %0d", k, master, data, expected));
+        else
+          note($sformatf("tracker %0d on master %0d served %0d beats", k, master, data));
+      end
+      for (int k = 0; k < 4; k++)
+        reg_write(REG_TRACKER_BASE + 10'(8 * k), 32'h0);
     end
-    wait_idle(600, "tracker traffic");
-    for (int k = 0; k < 4; k++) begin
-      reg_read(REG_TRACKER_BASE + 10'(8 * k + 4), data);
-      if (data !== 32'(beats[4 + k]))
-        fail($sformatf("tracker %0d of master %0d served %0d beats, expected %0d", k, 4 + k, data, beats[4 + k]));
-      else
-        note($sformatf("tracker %0d of master %0d served %0d beats", k, 4 + k, data));
-    end
-    for (int k = 0; k < 4; k++)
-      reg_write(REG_TRACKER_BASE + 10'(8 * k), 32'h0);
   endtask
