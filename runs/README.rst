@@ -168,3 +168,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - b0_logic.rst
+   * - B0 bench runs on B0 and A0 RTL, coverage and mutants
+     - fe9d534
+     - sign-off, ``--only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b0_bench.rst
