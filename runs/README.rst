@@ -168,6 +168,9 @@ the sign-off deck's markers; area is the standard-cell area in um2.
    * - Bench, coverage and mutants with the frame trackers
      - b2c0c35 with the testbench of 7e2d28d
      - sign-off, ``--only lock,design,bench,coverage,mutants``
+   * - B0 RTL against the ECO layout: equivalence, layers below V1, logic sign-off
+     - ac88955, ECO layout of 11:55 UTC
+     - sign-off, ``--only lock,design,equiv,rtl,frozen``
      - 
      - 
      - 
@@ -226,3 +229,14 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - hold_repair.rst
      - frame_tracking.rst
+     - b0_logic.rst
+   * - B0 bench runs on B0 and A0 RTL, coverage and mutants
+     - fe9d534
+     - sign-off, ``--only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b0_bench.rst
