@@ -1007,9 +1007,9 @@ complement otherwise, for all eight values of the three inputs.
 Budgets and results
 -------------------
 
-The figures at 12 masters come from the layout of commit 03efef6, which holds the RTL changes
-that the second review called for, and from the whole sign-off run of that layout at commit
-42796f1 (``runs/signoff_review.rst``). The placement trial (``runs/placement_trial.rst``) gave the
+The figures at 12 masters come from the layout that ``make final`` builds from commit 0256990,
+which holds the frame trackers and the outline derived at the final RTL, and from the whole
+sign-off run of that layout at the same commit (``runs/signoff_third.rst``). The placement trial (``runs/placement_trial.rst``) gave the
 first figures, with ideal clocks and placement parasitics.
 
 .. list-table::
@@ -1021,48 +1021,48 @@ first figures, with ideal clocks and placement parasitics.
      - Figure (run)
    * - Cells
      - nearest 50,000 within 12 to 16 masters
-     - 65,777 (first synthesis, ``runs/synthesis_count.rst``), 71,695 standard cells and 14
-       memories after synthesis of 03efef6
+     - 65,777 (first synthesis, ``runs/synthesis_count.rst``), 74,574 standard cells and 14
+       memories after synthesis of 0256990
    * - Utilization
      - 56%
-     - 56.48% after routing (own check, ``make checks``)
+     - 56.23% after routing (own check, ``make checks``)
    * - SLVT cells
      - at most 35%
-     - 1.8% after synthesis, 4.11% after routing (own check)
+     - 1.7% after synthesis, 3.84% after routing (own check)
    * - Admit loop slack, SS
      - at least 60 ps
-     - +167.8 ps placed, +151.4 ps routed (the flow's own extraction)
+     - +152.6 ps placed, +138.1 ps routed (the flow's own extraction)
    * - B0 ``sch_pressure`` input slack, SS
      - 0 ps or more, with 480 ps outside the block
-     - +322.9 ps, 160 ps from the pin to the flop (B0 trial, ``runs/b0_trial.rst``)
+     - +320.9 ps (B0's metal change on the signed-off A0, ``runs/b0_trial.rst``)
    * - Admit loop slack with the B0 gate, SS
      - at least 60 ps
-     - +148.9 ps (B0 trial)
+     - +73.8 ps (B0's metal change on the signed-off A0)
    * - Hold on the new B0 paths, FF
      - 0 ps or more
-     - +37.0 ps at the pressure flop, +95.3 ps inside the block, +52.7 ps into the sticky bit
-       (B0 trial)
+     - +30.8 ps at the pressure flop, +106.5 ps inside the block, +56.8 ps into the sticky bit
+       (B0's metal change on the signed-off A0)
    * - Worst setup slack of ``clk_core`` at placement, SS
      - no worse than -53 ps
-     - +79.0 ps, total negative slack 0
+     - +39.7 ps, total negative slack 0
    * - Spare cells
      - at least 2%, every point within 30 um
-     - 2,580 cells in 86 clusters, 2.80% of the instances, every point within 28.5 um of the
-       farthest cell of a cluster (own check, layout of 7307212, ``runs/spare_clusters.rst``).
-       The layout of 03efef6 missed with 37.5 um.
+     - 2,580 cells in 86 clusters, 2.69% of the instances, every point within 29.1 um of the
+       farthest cell of a cluster (own check, ``runs/spare_clusters.rst``). The layout of
+       03efef6 missed with 37.5 um.
    * - Scan chains
      - every chain shifts
-     - 17 chains, 17,478 flops, every bit right in the shift simulation of the routed netlist
+     - 17 chains, 17,999 flops, every bit right in the shift simulation of the routed netlist
        (own check)
    * - No control output unknown after reset, four-state
      - none unknown
      - none unknown, on the RTL and on the routed netlist (own check)
    * - Setup and hold sign-off, every mode and corner, extracted parasitics
      - 0 ps
-     - setup +29.2 ps (func, SS), hold +7.5 ps (FF), shift setup +181.1 ps (whole sign-off)
+     - setup +52.6 ps (func, SS), hold +7.3 ps (FF), shift setup +155.4 ps (whole sign-off)
    * - Static IR drop per rail
      - 3%
-     - 1.35% on the worst rail, an estimate on typical-only memory views (whole sign-off)
+     - 1.60% on the worst rail (VSS), an estimate on typical-only memory views (whole sign-off)
    * - Requests, write beats and read beats per 1000 cycles
      - at least 999 each
      - 1000 requests, 999 write beats and 999 read beats (testbench run ``test=workload``)

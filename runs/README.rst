@@ -141,6 +141,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
    * - Faults check with three bad designs for the bench
      - 0372286
      - sign-off, ``--only faults``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_faults.rst
    * - Testbench with the frame trackers: ``frame_deficit`` on 03efef6 and on the merge
      - 03efef6, b2c0c35
      - testbench
@@ -150,7 +157,7 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - 
-     - bench_faults.rst
+     - frame_tracking.rst
    * - B0 pressure gate and sticky bit as an ECO on the A0 layout
      - 5e6bedd
      - ECO, routed
@@ -164,10 +171,23 @@ the sign-off deck's markers; area is the standard-cell area in um2.
    * - Power check on the layout of 03efef6
      - 02cc43e, layout of 03efef6
      - sign-off, ``--only power``
-     - frame_tracking.rst
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - memory_power.rst
    * - Bench, coverage and mutants with the frame trackers
      - b2c0c35 with the testbench of 7e2d28d
      - sign-off, ``--only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - frame_tracking.rst
    * - B0 RTL against the ECO layout: equivalence, layers below V1, logic sign-off
      - ac88955, ECO layout of 11:55 UTC
      - sign-off, ``--only lock,design,equiv,rtl,frozen``
@@ -177,7 +197,7 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - 
-     - memory_power.rst
+     - b0_logic.rst
    * - Input port registers on clock branches of their own (not kept)
      - from 03efef6, not committed
      - routed and filled (flow's own extraction)
@@ -228,8 +248,6 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - hold_repair.rst
-     - frame_tracking.rst
-     - b0_logic.rst
    * - B0 bench runs on B0 and A0 RTL, coverage and mutants
      - fe9d534
      - sign-off, ``--only lock,design,bench,coverage,mutants``
@@ -240,3 +258,33 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - b0_bench.rst
+   * - Layout at the derived outline of the final RTL
+     - 0256990
+     - routed and filled (flow's own extraction)
+     - +29.4
+     - 0
+     - +7.3
+     - 0 router violations
+     - 
+     - 13,612 (own check, with spares and taps)
+     - outline.rst
+   * - Whole sign-off of A0 at its final RTL and outline, SIGNOFF PASS
+     - 0256990
+     - sign-off, every check
+     - +52.6
+     - 0
+     - +7.3
+     - 0 router violations
+     - 0
+     - 13,446 (sign-off's figure)
+     - signoff_third.rst
+   * - B0 metal change on the signed-off A0 layout
+     - 38da680, layout of 0256990
+     - ECO, routed (flow's own extraction)
+     - +29.4
+     - 0
+     - +7.3
+     - 0 router violations
+     - 
+     - 
+     - b0_trial.rst

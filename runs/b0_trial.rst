@@ -161,3 +161,26 @@ Not run
 
 No testbench run and no sign-off run was made on the ECO layout. ``make eco-b0-timing-bad``
 showed the timing script failing on the A0 layout, which has none of the new nets.
+
+On the signed-off A0 layout
+---------------------------
+
+``make eco-b0`` and ``make eco-b0-timing`` (4 threads) ran again at commit 38da680 on the
+layout that the whole sign-off of 0256990 passed, with the sticky bit cleared in the access
+cycle (*Reedsport-QOS interface*, Sticky saturation bit):
+
+.. code-block:: text
+
+   eco: 26 spare cells taken, listed in build/flow-b0/spares_used.txt
+   route: 0 router violations, 0 wiring faults, 0 antenna violations
+   eco: no cell added, moved or resized
+   timing: worst setup slack 29.4 ps, worst hold slack 7.3 ps
+   timing: sch_pressure setup at SS 320.9 ps, sch_pressure to spare_c57_flop1/D
+   timing: sch_pressure hold at FF 30.8 ps, sch_pressure to spare_c57_flop1/D
+   timing: admit loop reserve of 60 ps, 73.8 ps left
+   timing: new paths inside the block, hold at FF 106.5 ps
+   timing: sticky bit setup at SS 176.0 ps, hold at FF 56.8 ps
+
+The admit loop keeps 73.8 ps with the gate, against 138.1 ps in A0, so the gate and its detour
+cost 64 ps, 14 ps more than the plan's estimate of 50 ps, and the reserve of 60 ps still holds.
+B0's equivalence, its frozen table and its sign-off were not run on this layout.

@@ -8,11 +8,15 @@ shared loop filter turns them into urgency and limit. The block is one flat leve
 `reedsport_qos`, in ASAP7 at 937.5 MHz, with 14 SRAMs: 12 reorder buffers, a tag table and a
 sub-window history.
 
-![Routed layout of A0](doc/routed.png)
+Release 1.0 has not been made: B0 is built and proved equal to its RTL, but its whole sign-off
+run is still to come (see Status).
 
-The picture is the routed layout of commit 03efef6, at the derived outline, drawn by
-`flow/routed_image.tcl`. The detailed placement of the placement trial (commit 1932ef7) is in
-[doc/placement.png](doc/placement.png), drawn by `flow/placement_image.tcl`.
+![Floorplan of A0](doc/floorplan.png)
+
+The picture is the floorplan of A0 as `make final` lays it out from commit 0256990: memories,
+standard cells coloured by the unit whose registers they connect to, and pins by edge, drawn by
+`flow/floorplan_image.py`. The routed layout of the same commit is in
+[doc/routed.png](doc/routed.png), drawn by `flow/routed_image.tcl`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review table is in
@@ -21,78 +25,106 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-A0 is signed off. A whole sign-off run at commit 42796f1, of the layout that `make final` builds
-from the RTL of commit 03efef6, ended in `SIGNOFF PASS` with 28 checks passed, none open and the
-pending list empty (runs/signoff_review.rst, figures in runs/signoff.csv). Both modes were timed
-at every corner, and IR drop used the workload's power with feed points on a 50 um bump pitch.
-The figures that involve the SRAMs rest on their typical-only views and are estimates.
+A0 is signed off at its final RTL and outline. A whole sign-off run at commit 0256990, of the
+layout that `make final` builds from it, ended in `SIGNOFF PASS` with 29 checks passed and the
+pending list empty (runs/signoff_third.rst, figures in runs/signoff.csv). The three bad designs
+of the faults check each failed the bench. Both modes were timed at every corner, and IR drop used
+the workload's power with feed points under 50 um bumps on the derived outline. The figures that
+involve the SRAMs rest on their typical-only views and are estimates.
 
 RTL freeze was declared at commit 0e68b09. Since then the RTL has changed only for a failing test
-or a report:
+or a review:
 
-* 73bdcdf answers the second review of the plan (doc/design_review.rst, DR-15 to DR-20): split
-  read and write admission counts, a bound on losses between AR and AW, a ready held beat ahead of
-  the corridor top, and a retimed reset assertion with the register command taken at its first
-  edge;
+* 73bdcdf answers the second review (doc/design_review.rst, DR-15 to DR-20): split read and write
+  admission counts, a bound on losses between AR and AW, a ready held beat ahead of the corridor
+  top, and a retimed reset assertion with the register command taken at its first edge;
 * 03efef6 packs the return path's line-length array, which sign-off's RTL comparison had paired out
-  of order (runs/rtl_pairing.rst).
+  of order (runs/rtl_pairing.rst);
+* 14fffd7 adds the four frame trackers of the third review (R-1), which carry a frame master's
+  shortfall to the end of its frame (runs/frame_tracking.rst).
 
-After that run, the `reorder` run gained error responses to catch the one mutant that survived
-(commits a4f3e33 and 4f2e957, judged by a bench, coverage and mutants run listed in
-runs/README.rst).
+The third review (R-1 to R-6, B-1 to B-5) is closed for A0: the frame trackers, faults for three
+checks never seen failing, compact spare clusters measured to their farthest cell, the outline
+derived again at the final RTL (die 300.618 x 201.960 um, 60,713 um2, runs/outline.rst), the
+worst paths, hold buffers and memory power in the run records, and the split-count admission
+model.
 
-Closed:
+After that run, later commits add B0's files and testbench runs. They change the A0 testbench
+only where B0 needs it (a define for STATUS bit 16 and `sch_pressure` held low), and the twelve
+A0 runs passed on them in the B0 bench record (runs/b0_bench.rst). No sign-off run of A0 has been
+made at those commits.
 
-* the whole RTL at 12 masters, with every testbench run passing, coverage and mutants;
-* the six cases of the second review, each with a directed test;
-* three bad designs that sign-off's faults check plants, each a patch in tests/cases/ on which
-  the bench must fail: the register reset case of DR-20 with its old reset, its old command
-  capture and one `clk_reg` edge of skew on the request flop (`test=reset_write`), read issue
-  paused after each `sch_rready` drop (the stream rate of `test=starve`), and a write held while
-  reads are outstanding (`test=same_line`);
-* the Murphi models of the return path and the admission loop (`make model`);
-* timing in both modes at every corner, clocks, DRC, LVS, routing, power, IR drop and the grid;
-* scan chains, the scan shift simulation, the four-state reset simulation and the layout targets
-  (utilization, 3:2, SLVT, spares);
-* the outline at 56% and 3:2 from the routed cell area.
+B0 is built but not signed off:
+
+* `eco/b0_rtl.patch` gives B0's RTL, applied to a copy by `make rtl-b0`, and `make b0` builds it
+  from A0's routed layout: RTL patch, synthesis, the metal change of `flow/eco_b0.tcl` and the
+  GDS;
+* the metal change takes 26 spare cells and leaves the admit loop 73.8 ps of its reserve;
+  `build/flow-b0/spares_used.txt` lists them (runs/b0_trial.rst);
+* `make equiv-b0` proves B0's routed netlist equal to B0's RTL, with the used spare flops renamed
+  to their registers, and fails with one gate's inputs exchanged (runs/b0_logic.rst);
+* B0's twelve testbench runs, with queue pressure and the sticky bit, pass on B0's RTL and fail on
+  A0's, at 99.62% of lines and 30 of 30 mutants (runs/b0_bench.rst);
+* `make xor` compares every layer below V1 and fails on a cell moved by one site.
+
+B0's metal change on the signed-off A0 layout of commit 0256990 took these 26 spare cells, listed
+one by one in `build/flow-b0/spares_used.txt`. It left 2,554 of the 2,580 spare cells, 2.66% of
+the 96,068 instances.
+
+| Function | Cells | Clusters |
+|---|---|---|
+| Pressure register | 1 SDFHx1 | `spare_c57` |
+| Buffers from the `sch_pressure` pin | 2 BUFx4 | `spare_c11`, `spare_c55` |
+| Urgency-zero detect of the four slice entries | 8 NAND2x1 | `spare_c57`, `spare_admit`, `spare_c58`, `spare_c56` |
+| Entry held by pressure | 4 NOR3x1 | `spare_c57`, `spare_admit` |
+| Entry valid flag gate | 4 OR2x2 | `spare_c57`, `spare_admit` |
+| Sticky saturation register and its logic | 1 SDFHx1, OR2x2, AND2x2, NOR2x1, INVx1, AO21x1 | `spare_c51` |
+| Core reset to the sticky bit | 1 BUFx4 | `spare_c56` |
 
 Open:
 
-* B0, the metal-only respin, has not been started;
-* the Murphi model of admission has a read and a write count per master, but only master 0 both
-  reads and writes, at a limit of 1, since reads and writes from both masters ran past its
-  five-minute limit;
-* a frame-aligned master's shortfall counts only while it lies in the last 2,048 cycles, and is not
-  carried to the end of the frame (DR-17);
+* B0's whole sign-off run, its release run, and A0's release run. B0's `[frozen]` table lists
+  the reconnected nets by name, which changes with each A0 layout, so it must be written again
+  from the metal change of the final A0 before that run. `make signoff` still runs A0 only;
+* the hand-off views of B0;
+* CI runs A0's testbench, not B0's;
 * the 176-cycle per-beat term of the due-read bound is derived and untested. `test=starve`
-  returns a later beat of a due master at sixteen offsets and never lengthens its wait by a
-  turn, for the reason given in doc/interface.rst, Read latency;
-* the memories' share of the power estimate rose from 39.7 to 71.7 mW between the last two whole
-  runs, and the cause has not been traced (runs/signoff_review.rst).
+  returns a later beat of a due master at sixteen offsets and never lengthens its wait by a turn,
+  for the reason given in doc/interface.rst, Read latency;
+* in `test=frame_deficit` the display falls behind because it issues fewer requests, not because
+  higher-urgency traffic holds the channel; FRAME_SERVED saturation and a frame start in a tracked
+  master's close cycle are not driven by any test;
+* the Murphi model of admission has both counts for master 0 only, at a limit of 1, and its write
+  configuration runs within a minute of the five-minute cap;
+* hold repair after global routing inserts over a thousand buffers for a fraction of a
+  picosecond of violation, three quarters of them on input ports whose minimum delay is 0
+  (runs/hold_repair.rst);
+* the memories' power in the estimate and in the IR-drop check is Liberty's plus the
+  specification's per-macro figures, about twice the specification's alone (runs/memory_power.rst).
 
 ## Targets and results
 
 Figures are from the runs named; each run's record is in [runs/](runs/README.rst). The layout is
-that of commit 03efef6, signed off at 42796f1.
+that of commit 0256990, signed off at the same commit.
 
 | Target | Result | Run (commit) |
 |---|---|---|
-| Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | setup slack +29.2 ps (func, SS); placed +79.0 ps, TNS 0 | whole sign-off (42796f1); flow (03efef6) |
-| Hold with 8 ps uncertainty at SS and FF, both modes | +7.5 ps worst (FF) | whole sign-off (42796f1) |
-| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +181.1 ps (SS), hold +7.5 ps (FF) | whole sign-off (42796f1) |
-| Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc 21/21, constrained 19/19, exceptions 3/3 | whole sign-off (42796f1) |
-| Admit loop reserve of 60 ps | +167.8 ps placed, +151.4 ps routed (the flow's own extraction) | flow (03efef6) |
-| One request, one write beat and one read beat per cycle | 1000, 999 and 999 per 1000 cycles | testbench, workload run, in the whole sign-off (42796f1) |
-| Next-in-order read beat on noc_r within 5 cycles | 3 cycles (workload), 5 (reorder stress) | whole sign-off (42796f1) |
-| About 50,000 cells | 71,695 standard cells, 14 memories at 12 masters | synthesis of 03efef6 |
-| Rectangle 3:2, wider than tall | die 297.81 x 200.07 um (1.4885) | own check on the layout of 03efef6 |
-| Utilization 56% with spares | 56.48% routed | own check and sign-off (42796f1) |
-| Signals on M2 to M7, M8 and M9 power | signal wire on M2 to M7 only, 0 router violations | whole sign-off (42796f1) |
-| Static IR drop at most 3% per rail | 1.35% worst rail (estimate) | whole sign-off (42796f1) |
-| SLVT at most 35% of cells | 4.11% | own check on the layout of 03efef6 |
-| Spares at least 2% of instances, a cluster within 30 um | 2.57%, 28.2 um | own check on the layout of 03efef6 |
-| DRC and LVS | both pass, 0 markers judged | whole sign-off (42796f1) |
-| Coverage of lines and branches at least 90% | 100% and 99.76% | whole sign-off (42796f1) |
+| Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | setup slack +52.6 ps (func, SS) | whole sign-off (0256990) |
+| Hold with 8 ps uncertainty at SS and FF, both modes | +7.3 ps worst (FF) | whole sign-off (0256990) |
+| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +155.4 ps (SS), hold +7.3 ps (FF) | whole sign-off (0256990) |
+| Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc 21/21, constrained 19/19, exceptions 3/3 | whole sign-off (0256990) |
+| Admit loop reserve of 60 ps | +138.1 ps routed (the flow's own extraction); 73.8 ps left with B0's gate | flow (0256990); B0's metal change on that layout |
+| One request, one write beat and one read beat per cycle | 1000, 999 and 999 per 1000 cycles | testbench, workload run, in the whole sign-off (0256990) |
+| Next-in-order read beat on noc_r within 5 cycles | 3 cycles (workload), 5 (reorder stress) | whole sign-off (0256990) |
+| About 50,000 cells | 74,574 standard cells, 14 memories at 12 masters | synthesis of 0256990 |
+| Rectangle 3:2, wider than tall | die 300.618 x 201.960 um (1.4885) | own check on the layout of 0256990 |
+| Utilization 56% with spares | 56.23% routed | own check on the layout of 0256990 |
+| Signals on M1 to M7, M8 and M9 power | 0 router violations, routing check passed | whole sign-off (0256990) |
+| Static IR drop at most 3% per rail | 1.60% worst rail (VSS, 11.2 mV), 1.28% on VDD (estimate) | whole sign-off (0256990) |
+| SLVT at most 35% of cells | 3.84% | own check on the layout of 0256990 |
+| Spares at least 2% of instances, a cluster within 30 um | 2.69%, 29.1 um to the farthest cell of the nearest cluster | own check on the layout of 0256990 |
+| DRC and LVS | both pass | whole sign-off (0256990) |
+| Coverage of lines and branches | 100% and 99.55% | whole sign-off (0256990) |
 
 ## Building and testing
 
@@ -112,6 +144,12 @@ early sign-off of the placed layout, and the floorplan and scan target check. Ot
 | `make equiv`, `make equiv-final` | equivalence of the placed, or the routed, netlist against the RTL |
 | `make bench`, `make bench RUN=workload` | the testbench runs in Verilator |
 | `make views` | hand-off views in `build/views/`: LEF abstract, netlist, SDC, and Liberty and SPEF at SS, FF and TT |
+| `make worst-paths` | the ten worst setup (SS) and hold (FF) paths of a sign-off run, on its own extraction |
+| `make floorplan-image` | the floorplan picture `doc/floorplan.png` from the final layout |
+| `make b0` | B0 from A0's routed layout: RTL patch, synthesis, metal change and GDS |
+| `make eco-b0-timing` | B0's new paths timed on its routed layout, and `eco-b0-timing-bad` failing on A0 |
+| `make equiv-b0`, `make equiv-b0-bad` | B0's routed netlist against B0's RTL, and the check failing with two gate inputs exchanged |
+| `make xor`, `make xor-bad` | every layer of A0 against B0, failing on a difference below V1, and the check failing on a moved cell |
 | `make model` | the Murphi models of the return path and the admission loop (outside CI) |
 | `make checks`, `make checks-bad` | the project's own checks on the final layout (scan shift, four-state reset, layout targets), and each on its bad input |
 | `make signoff` | the whole sign-off from a clean checkout |
