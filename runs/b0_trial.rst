@@ -183,4 +183,11 @@ cycle (*Reedsport-QOS interface*, Sticky saturation bit):
 
 The admit loop keeps 73.8 ps with the gate, against 138.1 ps in A0, so the gate and its detour
 cost 64 ps, 14 ps more than the plan's estimate of 50 ps, and the reserve of 60 ps still holds.
+``make xor`` then compared A0's GDS with B0's. Every layer below V1 showed 0 differences
+(``xor: pass, no difference below V1``), and the change showed on V1 to M7:
+
+.. code-block:: text
+
+   V1 328, M2 1121, V2 399, M3 806, V3 138, M4 330, V4 73, M5 196, V5 36, M6 75, V6 16, M7 23
+
 B0's equivalence, its frozen table and its sign-off were not run on this layout.

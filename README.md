@@ -65,7 +65,10 @@ B0 is built but not signed off:
   to their registers, and fails with one gate's inputs exchanged (runs/b0_logic.rst);
 * B0's twelve testbench runs, with queue pressure and the sticky bit, pass on B0's RTL and fail on
   A0's, at 99.62% of lines and 30 of 30 mutants (runs/b0_bench.rst);
-* `make xor` compares every layer below V1 and fails on a cell moved by one site.
+* `make xor` compares every layer of the two GDS files and fails on a difference below V1 or on a
+  cell moved by one site. On A0's signed-off layout and B0's metal change on it (commit 38da680) it
+  found 0 differences on every layer below V1, and the change on V1 to M7 (V1 328, M2 1,121, M3 806
+  and M4 330 differing shapes).
 
 B0's metal change on the signed-off A0 layout of commit 0256990 took these 26 spare cells, listed
 one by one in `build/flow-b0/spares_used.txt`. It left 2,554 of the 2,580 spare cells, 2.66% of
