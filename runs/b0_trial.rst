@@ -190,4 +190,6 @@ cost 64 ps, 14 ps more than the plan's estimate of 50 ps, and the reserve of 60 
 
    V1 328, M2 1121, V2 399, M3 806, V3 138, M4 330, V4 73, M5 196, V5 36, M6 75, V6 16, M7 23
 
-B0's equivalence, its frozen table and its sign-off were not run on this layout.
+``make equiv-b0`` at commit 769177f synthesized B0's RTL and proved the renamed copy of this
+netlist equal to it (``Verdict: EQUIVALENT``, 42 s on 8 threads). B0's frozen table and its
+sign-off were not run on this layout.

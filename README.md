@@ -64,7 +64,8 @@ B0 is built but not signed off:
 * the metal change takes 26 spare cells and leaves the admit loop 73.8 ps of its reserve;
   `build/flow-b0/spares_used.txt` lists them (runs/b0_trial.rst);
 * `make equiv-b0` proves B0's routed netlist equal to B0's RTL, with the used spare flops renamed
-  to their registers, and fails with one gate's inputs exchanged (runs/b0_logic.rst);
+  to their registers, and fails with one gate's inputs exchanged (runs/b0_logic.rst). On B0's
+  metal change of the signed-off A0 it gave `EQUIVALENT` in 42 s at commit 769177f;
 * B0's twelve testbench runs, with queue pressure and the sticky bit, pass on B0's RTL and fail on
   A0's, at 99.62% of lines and 30 of 30 mutants (runs/b0_bench.rst);
 * `make xor` compares every layer of the two GDS files and fails on a difference below V1 or on a
