@@ -272,8 +272,10 @@ settled while A0 could still change, because B0 can add no cell.
        reported a rise of the memories' power from 39.7 to 71.7 mW without a cause.
      - Minor
      - The ten worst setup and hold paths of the final run are in its record. No hold buffer
-       serves a memory path. Three quarters serve input ports whose minimum delay is 0, and the
-       memory clock lead was brought to 59 to 83 ps by the tree. The memory power did not rise,
+       serves a memory path. Three quarters serve input ports whose minimum delay is 0. The tree
+       now hangs each memory on the nearby tree net whose measured arrival comes closest to the
+       planned lead; on the final layout the lead is 9 to 75 ps at SS, and no memory path is
+       among the worst hold paths. The memory power did not rise,
        because the earlier figure came from a stopped run that summed Liberty power alone.
      - ``make worst-paths``, ``runs/hold_repair.rst``, ``runs/memory_power.rst``
    * - R-6
