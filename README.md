@@ -102,6 +102,9 @@ Open:
   master's close cycle are not driven by any test;
 * the Murphi model of admission has both counts for master 0 only, at a limit of 1, and its write
   configuration runs within a minute of the five-minute cap;
+* the memories' clock lead on the final layout is 9 to 75 ps at SS against the planned 60 ps,
+  because the tree hangs each memory on the nearest tree net whose arrival fits best, and one
+  memory found none close to the plan (the `make final` clock report);
 * hold repair after global routing inserts over a thousand buffers for a fraction of a
   picosecond of violation, three quarters of them on input ports whose minimum delay is 0
   (runs/hold_repair.rst);
