@@ -96,8 +96,10 @@ ci:
 	$(MAKE) early
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) $(FLOW_CHECK)
+	@echo "ci: B0 testbench runs on the patched RTL"
+	$(MAKE) bench-b0
 	@echo "ci: took $$(( $$(date +%s) - $(CI_START) )) s"
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # Full sign-off from a clean checkout
 signoff: $(FLOW_FINAL)

@@ -9,7 +9,7 @@ B0_BASE_RTL := $(wildcard rtl/*.sv rtl/models/*.sv)
 B0_SPARE_NAMES := --register "pressure register=u_noc_slave.pressure_q" \
     --register "sticky saturation register=u_regulation.u_regs.sticky_saturated"
 
-.PHONY: b0 rtl-b0 synth-b0 equiv-b0 equiv-b0-bad
+.PHONY: b0 rtl-b0 synth-b0 equiv-b0 equiv-b0-bad bench-b0
 
 # Patch a copy of the A0 RTL, which stays as it is
 rtl-b0: $(B0_DIR)/rtl.stamp
@@ -53,3 +53,7 @@ b0:
 	@$(MAKE) --no-print-directory synth-b0
 	@$(MAKE) --no-print-directory eco-b0
 	@$(MAKE) --no-print-directory $(ECO_DIR)/final.gds
+
+# Run B0's testbench runs on the patched RTL
+bench-b0: rtl-b0
+	python3 tb/run_bench.py --design $(B0_DESIGN) --build build/bench-b0/verilator --threads $(BENCH_THREADS) $(if $(RUN),--only $(RUN))

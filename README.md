@@ -93,7 +93,7 @@ Open:
   the reconnected nets by name, which changes with each A0 layout, so it must be written again
   from the metal change of the final A0 before that run. `make signoff` still runs A0 only;
 * the hand-off views of B0;
-* CI runs A0's testbench, not B0's;
+* CI runs B0's testbench runs, but not B0's coverage and mutants;
 * the 176-cycle per-beat term of the due-read bound is derived and untested. `test=starve`
   returns a later beat of a due master at sixteen offsets and never lengthens its wait by a turn,
   for the reason given in doc/interface.rst, Read latency;
@@ -143,7 +143,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off checks of lock, design, testbench, coverage and mutants (`--only lock,design,bench,coverage,mutants`), the flow
 through detailed placement, the equivalence check of the placed netlist against the RTL, the
-early sign-off of the placed layout, and the floorplan and scan target check. Other targets:
+early sign-off of the placed layout, the floorplan and scan target check, and B0's testbench runs
+on the patched RTL (`make bench-b0`). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -156,6 +157,7 @@ early sign-off of the placed layout, and the floorplan and scan target check. Ot
 | `make worst-paths` | the ten worst setup (SS) and hold (FF) paths of a sign-off run, on its own extraction |
 | `make floorplan-image` | the floorplan picture `doc/floorplan.png` from the final layout |
 | `make b0` | B0 from A0's routed layout: RTL patch, synthesis, metal change and GDS |
+| `make bench-b0` | B0's testbench runs on the patched RTL, in Verilator |
 | `make eco-b0-timing` | B0's new paths timed on its routed layout, and `eco-b0-timing-bad` failing on A0 |
 | `make equiv-b0`, `make equiv-b0-bad` | B0's routed netlist against B0's RTL, and the check failing with two gate inputs exchanged |
 | `make xor`, `make xor-bad` | every layer of A0 against B0, failing on a difference below V1, and the check failing on a moved cell |
