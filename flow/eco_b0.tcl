@@ -385,6 +385,14 @@ foreach name [dict keys $touched] {
     }
 }
 puts "eco: [dict size $touched] nets to route again"
+
+# List the changed nets, which B0's frozen table names as its exceptions
+set channel [open $flow_out/changed_nets.txt w]
+puts $channel "# nets that the B0 change reconnects, written by flow/eco_b0.tcl"
+foreach name [lsort [dict keys $touched]] {
+    puts $channel $name
+}
+close $channel
 global_route -end_incremental -congestion_report_file $flow_out/reports/eco_congestion.rpt
 detailed_route -output_drc $flow_out/reports/eco_route_drc.rpt -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
 

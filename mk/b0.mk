@@ -9,7 +9,7 @@ B0_BASE_RTL := $(wildcard rtl/*.sv rtl/models/*.sv)
 B0_SPARE_NAMES := --register "pressure register=u_noc_slave.pressure_q" \
     --register "sticky saturation register=u_regulation.u_regs.sticky_saturated"
 
-.PHONY: b0 rtl-b0 synth-b0 equiv-b0 equiv-b0-bad bench-b0
+.PHONY: b0 rtl-b0 synth-b0 equiv-b0 equiv-b0-bad bench-b0 frozen-except
 
 # Patch a copy of the A0 RTL, which stays as it is
 rtl-b0: $(B0_DIR)/rtl.stamp
@@ -57,3 +57,8 @@ b0:
 # Run B0's testbench runs on the patched RTL
 bench-b0: rtl-b0
 	python3 tb/run_bench.py --design $(B0_DESIGN) --build build/bench-b0/verilator --threads $(BENCH_THREADS) $(if $(RUN),--only $(RUN))
+
+# Name the nets that the B0 change reconnects as the exceptions of B0's frozen table
+frozen-except: $(ECO_DIR)/final.odb
+	python3 scripts/frozen_except.py --nets $(ECO_DIR)/changed_nets.txt --base $(FLOW_DIR)/final.def --respin $(ECO_DIR)/final.def \
+	    --config signoff/reedsport_qos_b0.toml
