@@ -68,6 +68,9 @@ B0 is built but not signed off:
   metal change of the signed-off A0 it gave `EQUIVALENT` in 42 s at commit 769177f;
 * B0's twelve testbench runs, with queue pressure and the sticky bit, pass on B0's RTL and fail on
   A0's, at 99.62% of lines and 30 of 30 mutants (runs/b0_bench.rst);
+* `make frozen-except` writes the exceptions of B0's `[frozen]` table from the nets that the
+  metal change moves on M1. With it, sign-off's lock, design, equiv and frozen checks of B0's
+  configuration passed on B0's change of the signed-off A0 (commit be617da, `--only`);
 * `make xor` compares every layer of the two GDS files and fails on a difference below V1 or on a
   cell moved by one site. On A0's signed-off layout and B0's metal change on it (commit 38da680) it
   found 0 differences on every layer below V1, and the change on V1 to M7 (V1 328, M2 1,121, M3 806
@@ -89,9 +92,8 @@ the 96,068 instances.
 
 Open:
 
-* B0's whole sign-off run, its release run, and A0's release run. B0's `[frozen]` table lists
-  the reconnected nets by name, which changes with each A0 layout, so it must be written again
-  from the metal change of the final A0 before that run. `make signoff` still runs A0 only;
+* B0's whole sign-off run, its release run, and A0's release run. `make signoff` still runs A0
+  only;
 * the hand-off views of B0;
 * CI runs B0's testbench runs, but not B0's coverage and mutants;
 * the 176-cycle per-beat term of the due-read bound is derived and untested. `test=starve`
