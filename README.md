@@ -71,8 +71,8 @@ B0 is built but not signed off:
 * `make frozen-except` writes the exceptions of B0's `[frozen]` table from the nets that the
   metal change moves on M1. With it, sign-off's lock, design, equiv and frozen checks of B0's
   configuration passed on B0's change of the signed-off A0 (commit be617da, `--only`);
-* `make xor` compares every layer of the two GDS files and fails on a difference below V1 or on a
-  cell moved by one site. On A0's signed-off layout and B0's metal change on it (commit 38da680) it
+* `make xor` compares every layer of the two GDS files and fails on a difference below V1, and
+  `make xor-bad` shows it failing on a cell moved by one site. On A0's signed-off layout and B0's metal change on it (commit 38da680) it
   found 0 differences on every layer below V1, and the change on V1 to M7 (V1 328, M2 1,121, M3 806
   and M4 330 differing shapes).
 
