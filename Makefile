@@ -96,8 +96,9 @@ ci:
 	$(MAKE) early
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) $(FLOW_CHECK)
-	@echo "ci: B0 testbench runs on the patched RTL"
-	$(MAKE) bench-b0
+	@echo "ci: sign-off of B0's design and testbench on the patched RTL"
+	$(MAKE) rtl-b0
+	signoff run signoff/reedsport_qos_b0.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-ci-b0
 	@echo "ci: took $$(( $$(date +%s) - $(CI_START) )) s"
 	@echo "ci: 6 passed, 0 failed"
 

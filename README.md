@@ -145,8 +145,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off checks of lock, design, testbench, coverage and mutants (`--only lock,design,bench,coverage,mutants`), the flow
 through detailed placement, the equivalence check of the placed netlist against the RTL, the
-early sign-off of the placed layout, the floorplan and scan target check, and B0's testbench runs
-on the patched RTL (`make bench-b0`). Other targets:
+early sign-off of the placed layout, the floorplan and scan target check, and sign-off's lock,
+design and testbench checks of B0's configuration on the patched RTL. Other targets:
 
 | Target | What it does |
 |---|---|
