@@ -95,7 +95,7 @@ Open:
 * B0's whole sign-off run, its release run, and A0's release run. `make signoff` still runs A0
   only;
 * the hand-off views of B0;
-* CI runs B0's testbench runs, but not B0's coverage and mutants;
+* CI judges B0's testbench with sign-off's bench check, but not B0's coverage and mutants;
 * the 176-cycle per-beat term of the due-read bound is derived and untested. `test=starve`
   returns a later beat of a due master at sixteen offsets and never lengthens its wait by a turn,
   for the reason given in doc/interface.rst, Read latency;
