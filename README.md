@@ -51,9 +51,10 @@ model.
 
 After that run, later commits add B0's files and testbench runs. They change the A0 testbench
 only where B0 needs it (a define for STATUS bit 16 and `sch_pressure` held low), and the twelve
-A0 runs passed on them in the B0 bench record (runs/b0_bench.rst). At commit 38da680, `make ci`
-on a clean clone with an empty HOME passed its 5 steps in 917 s, among them sign-off's design,
-bench, coverage (100% of lines, 99.55% of branches) and mutants (30 of 30). No whole sign-off run
+A0 runs passed on them in the B0 bench record (runs/b0_bench.rst). At commit 2369ea1, `make ci`
+on a clean clone with an empty HOME passed its 6 steps in 921 s, among them sign-off's design,
+bench, coverage (100% of lines, 99.55% of branches) and mutants (30 of 30) of A0, and the design
+and bench checks of B0 (16 of 16 items). No whole sign-off run
 of A0 has been made at those commits.
 
 B0 is built but not signed off:
