@@ -51,6 +51,7 @@ include flow/flow.mk
 include mk/checks.mk
 include mk/respin.mk
 include mk/b0.mk
+include mk/views.mk
 FLOW_PLACED_DEF ?= $(FLOW_DIR)/8_detail_place.def
 FLOW_LAST_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
 FLOW_CHECK ?= check-targets
@@ -102,9 +103,23 @@ ci:
 	@echo "ci: took $$(( $$(date +%s) - $(CI_START) )) s"
 	@echo "ci: 6 passed, 0 failed"
 
-# Full sign-off from a clean checkout
+# Whole sign-off of both revisions from a clean checkout: A0 first, then B0 cut from A0's routed
+# layout. Both runs go ahead whatever the first one's verdict, and both verdicts are printed.
+# SIGNOFF_FLAGS passes options to both runs, for example --release or --record.
+SIGNOFF_B0_CONFIG := signoff/reedsport_qos_b0.toml
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff-logs
+
 signoff: $(FLOW_FINAL)
 	@test -n "$(FLOW_FINAL)" || { echo "signoff: flow/flow.mk defines no final layout"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: A0, $(SIGNOFF_CONFIG), log in $(SIGNOFF_LOGS)/a0.log"
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/a0.log
+	$(MAKE) --no-print-directory b0
+	@echo "signoff: B0, $(SIGNOFF_B0_CONFIG), log in $(SIGNOFF_LOGS)/b0.log"
+	-signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/b0.log
+	@echo "signoff: A0 verdict: $$(tail -1 $(SIGNOFF_LOGS)/a0.log)"
+	@echo "signoff: B0 verdict: $$(tail -1 $(SIGNOFF_LOGS)/b0.log)"
+	@tail -1 $(SIGNOFF_LOGS)/a0.log | grep -q '^SIGNOFF PASS' && tail -1 $(SIGNOFF_LOGS)/b0.log | grep -q '^SIGNOFF PASS'
 
 FORCE:

@@ -184,31 +184,67 @@ Scan
      - 1
      - both 10 ns
 
-There are 17 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` on ``clk_core``, of 1,087 or 1,088
-flops each, and ``scan_in[16]`` and ``scan_out[16]`` on ``clk_reg``, of 78 flops. No chain mixes
+There are 17 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` on ``clk_core``, of 1,119 or 1,120
+flops each, and ``scan_in[16]`` and ``scan_out[16]`` on ``clk_reg``, of 82 flops. No chain mixes
 the clocks. Every flop is on a chain except the four flops of the two reset synchronizers, and
-the spare flops are on the chains too. Each flop's scan input takes the inverted output of the
+the spare flops are on the chains too. B0 keeps A0's chains and their order: the two
+spare flops that it uses stay on their chains, and only their data inputs change. Each flop's scan input takes the inverted output of the
 flop before it, so data inverts at every flop of a chain, and the layout flow writes the order
 of each chain to ``build/flow/scan_chains.txt`` for the test patterns. The regulators' clock
 gates pass the clock while ``scan_en`` is high.
 
-Reserved pin
-------------
+Revisions
+---------
 
-``sch_pressure`` is a scheduler input on the south edge that A0 does not read. It is constrained
-like the other scheduler inputs (480 ps), so its budget is in place for B0. In B0 the block
-registers it beside admission and, while it is high, admits no request whose master is at
-urgency 0. Connect it to the scheduler's queue pressure signal if the scheduler has one, or tie
-it low. A0 behaves the same either way.
+The block comes in two revisions with one outline, one pin list and one LEF abstract. B0 is a
+metal-only respin of A0: it reconnects spare cells that A0 placed, in V1 and the layers above,
+and adds, moves or resizes no cell. A chip built for A0 takes B0 without a change to its
+floorplan, its pins or its power grid. Both revisions build from one source tree: A0 from
+``rtl/``, B0 from a copy with ``eco/b0_rtl.patch`` applied (``make rtl-b0``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - A0
+     - B0
+   * - ``sch_pressure``
+     - Not read. Tie it low, or connect it to the scheduler's queue pressure signal; A0 behaves
+       the same either way.
+     - Registered at every ``clk_core`` edge. While the registered level is high, a request
+       whose master is at urgency 0 is not admitted, and its channel waits behind it. Tie it
+       low for A0's behaviour.
+   * - STATUS bit 16
+     - Reads 0.
+     - Sticky saturation: set in the cycle after any master's integrator saturates, cleared by
+       a read of STATUS, and returned as 0 by a write to STATUS. A saturation in the read's
+       access cycle is returned by the next read.
+   * - Power-up order
+     - As in Resets.
+     - As in Resets. The pressure register has no reset and samples the pin during the core
+       reset, so drive ``sch_pressure`` to a level before ``rst_core_n`` rises.
+   * - Spare cells
+     - 2,580 in 86 clusters.
+     - 26 of them used by the change, 2,554 left.
+
+The exact behaviour of both changes, the cycle in which each takes effect and what each reset
+does to them, is in *Reedsport-QOS interface*, Revision B0. ``sch_pressure`` is constrained like
+the other scheduler inputs (480 ps) in both revisions, so its budget is the same in A0, where
+nothing reads it, and in B0. Firmware that reads STATUS bit 16 should take 0 on A0 as "no
+saturation seen", since A0 has no sticky bit; bits 15 to 0, each master's saturation at its last
+update, are the same in both.
 
 Power
 -----
 
-The workload run of the testbench, applied to a routed layout with the reworked grid, gave
-113.2 mW and a static drop of 1.39% on VDD and 1.49% on VSS (``runs/grid_rework.rst``). The figure
-is an estimate, because the memories have typical-only views, and no whole sign-off run has
-confirmed it yet. The planning figures for the memories are 2.5 mW per 64x256 and 1.0 mW per 128x64 memory, 32 mW
-for the 14 memories of the block, and rest on typical-only views.
+On the workload run of the testbench, A0's whole sign-off run at commit 0256990 estimated
+114.4 mW at TT, 71.7 mW of it in the memories, and a static drop of 1.60% on VSS (11.2 mV) and
+1.28% on VDD (``runs/signoff_third.rst``). The figures are estimates, because the memories have
+typical-only views: their power is Liberty's plus the specification's per-macro planning
+figures, 2.5 mW per 64x256 and 1.0 mW per 128x64 memory (``runs/memory_power.rst``). B0 changes
+26 spare cells' connections and no cell, so its power differs from A0's only by what those
+cells switch.
 
 The block's grid is held to a static drop of 3% per rail, fed at points that model the chip's
 bumps on a 50 um pitch per rail. The chip's own drop adds to the block's, so the chip-level limit
@@ -217,35 +253,36 @@ must be shared out between the chip grid and this block.
 Hand-off views
 --------------
 
+``make views`` builds the views of both revisions, A0 into ``build/views/a0/`` and B0 into
+``build/views/b0/``, from each revision's routed database. The views are built, not committed.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Make target
-     - File
-   * - Netlist after synthesis
-     - ``make synth``
-     - ``build/synth/reedsport_qos.v``
-   * - Constraints (SDC), functional and shift modes
-     -
-     - ``constraints/reedsport_qos.func.sdc``, ``constraints/reedsport_qos.shift.sdc``
-   * - Placed DEF and netlist
-     - ``make place``
-     - ``build/flow/8_detail_place.def``, ``build/flow/8_detail_place.v``
-   * - Routed DEF and netlist, GDS
-     - ``make final``
-     - ``build/flow/final.def``, ``build/flow/final.v``, ``build/flow/final.gds``
-   * - LEF abstract, routed netlist and SDC of the final layout
-     - ``make views``
-     - ``build/views/reedsport_qos.lef``, ``.v``, ``.sdc``
-   * - Liberty timing models and SPEF at SS, FF and TT
-     - ``make views``
-     - ``build/views/reedsport_qos_SS.lib``, ``_SS.spef`` and the same for FF and TT
+     - File in ``build/views/a0/`` and ``build/views/b0/``
+   * - GDS, with the standard cells merged
+     - ``reedsport_qos.gds``
+   * - LEF abstract
+     - ``reedsport_qos.lef``
+   * - Routed netlist
+     - ``reedsport_qos.v``
+   * - Liberty timing model at SS, TT and FF
+     - ``reedsport_qos_SS.lib``, ``reedsport_qos_TT.lib``, ``reedsport_qos_FF.lib``
+   * - SPEF at SS, TT and FF
+     - ``reedsport_qos_SS.spef``, ``reedsport_qos_TT.spef``, ``reedsport_qos_FF.spef``
+   * - SDC of the functional and shift modes
+     - ``reedsport_qos.func.sdc``, ``reedsport_qos.shift.sdc``
 
-Each corner's view is written in a session of its own, from constraints without the port driving
-cell, so that a fast view keeps its own clock-to-output. The extraction rules have one process
-corner, so the three SPEF files hold the same resistance and capacitance. The timing models drop
-the bounded crossings into the register port's synchronizers, which they time more tightly than
-the SDC does. The memories
+The stages behind them are ``make final`` for A0 (``build/flow/final.def``, ``.v``, ``.gds``)
+and ``make b0`` for B0 (``build/flow-b0/``), and ``make synth`` and ``make synth-b0`` give the
+netlists after synthesis. The SDC files are the sign-off constraints of each mode, the same for
+both revisions.
+
+Each corner's timing model and SPEF are written in a session of their own, with that corner
+alone loaded and from constraints without the port driving cell, so that a fast view keeps its
+own clock-to-output. The extraction rules have one process corner, so the three SPEF files hold
+the same resistance and capacitance. The timing models drop the bounded crossings into the
+register port's synchronizers, which they time more tightly than the SDC does. The memories
 have no layout on this machine, so their cells in the GDS are empty and the chip's merge must
 supply them. The tool behind each make target is named in ``tools/README.rst``.

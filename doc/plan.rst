@@ -642,9 +642,9 @@ synchronizer and its retiming flops together, so each reset follows its pin and 
 while the chains shift. The RTL ties ``scan_out`` low. The layout swaps each flop for its scan
 twin, keeping name, place and nets, and stitches the chains by location after detailed placement.
 The ``clk_core`` flops, the gated regulator flops and the 172 spare flops included, are ordered
-along a serpentine of bands four rows high and cut into 16 chains of 1,088 or 1,089 flops on the
+along a serpentine of bands four rows high and cut into 16 chains of 1,119 or 1,120 flops on the
 final layout, well within the 10% balance limit. Chain 16, on ``scan_in[16]`` and
-``scan_out[16]``, holds the 78 flops of the register port's ``clk_reg`` side and of the register
+``scan_out[16]``, holds the 82 flops of the register port's ``clk_reg`` side and of the register
 reset's retiming. No chain mixes clocks, and a synchronizer's two stages stay next to each other,
 so no chain ends on a first stage. The SI pin of each flop takes the QN of the flop before it, so
 the data inverts at every flop of a chain.

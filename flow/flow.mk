@@ -108,44 +108,6 @@ check-targets: $(FLOW_DIR)/8_detail_place.odb
 check-targets-bad:
 	! $(PYTHON) scripts/check_targets.py --def tests/cases/targets_bad.def --plan tests/cases/targets_bad_plan.json --settings flow/settings.tcl
 
-# Hand-off views: the abstract, the netlist and the constraints, with timing models and parasitics at each corner
-VIEWS_DIR ?= build/views
-VIEWS_THREADS ?= 4
-VIEWS_CORNERS = SS FF TT
-VIEWS_SDC = $(VIEWS_DIR)/reedsport_qos.views.sdc
-VIEWS_SHARED = $(VIEWS_DIR)/reedsport_qos.lef $(VIEWS_DIR)/reedsport_qos.v $(VIEWS_DIR)/reedsport_qos.sdc
-VIEWS = $(foreach view_corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reedsport_qos_$(view_corner).lib $(VIEWS_DIR)/reedsport_qos_$(view_corner).spef) \
-    $(VIEWS_SHARED)
-
-.PHONY: views
-views: $(VIEWS)
-	@ls -l $(VIEWS)
-
-# Keep to one session at a time, so that the views use no more than their threads
-.NOTPARALLEL: views
-
-# Drop the port driving cell, which the timing model would otherwise count into every arc
-$(VIEWS_SDC): constraints/reedsport_qos.func.sdc
-	@mkdir -p $(VIEWS_DIR)
-	sed '/^set_driving_cell/d' $< > $@
-
-# Write one corner in a session of its own; the slow session also writes the shared views
-define views_corner
-$(VIEWS_DIR)/reedsport_qos_$(1).lib $(VIEWS_DIR)/reedsport_qos_$(1).spef $(2): private PNR_THREADS = $(VIEWS_THREADS)
-$(VIEWS_DIR)/reedsport_qos_$(1).lib $(VIEWS_DIR)/reedsport_qos_$(1).spef $(2) &: $(FLOW_DIR)/final.odb flow/views.tcl $(VIEWS_SDC) $(FLOW_COMMON)
-	@mkdir -p $(VIEWS_DIR)/logs
-	@echo "views: $(1)"
-	@FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(VIEWS_THREADS) FLOW_SDC=$(VIEWS_SDC) VIEWS_OUT=$(VIEWS_DIR) VIEWS_CORNER=$(1) \
-	    $$(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/logs/views_$(1).log 2>&1; \
-	status=$$$$?; grep -E '^(views|FLOW FAIL)' $(VIEWS_DIR)/logs/views_$(1).log; \
-	if [ $$$$status -ne 0 ]; then tail -20 $(VIEWS_DIR)/logs/views_$(1).log; echo "views: $(1) failed, see $(VIEWS_DIR)/logs/views_$(1).log"; fi; \
-	exit $$$$status
-endef
-
-$(eval $(call views_corner,SS,$(VIEWS_SHARED)))
-$(eval $(call views_corner,FF))
-$(eval $(call views_corner,TT))
-
 # Worst setup (func, SS) and hold (func, FF) paths of a sign-off run, on its own extraction
 WORST_RUN ?= build/signoff/reedsport_qos
 .PHONY: worst-paths

@@ -62,3 +62,11 @@ bench-b0: rtl-b0
 frozen-except: $(ECO_DIR)/final.odb
 	python3 scripts/frozen_except.py --nets $(ECO_DIR)/changed_nets.txt --base $(FLOW_DIR)/final.def --respin $(ECO_DIR)/final.def \
 	    --config signoff/reedsport_qos_b0.toml
+
+# The project's own checks on B0's routed netlist and layout: scan shift through A0's chain order,
+# which the used spare flops keep, the four-state reset of B0's RTL and routed netlist, and the
+# layout targets
+.PHONY: checks-b0
+checks-b0: $(ECO_DIR)/final.odb rtl-b0
+	@$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks-b0 CHECKS_NETLIST=$(ECO_DIR)/final.v \
+	    CHECKS_DEF=$(ECO_DIR)/final.def CHECKS_DESIGN=$(B0_DESIGN)

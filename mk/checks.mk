@@ -4,11 +4,12 @@ CHECKS_DIR ?= build/checks
 CHECKS_NETLIST ?= $(FLOW_DIR)/final.v
 CHECKS_DEF ?= $(FLOW_DIR)/final.def
 CHECKS_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+CHECKS_DESIGN ?= $(DESIGN_JSON)
 PYTHON ?= python3
 
 CHECK_SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
     --out $(CHECKS_DIR)/scan_shift --simulator "$(SIM_RUN)"
-CHECK_RESET_X = $(PYTHON) scripts/reset_x.py --design $(DESIGN_JSON) --out $(CHECKS_DIR)/reset_x \
+CHECK_RESET_X = $(PYTHON) scripts/reset_x.py --design $(CHECKS_DESIGN) --out $(CHECKS_DIR)/reset_x \
     --simulator "$(SIM_RUN)"
 CHECK_RESET_X_NETLIST = $(PYTHON) scripts/reset_x.py --netlist $(CHECKS_NETLIST) \
     --out $(CHECKS_DIR)/reset_x_netlist --simulator "$(SIM_RUN)"
