@@ -70,3 +70,9 @@ frozen-except: $(ECO_DIR)/final.odb
 checks-b0: $(ECO_DIR)/final.odb rtl-b0
 	@$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks-b0 CHECKS_NETLIST=$(ECO_DIR)/final.v \
 	    CHECKS_DEF=$(ECO_DIR)/final.def CHECKS_DESIGN=$(B0_DESIGN)
+
+# Copy the list of spare cells that the B0 change used into runs/, where it is committed
+.PHONY: b0-spares-list
+b0-spares-list: $(ECO_DIR)/final.odb
+	@{ echo "# generated: copied from $(ECO_DIR)/spares_used.txt by make b0-spares-list"; cat $(ECO_DIR)/spares_used.txt; } > runs/b0_spares_used.txt
+	@echo "b0: wrote runs/b0_spares_used.txt, $$(grep -c '^spare_' runs/b0_spares_used.txt) spare cells"

@@ -156,17 +156,19 @@ design and testbench checks of B0's configuration on the patched RTL. Other targ
 | `make route`, `make final` | clock trees, scan stitching, routing, fill, final DEF and GDS |
 | `make equiv`, `make equiv-final` | equivalence of the placed, or the routed, netlist against the RTL |
 | `make bench`, `make bench RUN=workload` | the testbench runs in Verilator |
-| `make views` | hand-off views in `build/views/`: LEF abstract, netlist, SDC, and Liberty and SPEF at SS, FF and TT |
+| `make views` | hand-off views of A0 in `build/views/a0/` and of B0 in `build/views/b0/`: GDS, LEF abstract, netlist, SDC of each mode, and Liberty and SPEF at SS, FF and TT |
 | `make worst-paths` | the ten worst setup (SS) and hold (FF) paths of a sign-off run, on its own extraction |
 | `make floorplan-image` | the floorplan picture `doc/floorplan.png` from the final layout |
 | `make b0` | B0 from A0's routed layout: RTL patch, synthesis, metal change and GDS |
 | `make bench-b0` | B0's testbench runs on the patched RTL, in Verilator |
+| `make checks-b0` | the project's own checks on B0's routed netlist and layout: scan shift, four-state reset, layout targets |
+| `make b0-spares-list` | copies the metal change's list of used spare cells to `runs/b0_spares_used.txt` |
 | `make eco-b0-timing` | B0's new paths timed on its routed layout, and `eco-b0-timing-bad` failing on A0 |
 | `make equiv-b0`, `make equiv-b0-bad` | B0's routed netlist against B0's RTL, and the check failing with two gate inputs exchanged |
 | `make xor`, `make xor-bad` | every layer of A0 against B0, failing on a difference below V1, and the check failing on a moved cell |
 | `make model` | the Murphi models of the return path and the admission loop (outside CI) |
 | `make checks`, `make checks-bad` | the project's own checks on the final layout (scan shift, four-state reset, layout targets), and each on its bad input |
-| `make signoff` | the whole sign-off from a clean checkout |
+| `make signoff` | the whole sign-off of A0, then B0 built from A0's layout and its whole sign-off, printing both verdicts; `make signoff SIGNOFF_FLAGS=--release` makes both release runs |
 
 `build/` can be a link to a cache folder; every result rebuilds from the committed files.
 
