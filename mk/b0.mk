@@ -76,3 +76,23 @@ checks-b0: $(ECO_DIR)/final.odb rtl-b0
 b0-spares-list: $(ECO_DIR)/final.odb
 	@{ echo "# generated: copied from $(ECO_DIR)/spares_used.txt by make b0-spares-list"; cat $(ECO_DIR)/spares_used.txt; } > runs/b0_spares_used.txt
 	@echo "b0: wrote runs/b0_spares_used.txt, $$(grep -c '^spare_' runs/b0_spares_used.txt) spare cells"
+
+# B0's new paths on a sign-off run's own layout and extraction: late at SS, early at FF
+B0_PATHS_RUN ?= build/signoff/reedsport_qos_b0
+.PHONY: b0-paths
+b0-paths:
+	@mkdir -p build/worst
+	@for corner in SS FF; do \
+	    WORST_RUN=$(B0_PATHS_RUN) WORST_OUT=build/worst WORST_CORNER=$$corner WORST_REGFILE_LEF=$(FLOW_DIR)/lef/fakeregfile_128x64.lef WORST_SDC=$(FUNC_SDC) \
+	        $(PNR_RUN) flow/b0_paths.tcl > build/worst/b0_paths_$$corner.log 2>&1 \
+	        || { tail -5 build/worst/b0_paths_$$corner.log; exit 1; }; \
+	    grep '^b0 paths' build/worst/b0_paths_$$corner.log; \
+	done
+
+# Show the path report failing on A0's sign-off run, whose layout has none of B0's nets
+.PHONY: b0-paths-bad
+b0-paths-bad:
+	@mkdir -p build/worst-bad
+	! WORST_RUN=build/signoff/reedsport_qos WORST_OUT=build/worst-bad WORST_CORNER=SS WORST_REGFILE_LEF=$(FLOW_DIR)/lef/fakeregfile_128x64.lef \
+	    WORST_SDC=$(FUNC_SDC) $(PNR_RUN) flow/b0_paths.tcl > build/worst-bad/b0_paths_SS.log 2>&1
+	@grep '^FLOW FAIL' build/worst-bad/b0_paths_SS.log

@@ -288,3 +288,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - b0_trial.rst
+   * - Whole sign-off of B0 on the signed-off A0 layout, SIGNOFF PASS
+     - f778cbf, A0 layout of 0256990
+     - sign-off, every check
+     - +51.3
+     - 0
+     - +7.3
+     - 0 router violations
+     - 0
+     - 13,446 (sign-off's figure)
+     - signoff_b0.rst

@@ -162,6 +162,7 @@ design and testbench checks of B0's configuration on the patched RTL. Other targ
 | `make b0` | B0 from A0's routed layout: RTL patch, synthesis, metal change and GDS |
 | `make bench-b0` | B0's testbench runs on the patched RTL, in Verilator |
 | `make checks-b0` | the project's own checks on B0's routed netlist and layout: scan shift, four-state reset, layout targets |
+| `make b0-paths`, `make b0-paths-bad` | B0's new paths (pressure input, admit loop, sticky bit, hold on every new net) on a sign-off run's own extraction, and the report failing on A0's run |
 | `make b0-spares-list` | copies the metal change's list of used spare cells to `runs/b0_spares_used.txt` |
 | `make eco-b0-timing` | B0's new paths timed on its routed layout, and `eco-b0-timing-bad` failing on A0 |
 | `make equiv-b0`, `make equiv-b0-bad` | B0's routed netlist against B0's RTL, and the check failing with two gate inputs exchanged |
