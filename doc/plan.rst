@@ -1034,14 +1034,15 @@ first figures, with ideal clocks and placement parasitics.
      - +152.6 ps placed, +138.1 ps routed (the flow's own extraction)
    * - B0 ``sch_pressure`` input slack, SS
      - 0 ps or more, with 480 ps outside the block
-     - +320.9 ps (B0's metal change on the signed-off A0, ``runs/b0_trial.rst``)
+     - +319.6 ps on sign-off's extraction (``make b0-paths`` on B0's whole run,
+       ``runs/signoff_b0.rst``); +320.9 ps on the flow's own (``runs/b0_trial.rst``)
    * - Admit loop slack with the B0 gate, SS
      - at least 60 ps
-     - +73.8 ps (B0's metal change on the signed-off A0)
+     - +98.4 ps on sign-off's extraction (``make b0-paths``); +73.8 ps on the flow's own
    * - Hold on the new B0 paths, FF
      - 0 ps or more
-     - +30.8 ps at the pressure flop, +106.5 ps inside the block, +56.8 ps into the sticky bit
-       (B0's metal change on the signed-off A0)
+     - +33.2 ps at the pressure flop and +54.0 ps into the sticky bit on sign-off's extraction
+       (``make b0-paths``); +30.8, +106.5 inside the block, and +56.8 ps on the flow's own
    * - Worst setup slack of ``clk_core`` at placement, SS
      - no worse than -53 ps
      - +39.7 ps, total negative slack 0
@@ -1059,10 +1060,12 @@ first figures, with ideal clocks and placement parasitics.
      - none unknown, on the RTL and on the routed netlist (own check)
    * - Setup and hold sign-off, every mode and corner, extracted parasitics
      - 0 ps
-     - setup +52.6 ps (func, SS), hold +7.3 ps (FF), shift setup +155.4 ps (whole sign-off)
+     - A0: setup +52.6 ps (func, SS), hold +7.3 ps (FF), shift setup +155.4 ps (whole sign-off);
+       B0: +51.3 ps, +7.3 ps and +155.4 ps (whole sign-off, ``runs/signoff_b0.rst``)
    * - Static IR drop per rail
      - 3%
-     - 1.60% on the worst rail (VSS), an estimate on typical-only memory views (whole sign-off)
+     - 1.60% on the worst rail (VSS), an estimate on typical-only memory views (whole sign-off
+       of A0 and of B0)
    * - Requests, write beats and read beats per 1000 cycles
      - at least 999 each
      - 1000 requests, 999 write beats and 999 read beats (testbench run ``test=workload``)
