@@ -242,9 +242,9 @@ On the workload run of the testbench, A0's whole sign-off run at commit 0256990 
 114.4 mW at TT, 71.7 mW of it in the memories, and a static drop of 1.60% on VSS (11.2 mV) and
 1.28% on VDD (``runs/signoff_third.rst``). The figures are estimates, because the memories have
 typical-only views: their power is Liberty's plus the specification's per-macro planning
-figures, 2.5 mW per 64x256 and 1.0 mW per 128x64 memory (``runs/memory_power.rst``). B0 changes
-26 spare cells' connections and no cell, so its power differs from A0's only by what those
-cells switch.
+figures, 2.5 mW per 64x256 and 1.0 mW per 128x64 memory (``runs/memory_power.rst``). B0's whole sign-off
+run gave the same figures to the first decimal (114.4 mW, 1.60% on VSS, ``runs/signoff_b0.rst``):
+it reconnects 26 spare cells and adds none.
 
 The block's grid is held to a static drop of 3% per rail, fed at points that model the chip's
 bumps on a 50 um pitch per rail. The chip's own drop adds to the block's, so the chip-level limit

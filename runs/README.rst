@@ -298,3 +298,23 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 0
      - 13,446 (sign-off's figure)
      - signoff_b0.rst
+   * - Release run of A0, SIGNOFF PASS, from a clean clone by make signoff
+     - 70aa5ab
+     - sign-off, every check, release bars
+     - +52.6
+     - 0
+     - +7.3
+     - 0 router violations
+     - 0
+     - 13,446 (sign-off's figure)
+     - release_1.0.rst
+   * - Release run of B0, SIGNOFF PASS, from the same clone
+     - 70aa5ab
+     - sign-off, every check, release bars
+     - +51.3
+     - 0
+     - +7.3
+     - 0 router violations
+     - 0
+     - 13,446 (sign-off's figure)
+     - release_1.0.rst

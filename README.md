@@ -8,15 +8,18 @@ shared loop filter turns them into urgency and limit. The block is one flat leve
 `reedsport_qos`, in ASAP7 at 937.5 MHz, with 14 SRAMs: 12 reorder buffers, a tag table and a
 sub-window history.
 
-Release 1.0 has not been made: B0 is built and proved equal to its RTL, but its whole sign-off
-run is still to come (see Status).
+Release 1.0 is commit 70aa5ab. At that commit, `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone, with an empty `build/`, built both revisions and ended in `SIGNOFF PASS` for A0 and for
+B0 (runs/release_1.0.rst). A0 and B0 share one outline, one pin list and one LEF abstract; B0
+changes only V1 and the layers above (see Revisions in doc/integration.rst).
 
 ![Floorplan of A0](doc/floorplan.png)
 
-The picture is the floorplan of A0 as `make final` lays it out from commit 0256990: memories,
-standard cells coloured by the unit whose registers they connect to, and pins by edge, drawn by
-`flow/floorplan_image.py`. The routed layout of the same commit is in
-[doc/routed.png](doc/routed.png), drawn by `flow/routed_image.tcl`.
+The picture is the floorplan of A0 as `make final` lays it out from commit 0256990, and equally
+from 70aa5ab, whose layout has the same DEF: memories, standard cells coloured by the unit whose
+registers they connect to, and pins by edge, drawn by `flow/floorplan_image.py`. The routed
+layout of the same commit is in [doc/routed.png](doc/routed.png), drawn by
+`flow/routed_image.tcl`. B0's layout differs from it only in V1 and above.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review table is in
@@ -25,12 +28,39 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-A0 is signed off at its final RTL and outline. A whole sign-off run at commit 0256990, of the
-layout that `make final` builds from it, ended in `SIGNOFF PASS` with 29 checks passed and the
-pending list empty (runs/signoff_third.rst, figures in runs/signoff.csv). The three bad designs
-of the faults check each failed the bench. Both modes were timed at every corner, and IR drop used
-the workload's power with feed points under 50 um bumps on the derived outline. The figures that
-involve the SRAMs rest on their typical-only views and are estimates.
+Both revisions are signed off, and release 1.0 is made. Figures below name their run; the run
+records are in [runs/](runs/README.rst).
+
+**Release runs, commit 70aa5ab.** `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt
+synthesis and A0's layout, ran A0's release run, built B0 from A0's routed layout with `make b0`,
+and ran B0's. A release run is a whole run under the release bars: every check runs, nothing may
+stand on the pending list, and the record check compares the main figures with
+runs/signoff.csv. A0's ended in `SIGNOFF PASS reedsport_qos: 30 passed` in 4,344 s, with its record check comparing 36 of 36 figures with A0's whole run. B0's ended in `SIGNOFF PASS reedsport_qos_b0: 31 passed` in 4,329 s, with frozen 10 of 10 against A0's routed DEF and its record check comparing 37 of 37 figures with B0's whole run. `make signoff` then printed both verdicts (runs/release_1.0.rst).
+
+**Whole runs with `--record`.** A0 at commit 0256990: `SIGNOFF PASS`, 29 checks passed
+(runs/signoff_third.rst). B0 at commit f778cbf, on B0's metal change of that same A0 layout:
+`SIGNOFF PASS`, 30 checks passed, among them frozen (10 of 10 against A0's routed DEF) and the
+proofs that B0's routed netlist equals B0's synthesized netlist and B0's RTL (runs/signoff_b0.rst).
+The figures of both are in runs/signoff.csv. The rebuilt A0 layout of the release clone has a DEF
+and a routed netlist equal byte for byte to the ones signed off at 0256990.
+
+**Layers below V1.** `make xor`'s comparison of the two release layouts' GDS files found 0 differences on each of the 20 layers below V1. The change shows on V1 to M7: V1 328, M2 1,121, M3 806 and M4 330 differing shapes, and fewer above. The same comparison of A0 against a copy with one cell moved by one site failed on 9 layers below V1 (the commands of `make xor-bad`, runs/release_1.0.rst).
+
+**B0's own checks.** On B0's routed netlist and DEF, the project's checks (the commands that
+`make checks-b0` runs, at commit 0f3a808) passed 4 of 4: all 17 chains shift through A0's chain order (17,999 flops), no control output is
+unknown after reset in B0's RTL or its routed netlist, and the layout targets hold
+(runs/signoff_b0.rst). `make equiv-b0` proved the routed netlist, with the two used spare flops
+named as their registers, equal to B0's RTL (runs/b0_logic.rst).
+
+**Hand-off views.** `make views` builds both revisions' GDS, LEF abstract, netlist, SDC of each
+mode, and Liberty and SPEF at SS, TT and FF, one corner a session, into `build/views/a0/` and
+`build/views/b0/` (2 min 18 s at commit 0f3a808). The two LEF abstracts are identical.
+
+**CI.** `make ci` runs A0's lock, design, bench, coverage and mutants checks, the flow through
+placement with its equivalence, early sign-off and target checks, and B0's lock, design and bench
+checks (16 of 16 items, with the B0 runs). `.ci/run` on a clean clone of commit bd056a8, with an
+empty HOME, passed its 6 steps in 775 s (`ci: 6 passed, 0 failed`). Later commits change only
+the README, the integration notes and run records.
 
 RTL freeze was declared at commit 0e68b09. Since then the RTL has changed only for a failing test
 or a review:
@@ -43,43 +73,13 @@ or a review:
 * 14fffd7 adds the four frame trackers of the third review (R-1), which carry a frame master's
   shortfall to the end of its frame (runs/frame_tracking.rst).
 
-The third review (R-1 to R-6, B-1 to B-5) is closed for A0: the frame trackers, faults for three
-checks never seen failing, compact spare clusters measured to their farthest cell, the outline
-derived again at the final RTL (die 300.618 x 201.960 um, 60,713 um2, runs/outline.rst), the
-worst paths, hold buffers and memory power in the run records, and the split-count admission
-model.
+B0 is `eco/b0_rtl.patch` on A0's RTL, applied to a copy by `make rtl-b0`. `make b0` builds it
+from A0's routed layout: RTL patch, synthesis, the metal change of `flow/eco_b0.tcl` and the GDS.
+The metal change reconnects spare cells in V1 and above and adds, moves or resizes no cell.
 
-After that run, later commits add B0's files and testbench runs. They change the A0 testbench
-only where B0 needs it (a define for STATUS bit 16 and `sch_pressure` held low), and the twelve
-A0 runs passed on them in the B0 bench record (runs/b0_bench.rst). At commit 2369ea1, `make ci`
-on a clean clone with an empty HOME passed its 6 steps in 921 s, among them sign-off's design,
-bench, coverage (100% of lines, 99.55% of branches) and mutants (30 of 30) of A0, and the design
-and bench checks of B0 (16 of 16 items). No whole sign-off run
-of A0 has been made at those commits.
-
-B0 is built but not signed off:
-
-* `eco/b0_rtl.patch` gives B0's RTL, applied to a copy by `make rtl-b0`, and `make b0` builds it
-  from A0's routed layout: RTL patch, synthesis, the metal change of `flow/eco_b0.tcl` and the
-  GDS;
-* the metal change takes 26 spare cells and leaves the admit loop 73.8 ps of its reserve;
-  `build/flow-b0/spares_used.txt` lists them (runs/b0_trial.rst);
-* `make equiv-b0` proves B0's routed netlist equal to B0's RTL, with the used spare flops renamed
-  to their registers, and fails with one gate's inputs exchanged (runs/b0_logic.rst). On B0's
-  metal change of the signed-off A0 it gave `EQUIVALENT` in 42 s at commit 769177f;
-* B0's twelve testbench runs, with queue pressure and the sticky bit, pass on B0's RTL and fail on
-  A0's, at 99.62% of lines and 30 of 30 mutants (runs/b0_bench.rst);
-* `make frozen-except` writes the exceptions of B0's `[frozen]` table from the nets that the
-  metal change moves on M1. With it, sign-off's lock, design, equiv and frozen checks of B0's
-  configuration passed on B0's change of the signed-off A0 (commit be617da, `--only`);
-* `make xor` compares every layer of the two GDS files and fails on a difference below V1, and
-  `make xor-bad` shows it failing on a cell moved by one site. On A0's signed-off layout and B0's metal change on it (commit 38da680) it
-  found 0 differences on every layer below V1, and the change on V1 to M7 (V1 328, M2 1,121, M3 806
-  and M4 330 differing shapes).
-
-B0's metal change on the signed-off A0 layout of commit 0256990 took these 26 spare cells, listed
-one by one in `build/flow-b0/spares_used.txt`. It left 2,554 of the 2,580 spare cells, 2.66% of
-the 96,068 instances.
+B0's metal change took these 26 spare cells, listed one by one in runs/b0_spares_used.txt (the
+metal change's own list, copied by `make b0-spares-list`). It left 2,554 of the 2,580 spare
+cells, 2.66% of the 96,068 instances.
 
 | Function | Cells | Clusters |
 |---|---|---|
@@ -91,18 +91,18 @@ the 96,068 instances.
 | Sticky saturation register and its logic | 1 SDFHx1, OR2x2, AND2x2, NOR2x1, INVx1, AO21x1 | `spare_c51` |
 | Core reset to the sticky bit | 1 BUFx4 | `spare_c56` |
 
-Open:
+Open, and weaknesses found:
 
-* B0's whole sign-off run, its release run, and A0's release run. `make signoff` still runs A0
-  only;
-* the hand-off views of B0;
-* CI judges B0's testbench with sign-off's bench check, but not B0's coverage and mutants;
+* CI judges B0's testbench with sign-off's bench check, but not B0's coverage and mutants, which
+  only the whole and release runs check;
 * the 176-cycle per-beat term of the due-read bound is derived and untested. `test=starve`
   returns a later beat of a due master at sixteen offsets and never lengthens its wait by a turn,
   for the reason given in doc/interface.rst, Read latency;
 * in `test=frame_deficit` the display falls behind because it issues fewer requests, not because
   higher-urgency traffic holds the channel; FRAME_SERVED saturation and a frame start in a tracked
-  master's close cycle are not driven by any test;
+  master's close cycle are not driven by any test. Coverage shows the first as one of the two
+  branches never taken (`rtl/rq_frame_tracker.sv` line 67); the other is the latency term's
+  overflow clip in the loop filter (`rtl/rq_loop_filter.sv` line 420);
 * the Murphi model of admission has both counts for master 0 only, at a limit of 1, and its write
   configuration runs within a minute of the five-minute cap;
 * the memories' clock lead on the final layout is 9 to 75 ps at SS against the planned 60 ps,
@@ -112,31 +112,38 @@ Open:
   picosecond of violation, three quarters of them on input ports whose minimum delay is 0
   (runs/hold_repair.rst);
 * the memories' power in the estimate and in the IR-drop check is Liberty's plus the
-  specification's per-macro figures, about twice the specification's alone (runs/memory_power.rst).
+  specification's per-macro figures, about twice the specification's alone (runs/memory_power.rst);
+* a B0 pressure level held high without end stops an urgency-0 master's channel without bound,
+  as the interface specification states; the block does not limit it.
 
 ## Targets and results
 
-Figures are from the runs named; each run's record is in [runs/](runs/README.rst). The layout is
-that of commit 0256990, signed off at the same commit.
+Figures are from the runs named; each run's record is in [runs/](runs/README.rst). The A0 layout
+is that of commit 0256990, rebuilt equal at 70aa5ab; B0 is its metal change.
 
-| Target | Result | Run (commit) |
-|---|---|---|
-| Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | setup slack +52.6 ps (func, SS) | whole sign-off (0256990) |
-| Hold with 8 ps uncertainty at SS and FF, both modes | +7.3 ps worst (FF) | whole sign-off (0256990) |
-| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +155.4 ps (SS), hold +7.3 ps (FF) | whole sign-off (0256990) |
-| Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc 21/21, constrained 19/19, exceptions 3/3 | whole sign-off (0256990) |
-| Admit loop reserve of 60 ps | +138.1 ps routed (the flow's own extraction); 73.8 ps left with B0's gate | flow (0256990); B0's metal change on that layout |
-| One request, one write beat and one read beat per cycle | 1000, 999 and 999 per 1000 cycles | testbench, workload run, in the whole sign-off (0256990) |
-| Next-in-order read beat on noc_r within 5 cycles | 3 cycles (workload), 5 (reorder stress) | whole sign-off (0256990) |
-| About 50,000 cells | 74,574 standard cells, 14 memories at 12 masters | synthesis of 0256990 |
-| Rectangle 3:2, wider than tall | die 300.618 x 201.960 um (1.4885) | own check on the layout of 0256990 |
-| Utilization 56% with spares | 56.23% routed | own check on the layout of 0256990 |
-| Signals on M1 to M7, M8 and M9 power | 0 router violations, routing check passed | whole sign-off (0256990) |
-| Static IR drop at most 3% per rail | 1.60% worst rail (VSS, 11.2 mV), 1.28% on VDD (estimate) | whole sign-off (0256990) |
-| SLVT at most 35% of cells | 3.84% | own check on the layout of 0256990 |
-| Spares at least 2% of instances, a cluster within 30 um | 2.69%, 29.1 um to the farthest cell of the nearest cluster | own check on the layout of 0256990 |
-| DRC and LVS | both pass | whole sign-off (0256990) |
-| Coverage of lines and branches | 100% and 99.55% | whole sign-off (0256990) |
+| Target | A0 | B0 | Run |
+|---|---|---|---|
+| Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | setup slack +52.6 ps (func, SS) | +51.3 ps | whole runs; release runs (same figures) |
+| Hold with 8 ps uncertainty at SS and FF, both modes | +7.3 ps worst (FF) | +7.3 ps | whole runs; release runs |
+| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +155.4 ps (SS), hold +7.3 ps (FF) | +155.4 ps, +7.3 ps | whole runs; release runs |
+| Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc 21/21, constrained 19/19, exceptions 3/3 | the same | whole runs; release runs |
+| `sch_pressure` within the 480 ps scheduler budget | not read | setup +319.6 ps (SS), hold +33.2 ps (FF) | `make b0-paths` on B0's whole run (runs/signoff_b0.rst) |
+| Admit loop reserve of 60 ps | +138.1 ps routed (the flow's own extraction) | +98.4 ps with B0's gate (73.8 ps on the flow's own extraction) | A0: flow (0256990); B0: `make b0-paths` on B0's whole run |
+| Hold on every new B0 path at FF | not applicable | +33.2 ps; the sticky bit +54.0 ps, setup +196.5 ps | `make b0-paths` on B0's whole run |
+| One request, one write beat and one read beat per cycle | 1000, 999 and 999 per 1000 cycles | the same | testbench, workload run, in the whole runs |
+| Next-in-order read beat on noc_r within 5 cycles | 3 cycles (workload), 5 (reorder stress) | the same | whole runs |
+| About 50,000 cells | 74,574 standard cells, 14 memories at 12 masters | 74,895 from B0's RTL; the layout keeps A0's cells | synthesis in the whole runs |
+| Rectangle 3:2, wider than tall | die 300.618 x 201.960 um (1.4885) | the same outline | own checks on both layouts |
+| Utilization 56% with spares | 56.23% routed | 56.23% | own checks |
+| Signals on M1 to M7, M8 and M9 power | 0 router violations, routing check passed | the same | whole runs; release runs |
+| Static IR drop at most 3% per rail | 1.60% worst rail (VSS, 11.2 mV), 1.28% on VDD (estimate) | the same | whole runs; release runs |
+| SLVT at most 35% of cells | 3.84% | 3.84% | own checks |
+| Spares at least 2% of instances, a cluster within 30 um | 2.69%, 29.1 um to the farthest cell of the nearest cluster | 2,554 left unused, 2.66% | own checks; runs/b0_spares_used.txt |
+| DRC and LVS | both pass | both pass | whole runs; release runs |
+| Coverage of lines and branches | 100% and 99.55% | 100% and 99.55% | whole runs; release runs |
+| Mutants caught, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | whole runs; release runs |
+| Layers below V1 unchanged from A0 | not applicable | 0 differences on all 20 layers below V1 | `make xor` on the release layouts |
+| Frozen against A0's routed database | not applicable | 10 of 10 | B0 whole run; release run |
 
 ## Building and testing
 
