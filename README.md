@@ -10,8 +10,10 @@ sub-window history.
 
 Release 1.0 is commit 70aa5ab. At that commit, `make signoff SIGNOFF_FLAGS=--release` on a clean
 clone, with an empty `build/`, built both revisions and ended in `SIGNOFF PASS` for A0 and for
-B0 (runs/release_1.0.rst). A0 and B0 share one outline, one pin list and one LEF abstract; B0
-changes only V1 and the layers above (see Revisions in doc/integration.rst).
+B0 (runs/release_1.0.rst). The commits after it add the B0 path report (`make b0-paths`), run
+records and documents, and change no RTL, constraint, layout stage, testbench, sign-off
+configuration or recorded figure. A0 and B0 share one outline, one pin list and one LEF abstract;
+B0 changes only V1 and the layers above (see Revisions in doc/integration.rst).
 
 ![Floorplan of A0](doc/floorplan.png)
 
