@@ -142,7 +142,8 @@ Own checks on B0
 ----------------
 
 ``make checks`` with B0's routed netlist and DEF (the commands of ``make checks-b0``, on the
-metal change's copy written at 8 threads, equal to the signed-off one) passed 4 of 4:
+metal change's copy written at 8 threads, equal to the signed-off one) passed 4 of 4, and
+``make checks-b0`` itself passed 4 of 4 on the release clone's layouts at commit b8b4926:
 
 - scan shift: 17 chains, 17,999 flops, every bit right, in A0's chain order;
 - four-state reset of B0's RTL and of B0's routed netlist: no control output unknown in 601

@@ -48,8 +48,9 @@ and a routed netlist equal byte for byte to the ones signed off at 0256990.
 
 **Layers below V1.** `make xor`'s comparison of the two release layouts' GDS files found 0 differences on each of the 20 layers below V1. The change shows on V1 to M7: V1 328, M2 1,121, M3 806 and M4 330 differing shapes, and fewer above. The same comparison of A0 against a copy with one cell moved by one site failed on 9 layers below V1 (the commands of `make xor-bad`, runs/release_1.0.rst).
 
-**B0's own checks.** On B0's routed netlist and DEF, the project's checks (the commands that
-`make checks-b0` runs, at commit 0f3a808) passed 4 of 4: all 17 chains shift through A0's chain order (17,999 flops), no control output is
+**B0's own checks.** On B0's routed netlist and DEF, the project's checks passed 4 of 4, both
+as the commands that `make checks-b0` runs (commit 0f3a808) and as `make checks-b0` itself on
+the release clone's layouts (commit b8b4926): all 17 chains shift through A0's chain order (17,999 flops), no control output is
 unknown after reset in B0's RTL or its routed netlist, and the layout targets hold
 (runs/signoff_b0.rst). `make equiv-b0` proved the routed netlist, with the two used spare flops
 named as their registers, equal to B0's RTL (runs/b0_logic.rst).
