@@ -75,3 +75,7 @@ min = 999
 [[goal]]
 figure = "bench_rd_next_latency_max"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 60715
