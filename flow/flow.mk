@@ -30,17 +30,30 @@ final: $(FLOW_FINAL) clock-skew
 $(FLOW_DIR)/inputs.stamp: $(FLOW_NETLIST) flow-inputs
 	@$(PYTHON) scripts/content_stamp.py $@ $(FLOW_NETLIST) $(wildcard constraints/*.sdc) "value:FLOW_NETLIST=$(FLOW_NETLIST)"
 
-$(FLOW_DIR)/plan.tcl: flow/floorplan.py flow/settings.tcl $(FLOW_DIR)/inputs.stamp
+# Stamp a step's own scripts by content, so that a new checkout with new dates restarts nothing.
+# $(call script_stamp,NAME,FILES) makes $(FLOW_DIR)/stamps/NAME, rewritten only when a file's content changes.
+define script_stamp
+$(FLOW_DIR)/stamps/$(1): FORCE
+	@$(PYTHON) scripts/content_stamp.py $$@ $(2)
+endef
+$(eval $(call script_stamp,plan,flow/floorplan.py flow/settings.tcl))
+$(eval $(call script_stamp,macro_views,flow/macro_views.py))
+$(eval $(call script_stamp,merge_gds,scripts/merge_gds.py))
+$(eval $(call script_stamp,routed_image,flow/routed_image.tcl))
+$(eval $(call script_stamp,eco_b0,flow/eco_b0.tcl $(FLOW_COMMON)))
+
+$(FLOW_DIR)/plan.tcl: $(FLOW_DIR)/stamps/plan $(FLOW_DIR)/inputs.stamp
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PYTHON) flow/floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) --out $(FLOW_DIR)
 
 # Copy the tag table's abstract with its supply stripes clear of the pin ends
-$(FLOW_DIR)/lef/fakeregfile_128x64.lef: flow/macro_views.py
+$(FLOW_DIR)/lef/fakeregfile_128x64.lef: $(FLOW_DIR)/stamps/macro_views
 	$(PYTHON) flow/macro_views.py --lef $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef --out $@
 
 # Run one stage, keep its log, and show its progress lines
 define flow_stage
-$(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)
+$(eval $(call script_stamp,$(1),flow/$(2).tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1) $(3)
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "layout: $(1)"
 	@$(FLOW_ENV) $(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1; \
@@ -69,14 +82,14 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach flavour,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(foreach memory,fakeram7_64x256 fakeram7_128x64,$(FLOW_PLATFORM)/lef/$(memory).lef) $(FLOW_DIR)/lef/fakeregfile_128x64.lef
 FLOW_CELL_GDS = $(foreach flavour,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stamps/merge_gds
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(FLOW_LEFS) --gds $(FLOW_CELL_GDS) --top reedsport_qos --allow-empty 'fake.*' --out $@ \
 	    > $(FLOW_DIR)/logs/merge_gds.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
 	@grep '^merge: wrote' $(FLOW_DIR)/logs/merge_gds.log
 
 # Draw the routed layout
-$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/routed_image.tcl
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stamps/routed_image
 	FLOW_OUT=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/routed_image.tcl > $(FLOW_DIR)/logs/routed_image.log 2>&1
 
 # Measure skew and insertion at the port registers and memories of the routed layout
@@ -131,7 +144,7 @@ ECO_PROGRESS = '^(eco|check|stage|route|timing|FLOW FAIL)'
 eco-b0: $(ECO_DIR)/final.odb
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/spares_used.txt: $(ECO_DIR)/final.odb
 
-$(ECO_DIR)/final.odb: flow/eco_b0.tcl $(FLOW_DIR)/final.odb $(FLOW_COMMON)
+$(ECO_DIR)/final.odb: $(FLOW_DIR)/stamps/eco_b0 $(FLOW_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "layout: B0 change"
 	@$(ECO_ENV) FLOW_OUT=$(ECO_DIR) $(PNR_RUN) flow/eco_b0.tcl > $(ECO_DIR)/logs/eco_b0.log 2>&1; \
@@ -152,7 +165,7 @@ eco-b0-timing-bad: $(FLOW_DIR)/final.odb
 	@grep -E '^FLOW FAIL' build/eco-b0-bad/logs/eco_b0_timing.log
 
 # Merge the cell layouts into the B0 layout, as for A0
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb scripts/merge_gds.py
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(FLOW_DIR)/stamps/merge_gds
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_DIR)/final.def --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(FLOW_LEFS) --gds $(FLOW_CELL_GDS) --top reedsport_qos --allow-empty 'fake.*' --out $@ \
 	    > $(ECO_DIR)/logs/merge_gds.log 2>&1 || { tail -5 $(ECO_DIR)/logs/merge_gds.log; exit 1; }

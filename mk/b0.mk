@@ -14,7 +14,11 @@ B0_SPARE_NAMES := --register "pressure register=u_noc_slave.pressure_q" \
 # Patch a copy of the A0 RTL, which stays as it is
 rtl-b0: $(B0_DIR)/rtl.stamp
 
-$(B0_DIR)/rtl.stamp: eco/b0_rtl.patch $(B0_BASE_RTL)
+# The copy is remade when the patch or the RTL changes in content, not in date
+$(B0_DIR)/rtl.inputs: FORCE
+	@$(PYTHON) scripts/content_stamp.py $@ eco/b0_rtl.patch $(B0_BASE_RTL)
+
+$(B0_DIR)/rtl.stamp: $(B0_DIR)/rtl.inputs
 	@echo "b0: applying eco/b0_rtl.patch to a copy of rtl/ in $(B0_DIR)/rtl"
 	@rm -rf $(B0_DIR)/rtl $@
 	@mkdir -p $(B0_DIR)
