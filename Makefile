@@ -104,13 +104,23 @@ ci:
 	@echo "ci: 6 passed, 0 failed"
 
 # Whole sign-off of both revisions from a clean checkout: A0 first, then B0 cut from A0's routed
-# layout. Both runs go ahead whatever the first one's verdict, and both verdicts are printed.
+# layout, then the project's own checks. Both runs go ahead whatever the first one's verdict, every
+# check runs whatever the others give, and the last stage prints each result beside the two
+# verdicts. The target fails unless both verdicts are SIGNOFF PASS and every check passed.
 # SIGNOFF_FLAGS passes options to both runs, for example --release or --record.
 SIGNOFF_B0_CONFIG := signoff/reedsport_qos_b0.toml
 SIGNOFF_FLAGS ?=
-SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_LOGS ?= build/signoff-logs
+SIGNOFF_CHECKS := checks checks-b0 xor b0-paths
+# Extra make variables for one check's run, used to plant a bad input
+SIGNOFF_CHECK_VARS_checks ?=
 
-signoff: $(FLOW_FINAL)
+.PHONY: signoff-runs signoff-checks signoff-bad
+signoff:
+	@$(MAKE) --no-print-directory signoff-runs
+	@$(MAKE) --no-print-directory signoff-checks
+
+signoff-runs: $(FLOW_FINAL)
 	@test -n "$(FLOW_FINAL)" || { echo "signoff: flow/flow.mk defines no final layout"; exit 1; }
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: A0, $(SIGNOFF_CONFIG), log in $(SIGNOFF_LOGS)/a0.log"
@@ -118,8 +128,24 @@ signoff: $(FLOW_FINAL)
 	$(MAKE) --no-print-directory b0
 	@echo "signoff: B0, $(SIGNOFF_B0_CONFIG), log in $(SIGNOFF_LOGS)/b0.log"
 	-signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/b0.log
-	@echo "signoff: A0 verdict: $$(tail -1 $(SIGNOFF_LOGS)/a0.log)"
-	@echo "signoff: B0 verdict: $$(tail -1 $(SIGNOFF_LOGS)/b0.log)"
-	@tail -1 $(SIGNOFF_LOGS)/a0.log | grep -q '^SIGNOFF PASS' && tail -1 $(SIGNOFF_LOGS)/b0.log | grep -q '^SIGNOFF PASS'
+
+signoff-checks:
+	@python3 scripts/signoff_summary.py --logs $(SIGNOFF_LOGS) \
+	    --verdict "A0=$(SIGNOFF_LOGS)/a0.log" --verdict "B0=$(SIGNOFF_LOGS)/b0.log" \
+	    $(foreach check,$(SIGNOFF_CHECKS),--check "$(check)=$(MAKE) --no-print-directory $(check) $(SIGNOFF_CHECK_VARS_$(check))")
+
+# Show the last stage failing: the sign-off logs of the build as they stand, and A0's scan chains
+# checked on a copy of its routed netlist with one chain broken (tests/cases/scan_chain_bad.txt)
+SIGNOFF_BAD_DIR := build/signoff-bad
+signoff-bad: $(FLOW_DIR)/final.v
+	@mkdir -p $(SIGNOFF_BAD_DIR)
+	python3 scripts/scan_break.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt \
+	    --fault tests/cases/scan_chain_bad.txt --out $(SIGNOFF_BAD_DIR)/broken.v
+	cp $(SIGNOFF_LOGS)/a0.log $(SIGNOFF_LOGS)/b0.log $(SIGNOFF_BAD_DIR)/
+	! $(MAKE) --no-print-directory signoff-checks SIGNOFF_LOGS=$(SIGNOFF_BAD_DIR) \
+	    SIGNOFF_CHECK_VARS_checks="CHECKS_NETLIST=$(SIGNOFF_BAD_DIR)/broken.v CHECKS_DIR=$(SIGNOFF_BAD_DIR)/checks"
+	grep -q "^checks: scan-shift failed" $(SIGNOFF_BAD_DIR)/checks.log
+	grep -q "^signoff: .*failed: checks$$" $(SIGNOFF_BAD_DIR)/summary.txt
+	@echo "signoff-bad: the last stage failed on the broken chain, as it should"
 
 FORCE:
