@@ -228,6 +228,37 @@ floorplan, its pins or its power grid. Both revisions build from one source tree
      - 2,580 in 86 clusters.
      - 26 of them used by the change, 2,554 left.
 
+B0's metal change takes these spare cells. ``runs/b0_spares_used.txt`` lists each of them by
+name; it is the metal change's own list, copied by ``make b0-spares-list``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Clusters
+   * - Pressure register
+     - 1 SDFHx1
+     - ``spare_c57``
+   * - Buffers from the ``sch_pressure`` pin
+     - 2 BUFx4
+     - ``spare_c11``, ``spare_c55``
+   * - Urgency-zero detect of the four slice entries
+     - 8 NAND2x1
+     - ``spare_c57``, ``spare_admit``, ``spare_c58``, ``spare_c56``
+   * - Entry held by pressure
+     - 4 NOR3x1
+     - ``spare_c57``, ``spare_admit``
+   * - Entry valid flag gate
+     - 4 OR2x2
+     - ``spare_c57``, ``spare_admit``
+   * - Sticky saturation register and its logic
+     - 1 SDFHx1, OR2x2, AND2x2, NOR2x1, INVx1, AO21x1
+     - ``spare_c51``
+   * - Core reset to the sticky bit
+     - 1 BUFx4
+     - ``spare_c56``
+
 The exact behaviour of both changes, the cycle in which each takes effect and what each reset
 does to them, is in *Reedsport-QOS interface*, Revision B0. ``sch_pressure`` is constrained like
 the other scheduler inputs (480 ps) in both revisions, so its budget is the same in A0, where

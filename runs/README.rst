@@ -1,6 +1,12 @@
 Runs
 ====
 
+RTL freeze was declared at commit 0e68b09. Since then the RTL has changed only for a failing
+test or a review: 73bdcdf answers the second review (doc/design_review.rst, DR-15 to DR-20);
+03efef6 packs the return path's line-length array, which sign-off's RTL comparison had paired out
+of order (rtl_pairing.rst); 14fffd7 adds the four frame trackers of the third review
+(frame_tracking.rst).
+
 One line a run that decided something. Slack is the worst of the core clock in ps (setup at the
 slow corner, hold at the fast one); overflow is global placement's or global routing's; DRC counts
 the sign-off deck's markers; area is the standard-cell area in um2.

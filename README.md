@@ -5,124 +5,61 @@ LPDDR5X-7500 channel. It admits requests from the system NoC under a per-master 
 outstanding lines, stamps each with the master's urgency on AxQOS, and returns read data in AXI
 order. Twelve per-master regulators measure bytes, latency and count over a sliding window, and a
 shared loop filter turns them into urgency and limit. The block is one flat level,
-`reedsport_qos`, in ASAP7 at 937.5 MHz, with 14 SRAMs: 12 reorder buffers, a tag table and a
-sub-window history.
+`reedsport_qos`, in ASAP7 at 937.5 MHz, with 14 SRAMs. It comes in two revisions with one
+outline, pin list and LEF abstract: A0, and B0, a metal-only respin of A0 that changes V1 and the
+layers above.
 
-Release 1.0 is commit 70aa5ab. At that commit, `make signoff SIGNOFF_FLAGS=--release` on a clean
-clone, with an empty `build/`, built both revisions and ended in `SIGNOFF PASS` for A0 and for
-B0 (runs/release_1.0.rst). The commits after it add the B0 path report (`make b0-paths`), run
-records and documents, and change no RTL, constraint, layout stage, testbench, sign-off
-configuration or recorded figure. A0 and B0 share one outline, one pin list and one LEF abstract;
-B0 changes only V1 and the layers above (see Revisions in doc/integration.rst).
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the review table is
+[doc/design_review.rst](doc/design_review.rst), and the chip integration notes, with both
+revisions, power and the hand-off views, are in [doc/integration.rst](doc/integration.rst).
 
 ![Floorplan of A0](doc/floorplan.png)
 
-The picture is the floorplan of A0 as `make final` lays it out from commit 0256990, and equally
-from 70aa5ab, whose layout has the same DEF: memories, standard cells coloured by the unit whose
-registers they connect to, and pins by edge, drawn by `flow/floorplan_image.py`. The routed
-layout of the same commit is in [doc/routed.png](doc/routed.png), drawn by
-`flow/routed_image.tcl`. B0's layout differs from it only in V1 and above.
-
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the design review table is in
-[doc/design_review.rst](doc/design_review.rst). Integration notes for the chip are in
-[doc/integration.rst](doc/integration.rst).
+A0's floorplan as `make final` lays it out from commit 0256990, equally from 70aa5ab, drawn by
+`flow/floorplan_image.py`: memories, standard cells coloured by unit, and pins by edge. The routed
+layout is in [doc/routed.png](doc/routed.png).
 
 ## Status
 
-Both revisions are signed off, and release 1.0 is made. Figures below name their run; the run
-records are in [runs/](runs/README.rst).
+**Signed off: release 1.0, commit 70aa5ab.** On a clean clone with an empty `build/`, `make
+signoff SIGNOFF_FLAGS=--release` ended in `SIGNOFF PASS` for A0 (30 checks) and for B0 (31
+checks), with every figure within its record of the whole runs (runs/release_1.0.rst). The
+figures below come from those runs: A0's whole run at 0256990 and B0's at f778cbf, on the layout
+that 70aa5ab rebuilds byte for byte.
 
-**Release runs, commit 70aa5ab.** `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt
-synthesis and A0's layout, ran A0's release run, built B0 from A0's routed layout with `make b0`,
-and ran B0's. A release run is a whole run under the release bars: every check runs, nothing may
-stand on the pending list, and the record check compares the main figures with
-runs/signoff.csv. A0's ended in `SIGNOFF PASS reedsport_qos: 30 passed` in 4,344 s, with its record check comparing 36 of 36 figures with A0's whole run. B0's ended in `SIGNOFF PASS reedsport_qos_b0: 31 passed` in 4,329 s, with frozen 10 of 10 against A0's routed DEF and its record check comparing 37 of 37 figures with B0's whole run. `make signoff` then printed both verdicts (runs/release_1.0.rst).
-
-**Whole runs with `--record`.** A0 at commit 0256990: `SIGNOFF PASS`, 29 checks passed
-(runs/signoff_third.rst). B0 at commit f778cbf, on B0's metal change of that same A0 layout:
-`SIGNOFF PASS`, 30 checks passed, among them frozen (10 of 10 against A0's routed DEF) and the
-proofs that B0's routed netlist equals B0's synthesized netlist and B0's RTL (runs/signoff_b0.rst).
-The figures of both are in runs/signoff.csv. The rebuilt A0 layout of the release clone has a DEF
-and a routed netlist equal byte for byte to the ones signed off at 0256990.
-
-**Layers below V1.** `make xor`'s comparison of the two release layouts' GDS files found 0 differences on each of the 20 layers below V1. The change shows on V1 to M7: V1 328, M2 1,121, M3 806 and M4 330 differing shapes, and fewer above. The same comparison of A0 against a copy with one cell moved by one site failed on 9 layers below V1 (the commands of `make xor-bad`, runs/release_1.0.rst).
-
-**B0's own checks.** On B0's routed netlist and DEF, the project's checks passed 4 of 4, both
-as the commands that `make checks-b0` runs (commit 0f3a808) and as `make checks-b0` itself on
-the release clone's layouts (commit b8b4926): all 17 chains shift through A0's chain order (17,999 flops), no control output is
-unknown after reset in B0's RTL or its routed netlist, and the layout targets hold
-(runs/signoff_b0.rst). `make equiv-b0` proved the routed netlist, with the two used spare flops
-named as their registers, equal to B0's RTL (runs/b0_logic.rst).
-
-**Hand-off views.** `make views` builds both revisions' GDS, LEF abstract, netlist, SDC of each
-mode, and Liberty and SPEF at SS, TT and FF, one corner a session, into `build/views/a0/` and
-`build/views/b0/` (2 min 18 s at commit 0f3a808). The two LEF abstracts are identical.
-
-**CI.** `make ci` runs A0's lock, design, bench, coverage and mutants checks, the flow through
-placement with its equivalence, early sign-off and target checks, and B0's lock, design and bench
-checks (16 of 16 items, with the B0 runs). `.ci/run` on a clean clone of commit bd056a8, with an
-empty HOME, passed its 6 steps in 775 s (`ci: 6 passed, 0 failed`). Later commits change only
-the README, the integration notes and run records.
-
-RTL freeze was declared at commit 0e68b09. Since then the RTL has changed only for a failing test
-or a review:
-
-* 73bdcdf answers the second review (doc/design_review.rst, DR-15 to DR-20): split read and write
-  admission counts, a bound on losses between AR and AW, a ready held beat ahead of the corridor
-  top, and a retimed reset assertion with the register command taken at its first edge;
-* 03efef6 packs the return path's line-length array, which sign-off's RTL comparison had paired out
-  of order (runs/rtl_pairing.rst);
-* 14fffd7 adds the four frame trackers of the third review (R-1), which carry a frame master's
-  shortfall to the end of its frame (runs/frame_tracking.rst).
-
-B0 is `eco/b0_rtl.patch` on A0's RTL, applied to a copy by `make rtl-b0`. `make b0` builds it
-from A0's routed layout: RTL patch, synthesis, the metal change of `flow/eco_b0.tcl` and the GDS.
-The metal change reconnects spare cells in V1 and above and adds, moves or resizes no cell.
-
-B0's metal change took these 26 spare cells, listed one by one in runs/b0_spares_used.txt (the
-metal change's own list, copied by `make b0-spares-list`). It left 2,554 of the 2,580 spare
-cells, 2.66% of the 96,068 instances.
-
-| Function | Cells | Clusters |
-|---|---|---|
-| Pressure register | 1 SDFHx1 | `spare_c57` |
-| Buffers from the `sch_pressure` pin | 2 BUFx4 | `spare_c11`, `spare_c55` |
-| Urgency-zero detect of the four slice entries | 8 NAND2x1 | `spare_c57`, `spare_admit`, `spare_c58`, `spare_c56` |
-| Entry held by pressure | 4 NOR3x1 | `spare_c57`, `spare_admit` |
-| Entry valid flag gate | 4 OR2x2 | `spare_c57`, `spare_admit` |
-| Sticky saturation register and its logic | 1 SDFHx1, OR2x2, AND2x2, NOR2x1, INVx1, AO21x1 | `spare_c51` |
-| Core reset to the sticky bit | 1 BUFx4 | `spare_c56` |
+**Release 1.0.1, in progress.** Release 1.0's `make signoff`, rerun on a 15-core host,
+failed A0's timing audit on its 60-minute time-out. The audit's time is measured and explained in
+[runs/audit_time.rst](runs/audit_time.rst); both sign-off configurations now set `patience`.
+`make signoff` now also runs the project's own checks (`make checks`, `make checks-b0`, `make
+xor`, `make b0-paths`) after the two runs, prints each result beside the two verdicts, and fails
+unless all pass. No RTL, testbench, constraint or layout stage has changed since release 1.0.
 
 Open, and weaknesses found:
 
-* CI judges B0's testbench with sign-off's bench check, but not B0's coverage and mutants, which
-  only the whole and release runs check;
-* the 176-cycle per-beat term of the due-read bound is derived and untested. `test=starve`
-  returns a later beat of a due master at sixteen offsets and never lengthens its wait by a turn,
-  for the reason given in doc/interface.rst, Read latency;
-* in `test=frame_deficit` the display falls behind because it issues fewer requests, not because
-  higher-urgency traffic holds the channel; FRAME_SERVED saturation and a frame start in a tracked
-  master's close cycle are not driven by any test. Coverage shows the first as one of the two
-  branches never taken (`rtl/rq_frame_tracker.sv` line 67); the other is the latency term's
-  overflow clip in the loop filter (`rtl/rq_loop_filter.sv` line 420);
-* the Murphi model of admission has both counts for master 0 only, at a limit of 1, and its write
-  configuration runs within a minute of the five-minute cap;
-* the memories' clock lead on the final layout is 9 to 75 ps at SS against the planned 60 ps,
-  because the tree hangs each memory on the nearest tree net whose arrival fits best, and one
-  memory found none close to the plan (the `make final` clock report);
+* CI judges B0's testbench, but not B0's coverage and mutants, which only the whole and release
+  runs check;
+* untested behaviour: the 176-cycle per-beat term of the due-read bound (derived; doc/interface.rst,
+  Read latency), FRAME_SERVED saturation (`rtl/rq_frame_tracker.sv` line 67), the latency term's
+  overflow clip (`rtl/rq_loop_filter.sv` line 420) and a frame start in a tracked master's close
+  cycle; in `test=frame_deficit` the display falls behind by issuing fewer requests, not by
+  losing the channel to higher urgency;
+* the Murphi model of admission has both counts for master 0 only, at a limit of 1;
+* the memories' clock lead is 9 to 75 ps at SS against the planned 60 ps;
 * hold repair after global routing inserts over a thousand buffers for a fraction of a
-  picosecond of violation, three quarters of them on input ports whose minimum delay is 0
-  (runs/hold_repair.rst);
-* the memories' power in the estimate and in the IR-drop check is Liberty's plus the
-  specification's per-macro figures, about twice the specification's alone (runs/memory_power.rst);
-* a B0 pressure level held high without end stops an urgency-0 master's channel without bound,
-  as the interface specification states; the block does not limit it.
+  picosecond, three quarters of them on input ports (runs/hold_repair.rst);
+* memory power is Liberty's plus the specification's per-macro figures (runs/memory_power.rst);
+* in B0, a pressure level held high without end stops an urgency-0 master's channel without
+  bound, as the interface specification states;
+* the core clock is written as 1066.67 ps, so the timer finds no common period with the
+  register clock and repeats warning STA-1010. Every crossing has its own bound, so no path is
+  timed from that relation; writing the period exactly changes synthesis (74,641 standard cells
+  against 74,574), so it waits for the next layout (runs/audit_time.rst).
 
 ## Targets and results
 
-Figures are from the runs named; each run's record is in [runs/](runs/README.rst). The A0 layout
-is that of commit 0256990, rebuilt equal at 70aa5ab; B0 is its metal change.
+Figures are from the runs named, at release 1.0; each run's record is in [runs/](runs/README.rst).
+The A0 layout is that of commit 0256990, rebuilt equal at 70aa5ab; B0 is its metal change.
 
 | Target | A0 | B0 | Run |
 |---|---|---|---|
@@ -154,34 +91,36 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off checks of lock, design, testbench, coverage and mutants (`--only lock,design,bench,coverage,mutants`), the flow
-through detailed placement, the equivalence check of the placed netlist against the RTL, the
-early sign-off of the placed layout, the floorplan and scan target check, and sign-off's lock,
-design and testbench checks of B0's configuration on the patched RTL. Other targets:
+It runs sign-off's lock, design, testbench, coverage and mutants checks, the flow through detailed
+placement with the placed netlist's equivalence, early sign-off and the target check, and
+sign-off's lock, design and testbench checks of B0 on the patched RTL.
+
+The whole sign-off of both revisions, from a clean checkout with an empty `build/`:
+
+    make signoff                              # or SIGNOFF_FLAGS=--release, or --record
+
+It synthesizes and lays out A0, runs A0's sign-off, builds B0 from A0's routed layout, runs B0's
+sign-off, then runs `make checks`, `make checks-b0`, `make xor` and `make b0-paths` and prints
+each result beside the two verdicts (`build/signoff-logs/summary.txt`). It exits non-zero unless
+both verdicts are `SIGNOFF PASS` and every check passes; `make signoff-bad` shows that last stage
+failing on a broken scan chain. It takes about four hours on 15 cores, with each sign-off run at
+`-j 8` and 28 GB at its peak.
 
 | Target | What it does |
 |---|---|
-| `make synth` | synthesis of the RTL into `build/synth/` |
-| `make place` | layout stages through detailed placement into `build/flow/` |
-| `make route`, `make final` | clock trees, scan stitching, routing, fill, final DEF and GDS |
-| `make equiv`, `make equiv-final` | equivalence of the placed, or the routed, netlist against the RTL |
-| `make bench`, `make bench RUN=workload` | the testbench runs in Verilator |
-| `make views` | hand-off views of A0 in `build/views/a0/` and of B0 in `build/views/b0/`: GDS, LEF abstract, netlist, SDC of each mode, and Liberty and SPEF at SS, FF and TT |
-| `make worst-paths` | the ten worst setup (SS) and hold (FF) paths of a sign-off run, on its own extraction |
-| `make floorplan-image` | the floorplan picture `doc/floorplan.png` from the final layout |
+| `make synth`, `make place`, `make final` | synthesis, layout through detailed placement, and the routed layout with its GDS, in `build/` |
 | `make b0` | B0 from A0's routed layout: RTL patch, synthesis, metal change and GDS |
-| `make bench-b0` | B0's testbench runs on the patched RTL, in Verilator |
-| `make checks-b0` | the project's own checks on B0's routed netlist and layout: scan shift, four-state reset, layout targets |
-| `make b0-paths`, `make b0-paths-bad` | B0's new paths (pressure input, admit loop, sticky bit, hold on every new net) on a sign-off run's own extraction, and the report failing on A0's run |
-| `make b0-spares-list` | copies the metal change's list of used spare cells to `runs/b0_spares_used.txt` |
-| `make eco-b0-timing` | B0's new paths timed on its routed layout, and `eco-b0-timing-bad` failing on A0 |
-| `make equiv-b0`, `make equiv-b0-bad` | B0's routed netlist against B0's RTL, and the check failing with two gate inputs exchanged |
-| `make xor`, `make xor-bad` | every layer of A0 against B0, failing on a difference below V1, and the check failing on a moved cell |
-| `make model` | the Murphi models of the return path and the admission loop (outside CI) |
-| `make checks`, `make checks-bad` | the project's own checks on the final layout (scan shift, four-state reset, layout targets), and each on its bad input |
-| `make signoff` | the whole sign-off of A0, then B0 built from A0's layout and its whole sign-off, printing both verdicts; `make signoff SIGNOFF_FLAGS=--release` makes both release runs |
+| `make equiv`, `make equiv-final`, `make equiv-b0` | equivalence of the placed or routed netlist with the RTL, and of B0's routed netlist with B0's RTL |
+| `make bench`, `make bench-b0` | the testbench runs |
+| `make checks`, `make checks-b0` | the project's own checks on a routed layout: scan shift, four-state reset, layout targets |
+| `make xor` | every layer of A0 against B0, failing on any difference below V1 |
+| `make b0-paths`, `make worst-paths` | B0's new paths, and the ten worst paths, on a sign-off run's own extraction |
+| `make views` | hand-off views of both revisions in `build/views/` |
+| `make model` | the Murphi models of the return path and the admission loop |
 
-`build/` can be a link to a cache folder; every result rebuilds from the committed files.
+Each check has a `-bad` target that shows it failing on a bad input. `build/` can be a link to a
+cache folder; every result rebuilds from the committed files, and a stage reruns when its inputs
+change in content, not in date.
 
 ## Tools
 
