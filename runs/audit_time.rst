@@ -21,10 +21,10 @@ What was run
    project's checks.
    Its table of facts is byte for byte that of the release run, once the checkout path is
    replaced.
-2. **Single-port searches under four variants of the func SDC.** ``scripts/port_search_time.tcl``
-   times ``find_timing_paths`` from ten input ports and to three output ports, on the release
-   run's layout and SS extraction. Each variant ran in its own single-threaded session, four at
-   a time:
+2. **Single-port searches under variants of the func SDC.** A draft of
+   ``scripts/port_search_time.tcl``, with the same searches, timed ``find_timing_paths`` from ten
+   input ports and to three output ports, on the release run's layout and SS extraction. Each
+   variant ran in its own single-threaded session, four at a time (v4 alone, after the others):
 
    - v0: the committed SDC;
    - v1: the core period written as 1066.667 ps in place of 1066.67;
@@ -32,6 +32,10 @@ What was run
    - v3: without the reset ports' ``set_max_delay``;
    - v4: v1, with the port delays counted from the clock (``-clock``) in place of the
      mean-arrival reference pin.
+
+3. **The committed script on the committed SDC.** ``scripts/port_search_time.tcl`` itself, run
+   alone at 02:02 UTC on v0, gave 0.82 to 1.00 s for each search from a port, 0 to 16 ms for each
+   search to a port, and 49 s for the first full timing.
 
 Where the time goes
 -------------------
