@@ -54,7 +54,7 @@ def main():
             status = subprocess.call(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
         seconds = time.time() - start
         with open(log_path, errors="replace") as log:
-            lines = [line.rstrip() for line in log if line.strip()]
+            lines = [line.rstrip() for line in log if line.strip() and not line.startswith(("make:", "make["))]
         last = lines[-1] if lines else "(no output)"
         rows.append((name, "PASS" if status == 0 else "FAIL", f"{seconds:.0f} s",
                      last if status == 0 else f"exit {status}: {last}"))
