@@ -1,0 +1,236 @@
+Release 1.1 trials: port register arrival and hold repair to need
+=================================================================
+
+This is the first part of the work toward release 1.1. The release asks for the port registers
+to be clocked at the constraints' reference and for hold repair to insert only what is needed.
+This record gives the port arrival report on release 1.0's layout, the cause of the surplus hold
+buffers, and the layout trials run so far. No trial has been committed to the flow, and none has
+had a whole sign-off run. The figures marked *flow* come from the layout flow's own extraction.
+The figures marked *sign-off* come from ``signoff run signoff/reedsport_qos.toml --only
+slack,electrical``.
+
+Release 1.0's layout is the one that ``make final`` builds at 70aa5ab and at 36d7f8f, byte for
+byte. It is the "release 1.0" column throughout.
+
+Port register arrival against the reference
+-------------------------------------------
+
+``make port-arrivals`` reads a sign-off run's DEF and extraction, one corner per session. It
+asks the SDC's ``at_mean_arrival`` for the reference pin that the port budgets count from at that
+corner. For each port group it then gives the registers' clock arrival against that pin, and for
+the memories their lead ahead of it. Each arrival is taken midway between early and late, so that
+the 5% derates cancel. The report fails outside +-20 ps, or where a lead falls outside 60 +- 15
+ps. ``make port-arrivals-bad`` fails on a table in which one NoC input register is 25 ps late.
+
+On A0's release run (release 1.0's layout, rebuilt at 36d7f8f):
+
+.. code-block:: text
+
+   corner group      registers   min ps   max ps  mean ps  verdict
+   SS     noc_in          1178    -10.3    +29.6     +0.2  outside +-20
+   SS     noc_out          282     -9.2    +29.6    +10.8  outside +-20
+   SS     sch_in           698    -12.8    +14.4     -1.2  within +-20
+   SS     sch_out          416    -12.8    +18.7     -3.6  within +-20
+   SS     frame_in          16     -5.3     -1.2     -3.6  within +-20
+   SS     reg_in            40     -1.3     +1.9     -0.1  within +-20
+   SS     reg_out           33     -0.9     +1.1     +0.3  within +-20
+   SS     memories          15      5.8     74.6     58.6  lead outside 60 +-15
+   FF     noc_in          1178    -12.0    +27.1     +0.3  outside +-20
+   FF     noc_out          282    -12.0    +27.1     +8.8  outside +-20
+   FF     sch_in           698    -14.0    +13.0     -2.0  within +-20
+   FF     sch_out          416     -8.3    +16.2     -3.6  within +-20
+   FF     frame_in          16     -8.1     -0.0     -3.9  within +-20
+   FF     reg_in            40     -1.1     +1.5     +0.0  within +-20
+   FF     reg_out           33     -1.5     +0.7     -0.1  within +-20
+   FF     memories          15      7.1     49.0     36.5  lead outside 60 +-15
+
+On this measure, the port registers of release 1.0 lie between -14 and +30 ps of the reference,
+not between -54 and +61 ps. The wider figures come from path reports, which set the capture
+register's early arrival against the reference pin's late one, and no common-path credit is
+taken between a port and a register. On the worst setup path (``noc_awuser[3]``), the reference
+is clocked at 366.3 ps late and the capture register at 312.2 ps early. Of that 54 ps, about
+10 ps is the tree's offset, and the rest is the 5% derate on both clock paths. No tree can remove
+that part, short of a shorter insertion delay. The registers outside the window are almost all
+the R output register ``u_reorder.u_return.out_q``: 356 of the 365 beyond 15 ps at SS. Those
+registers are both NoC outputs and ``noc_rready``'s captures. The memories' leads run from 6 to
+75 ps.
+
+Hold buffers: where they go and why
+-----------------------------------
+
+Counts come from each stage's netlist. A hold buffer is an instance whose name starts with
+``hold``. Each is classed by its chain: *scan shift* if the chain ends at a scan input, *input
+port* if it starts at a port or a port buffer, *register to register* if it starts at a flop, and
+*other logic* otherwise.
+
+.. list-table:: Hold buffers by stage and class, release 1.0's layout
+   :header-rows: 1
+
+   * - Stage
+     - Input port
+     - Scan shift
+     - Register to register
+     - Other logic
+     - Total
+   * - After the clock tree stage
+     - 1,048
+     - 322
+     - 0
+     - 103
+     - 1,473
+   * - Routed
+     - 2,131
+     - 1,169
+     - 16
+     - 289
+     - 3,605
+
+The stage logs give the repair's own view:
+
+.. list-table:: Hold repair by stage, release 1.0's layout
+   :header-rows: 1
+
+   * - Stage
+     - Ends that miss 5 ps, before
+     - Worst, before
+     - Buffers inserted
+   * - Clock tree, placement estimate
+     - 710
+     - not logged
+     - 1,454 (and 19 in the setup repair)
+   * - Global route, route estimate
+     - 359
+     - -28.0 ps (TNS -3,248 ps)
+     - 2,104 (and 28 in the setup repair)
+
+The repair after global routing puts in 5.9 buffers for each end that misses. Three causes were
+found.
+
+1. **Coarse cells.** The flow bars every ``*xp*`` cell, and that bar takes in the platform's
+   delay cells HB1xp67 to HB4xp67. Those cells give 12 to 34 ps at FF, against 13 ps for BUFx2.
+   The repair therefore stacks BUFx2 and BUFx4: 1,584 and 548 of the 2,132 added after global
+   routing.
+2. **Padding of ends that already meet.** By default the repair also pads ends that meet the
+   margin narrowly, to keep slack in hand. ``-hold_missed_only`` limits it to the ends that miss.
+3. **The clock wires move between stages.** From the clock tree stage's estimate to the routed
+   extraction, the clock arrival at the port registers and memories (1,982 pins) moved by -8.6 +- 5.4 ps at FF and -14.8 +- 7.9
+   ps at SS (``reports/10_`` against ``13_clock_arrivals.txt``). So the ends repaired to 5 ps at
+   the clock tree stage miss again after global routing.
+
+Trials
+------
+
+Each trial reran the clock tree stage onwards from release 1.0's scan-stitched database, with the
+change in ``flow/clock_tree.tcl`` and ``flow/global_route.tcl`` only. Most ran at 4 threads. The
+run of trial 4 at 8 threads gave the same figures as at 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hold buffers (input port, scan shift, other)
+     - Setup, flow
+     - Hold, flow
+     - Design area
+     - Kept?
+   * - Release 1.0
+     - 3,605 (2,131, 1,169, 305)
+     - +29.4 ps
+     - +7.3 ps
+     - 32,927 um2
+     -
+   * - 1: no hold repair at the clock tree stage
+     - 3,965 inserted after global routing alone
+     - not read
+     - not read
+     - not read
+     - no
+   * - 2: delay cells HB1xp67 to HB4xp67 free for hold repair alone
+     - 2,494
+     - +37.9 ps
+     - +6.3 ps
+     - 32,749 um2
+     - in 4
+   * - 3: as 2, with ``-hold_missed_only`` at both stages
+     - 791
+     - +37.5 ps
+     - -2.1 ps (3 ends)
+     - 32,652 um2
+     - no
+   * - 4: as 3, with a 10 ps hold margin after global routing
+     - 987 (577, 350, 60)
+     - +37.0 ps
+     - +4.4 ps
+     - 32,662 um2
+     - best so far
+   * - 5: as 4, each tree leaf with 4 or more port registers hung again by measured arrival
+     - not counted
+     - +25.2 ps
+     - +2.5 ps
+     - not read
+     - no: the leaves found no earlier tree net
+   * - 6: as 4, with the tree's skew bound at 20 ps in place of 30
+     - 1,619
+     - +31.4 ps
+     - +2.2 ps
+     - 32,743 um2
+     - no: the spread grew, 207 to 248 ps at FF
+   * - 7: as 4, with a 15 ps setup margin in the repair after global routing
+     - 987
+     - +36.5 ps
+     - +2.8 ps
+     - 32,660 um2
+     - no
+
+For trial 4, ``signoff run signoff/reedsport_qos.toml -j 4 --only slack,electrical --out
+/var/cache/reedsport/r11-so`` passed 42 of 42 slack items and 13 of 13 electrical items, with
+``setup_slack_ns=0.043213 hold_slack_ns=0.004754``. The NoC input paths no longer appear among
+the worst: their hold buffers had cost them up to 89 ps at SS on ``noc_awuser[3]``. The worst
+setup path is now internal, the adder chain of frame tracker 1's ``remainder`` at +43.2 ps. That
+is below release 1.0's +52.6 ps, so trial 4 misses the setup target as it stands.
+
+Trial 4 changes the flow in these lines (the clock tree stage's repair at its own 5 ps margin,
+global routing's at 10 ps):
+
+.. code-block:: tcl
+
+   # Repair hold with the delay cells, which the other repairs leave alone
+   set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+   unset_dont_use [get_lib_cells $hold_delay_cells]
+   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+   set_dont_use [get_lib_cells $hold_delay_cells]
+
+Where release 1.1 stands
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.0
+     - Best trial (4)
+   * - Port groups within +-20 ps of the reference, SS and FF
+     - NoC groups to +29.6 ps
+     - tree unchanged; not measured on a sign-off run
+   * - Hold buffers at most 1,000
+     - 3,605
+     - 987
+   * - on input-port paths at most 300
+     - 2,131
+     - 577
+   * - Memories' lead 60 +- 15 ps
+     - 5.8 to 74.6 ps
+     - unchanged
+   * - Setup, func SS, at least +52.6 ps
+     - +52.6 ps
+     - +43.2 ps (sign-off, ``--only slack``)
+
+Still open:
+
+- a tree that clocks ``out_q`` and the memory that leads by 6 ps at the reference, since
+  re-hanging single leaves (trial 5) and a tighter skew bound (trial 6) both failed;
+- the frame tracker's adder path, which trial 4 leaves at +43.2 ps;
+- input-port hold buffers, 577 against 300. Each input still needs about 25 ps at FF from
+  derates, uncertainty and hold time, even when its register is clocked at the reference. A
+  delay cell shared at the port, ahead of the fan-out, is the next candidate;
+- power, and B0 cut from the new A0.
