@@ -181,6 +181,12 @@ run of trial 4 at 8 threads gave the same figures as at 4.
      - +2.8 ps
      - 32,660 um2
      - no
+   * - 8: as 4, with the memories' clock buffers hung within 250 um (150 before) and 12 trials (8)
+     - not counted
+     - +10.5 ps
+     - +0.4 ps
+     - not read
+     - no: eight memories took the level-2 net, leads 16 to 66 ps at the stage
 
 For trial 4, ``signoff run signoff/reedsport_qos.toml -j 4 --only slack,electrical --out
 /var/cache/reedsport/r11-so`` passed 42 of 42 slack items and 13 of 13 electrical items, with
@@ -228,7 +234,8 @@ Where release 1.1 stands
 Still open:
 
 - a tree that clocks ``out_q`` and the memory that leads by 6 ps at the reference, since
-  re-hanging single leaves (trial 5) and a tighter skew bound (trial 6) both failed;
+  re-hanging single leaves (trial 5), a tighter skew bound (trial 6) and a wider reach for the
+  memories' buffers (trial 8) all failed;
 - the frame tracker's adder path, which trial 4 leaves at +43.2 ps;
 - input-port hold buffers, 577 against 300. Each input still needs about 25 ps at FF from
   derates, uncertainty and hold time, even when its register is clocked at the reference. A
