@@ -324,3 +324,43 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 0
      - 13,446 (sign-off's figure)
      - release_1.0.rst
+   * - Timing audit of func SS, timed step by step, and single-port searches under SDC variants
+     - 70aa5ab's run folder, 36d7f8f's scripts
+     - sign-off's audit script rerun by hand
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - audit_time.rst
+   * - Release run of A0, SIGNOFF PASS, from a clean clone by make signoff, on a 15-core host
+     - 36d7f8f
+     - sign-off, every check, release bars
+     - +52.6
+     - 0
+     - +7.3
+     - 0 router violations
+     - 0
+     - 13,446 (sign-off's figure)
+     - release_1.0.1.rst
+   * - Release run of B0, SIGNOFF PASS, from the same clone, then the project's checks, 6 of 6
+     - 36d7f8f
+     - sign-off, every check, release bars
+     - +51.3
+     - 0
+     - +7.3
+     - 0 router violations
+     - 0
+     - 13,446 (sign-off's figure)
+     - release_1.0.1.rst
+   * - Release 1.1 layout trials from release 1.0's scan-stitched database, best of eight
+     - 36d7f8f, trial branch
+     - routed, flow's extraction; ``--only slack,electrical``
+     - +43.2 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 
+     - not run
+     - 987 hold buffers
+     - release_1.1_trials.rst

@@ -136,8 +136,9 @@ Both sign-off configurations now set ``patience = 3``. The comment above it give
 measured time. Every tool gets three times its time-out, so the audit gets 180 minutes. Alone, it
 takes 41 minutes on the 15-core host. In a whole run there, A0's took more than 60 minutes and
 B0's about 55. At 180 minutes, either run's audit takes at most half of its time-out, unless a
-whole run stretches it past 90 minutes. Release 1.0.1's release run on this host gives the time
-after the change (runs/release_1.0.1.rst).
+whole run stretches it past 90 minutes. The time after the change, from release 1.0.1's release run on the same 15-core host
+(runs/release_1.0.1.rst): A0's audit took 36 min 22 s and B0's 37 min 36 s, 20% and 21% of
+their 180-minute time-outs. Both runs passed.
 
 Commands
 --------

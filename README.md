@@ -22,18 +22,20 @@ layout is in [doc/routed.png](doc/routed.png).
 
 ## Status
 
-**Signed off: release 1.0, commit 70aa5ab.** On a clean clone with an empty `build/`, `make
+**Signed off: release 1.0.1, commit 36d7f8f.** On a clean clone with an empty `build/`, `make
 signoff SIGNOFF_FLAGS=--release` ended in `SIGNOFF PASS` for A0 (30 checks) and for B0 (31
-checks), with every figure within its record of the whole runs (runs/release_1.0.rst). The
-figures below come from those runs: A0's whole run at 0256990 and B0's at f778cbf, on the layout
-that 70aa5ab rebuilds byte for byte.
+checks), with every figure within its record, then passed the project's own checks 4 of 4 on each
+revision, the layer comparison and B0's path report, and exited 0 after 3 h 2 min on 15 cores
+(runs/release_1.0.1.rst). It rebuilt release 1.0's layout (commit 70aa5ab) byte for byte, so the
+figures below are those of the whole runs of release 1.0: A0's at 0256990 and B0's at f778cbf.
+Release 1.0.1 adds sign-off time-outs measured on the timing audit (runs/audit_time.rst), the
+project's checks in `make signoff`, and stages that restart on a change of content; it changes no
+RTL, testbench, constraint or layout step. `.ci/run` passed 6 of 6 in 892 s on a clean clone of
+b283d59.
 
-**Release 1.0.1, in progress.** Release 1.0's `make signoff`, rerun on a 15-core host,
-failed A0's timing audit on its 60-minute time-out. The audit's time is measured and explained in
-[runs/audit_time.rst](runs/audit_time.rst); both sign-off configurations now set `patience`.
-`make signoff` now also runs the project's own checks (`make checks`, `make checks-b0`, `make
-xor`, `make b0-paths`) after the two runs, prints each result beside the two verdicts, and fails
-unless all pass. No RTL, testbench, constraint or layout stage has changed since release 1.0.
+**In progress: release 1.1.** Port registers clocked at the constraints' reference and hold
+repair to need. The port arrival report (`make port-arrivals`) and the first layout trials are in
+runs/release_1.1_trials.rst; none is in the flow yet.
 
 Open, and weaknesses found:
 
@@ -45,9 +47,11 @@ Open, and weaknesses found:
   cycle; in `test=frame_deficit` the display falls behind by issuing fewer requests, not by
   losing the channel to higher urgency;
 * the Murphi model of admission has both counts for master 0 only, at a limit of 1;
-* the memories' clock lead is 9 to 75 ps at SS against the planned 60 ps;
-* hold repair after global routing inserts over a thousand buffers for a fraction of a
-  picosecond, three quarters of them on input ports (runs/hold_repair.rst);
+* the memories' clock lead is 6 to 75 ps at SS against the planned 60 ps, and the R output
+  register sits up to 30 ps after the port budgets' reference (`make port-arrivals`,
+  runs/release_1.1_trials.rst);
+* hold repair stacks small buffers and pads ends that already meet its margin: the routed A0 has
+  3,605 hold buffers, 2,131 of them on input-port paths (runs/release_1.1_trials.rst);
 * memory power is Liberty's plus the specification's per-macro figures (runs/memory_power.rst);
 * in B0, a pressure level held high without end stops an urgency-0 master's channel without
   bound, as the interface specification states;
@@ -58,8 +62,9 @@ Open, and weaknesses found:
 
 ## Targets and results
 
-Figures are from the runs named, at release 1.0; each run's record is in [runs/](runs/README.rst).
-The A0 layout is that of commit 0256990, rebuilt equal at 70aa5ab; B0 is its metal change.
+Figures are from the runs named; each run's record is in [runs/](runs/README.rst). The A0 layout
+is that of commit 0256990, rebuilt equal at 70aa5ab and at 36d7f8f (releases 1.0 and 1.0.1); B0
+is its metal change.
 
 | Target | A0 | B0 | Run |
 |---|---|---|---|
@@ -103,8 +108,8 @@ It synthesizes and lays out A0, runs A0's sign-off, builds B0 from A0's routed l
 sign-off, then runs `make checks`, `make checks-b0`, `make xor` and `make b0-paths` and prints
 each result beside the two verdicts (`build/signoff-logs/summary.txt`). It exits non-zero unless
 both verdicts are `SIGNOFF PASS` and every check passes; `make signoff-bad` shows that last stage
-failing on a broken scan chain. It takes about four hours on 15 cores, with each sign-off run at
-`-j 8` and 28 GB at its peak.
+failing on a broken scan chain. It took 3 h 2 min on 15 cores, with each sign-off run at `-j 8`
+and about 28 GB at its peak.
 
 | Target | What it does |
 |---|---|
@@ -115,6 +120,7 @@ failing on a broken scan chain. It takes about four hours on 15 cores, with each
 | `make checks`, `make checks-b0` | the project's own checks on a routed layout: scan shift, four-state reset, layout targets |
 | `make xor` | every layer of A0 against B0, failing on any difference below V1 |
 | `make b0-paths`, `make worst-paths` | B0's new paths, and the ten worst paths, on a sign-off run's own extraction |
+| `make port-arrivals` | the port registers' and memories' clock arrival against the port budgets' reference, on a sign-off run |
 | `make views` | hand-off views of both revisions in `build/views/` |
 | `make model` | the Murphi models of the return path and the admission loop |
 
