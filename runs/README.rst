@@ -354,13 +354,13 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 0
      - 13,446 (sign-off's figure)
      - release_1.0.1.rst
-   * - Release 1.1 layout trials from release 1.0's scan-stitched database, best of eight
-     - 36d7f8f, trial branch
-     - routed, flow's extraction; ``--only slack,electrical``
-     - +43.2 (sign-off)
+   * - Release 1.1 layout trials from release 1.0's scan-stitched database, trial 9 of nine
+     - 36d7f8f, branch trial/r11-hold
+     - routed; ``--only slack,electrical``
+     - +96.5 (sign-off)
      - 0
-     - +4.8 (sign-off)
+     - +6.3 (sign-off)
      - 
      - not run
-     - 987 hold buffers
+     - 1,049 hold buffers
      - release_1.1_trials.rst

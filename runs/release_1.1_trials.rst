@@ -121,8 +121,8 @@ Trials
 ------
 
 Each trial reran the clock tree stage onwards from release 1.0's scan-stitched database, with the
-change in ``flow/clock_tree.tcl`` and ``flow/global_route.tcl`` only. Most ran at 4 threads. The
-run of trial 4 at 8 threads gave the same figures as at 4.
+change in ``flow/clock_tree.tcl`` and ``flow/global_route.tcl`` only. Trials 1 to 7 ran at 4
+threads, trials 8 and 9 at 8; a rerun of trial 4 at 8 threads gave the same figures as at 4.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ run of trial 4 at 8 threads gave the same figures as at 4.
      - +37.0 ps
      - +4.4 ps
      - 32,662 um2
-     - best so far
+     - in 9
    * - 5: as 4, each tree leaf with 4 or more port registers hung again by measured arrival
      - not counted
      - +25.2 ps
@@ -187,6 +187,12 @@ run of trial 4 at 8 threads gave the same figures as at 4.
      - +0.4 ps
      - not read
      - no: eight memories took the level-2 net, leads 16 to 66 ps at the stage
+   * - 9: as 4, with a 20 ps setup margin in the clock tree stage's setup repair
+     - 1,049 (615, 363, 71)
+     - +29.9 ps
+     - +4.9 ps
+     - 32,702 um2
+     - best: sign-off setup +96.5 ps
 
 For trial 4, ``signoff run signoff/reedsport_qos.toml -j 4 --only slack,electrical --out
 /var/cache/reedsport/r11-so`` passed 42 of 42 slack items and 13 of 13 electrical items, with
@@ -194,6 +200,22 @@ For trial 4, ``signoff run signoff/reedsport_qos.toml -j 4 --only slack,electric
 the worst: their hold buffers had cost them up to 89 ps at SS on ``noc_awuser[3]``. The worst
 setup path is now internal, the adder chain of frame tracker 1's ``remainder`` at +43.2 ps. That
 is below release 1.0's +52.6 ps, so trial 4 misses the setup target as it stands.
+
+Trial 9 is trial 4 with ``repair_timing -setup -setup_margin 20`` at the clock tree stage. The
+flow's own extraction gave it less setup slack than trial 4, +29.9 ps against +37.0 ps, but
+sign-off's gave it much more. ``signoff run signoff/reedsport_qos.toml -j 8 --only
+slack,electrical --out /var/cache/reedsport/r11-so9`` passed 42 of 42 slack items and 13 of 13
+electrical items:
+
+.. code-block:: text
+
+   figures: period_ns=1.0667 setup_slack_ns=0.09649 hold_slack_ns=0.006339
+
+The worst setup path is now ``noc_rready`` into ``out_q``, at +96.5 ps (func, SS). Shift setup
+is +166.9 ps, and the worst hold is +6.3 ps (FF). On that run, ``make port-arrivals`` gave the
+NoC groups -10.4 to +26.9 ps. The other groups lie within +-20 ps. The memories' leads run from
+-0.4 to 74.8 ps, so the tree has not moved closer to the targets. Trial 9 ran at 8 threads; it
+is on branch ``trial/r11-hold``.
 
 Trial 4 changes the flow in these lines (the clock tree stage's repair at its own 5 ps margin,
 global routing's at 10 ps):
@@ -214,30 +236,40 @@ Where release 1.1 stands
 
    * - Target
      - Release 1.0
-     - Best trial (4)
+     - Trial 4
+     - Trial 9
    * - Port groups within +-20 ps of the reference, SS and FF
      - NoC groups to +29.6 ps
-     - tree unchanged; not measured on a sign-off run
+     - not measured
+     - NoC groups to +26.9 ps
    * - Hold buffers at most 1,000
      - 3,605
      - 987
+     - 1,049
    * - on input-port paths at most 300
      - 2,131
      - 577
+     - 615
    * - Memories' lead 60 +- 15 ps
      - 5.8 to 74.6 ps
-     - unchanged
+     - not measured
+     - -0.4 to 74.8 ps
    * - Setup, func SS, at least +52.6 ps
      - +52.6 ps
-     - +43.2 ps (sign-off, ``--only slack``)
+     - +43.2 ps
+     - +96.5 ps
+   * - Design area (flow)
+     - 32,927 um2
+     - 32,662 um2
+     - 32,702 um2
 
 Still open:
 
 - a tree that clocks ``out_q`` and the memory that leads by 6 ps at the reference, since
   re-hanging single leaves (trial 5), a tighter skew bound (trial 6) and a wider reach for the
   memories' buffers (trial 8) all failed;
-- the frame tracker's adder path, which trial 4 leaves at +43.2 ps;
-- input-port hold buffers, 577 against 300. Each input still needs about 25 ps at FF from
+- trial 9 into the flow, with the whole runs that judge it: hold buffers 1,049 against 1,000;
+- input-port hold buffers, 615 against 300. Each input still needs about 25 ps at FF from
   derates, uncertainty and hold time, even when its register is clocked at the reference. A
   delay cell shared at the port, ahead of the fan-out, is the next candidate;
 - power, and B0 cut from the new A0.

@@ -34,8 +34,11 @@ RTL, testbench, constraint or layout step. `.ci/run` passed 6 of 6 in 892 s on a
 b283d59.
 
 **In progress: release 1.1.** Port registers clocked at the constraints' reference and hold
-repair to need. The port arrival report (`make port-arrivals`) and the first layout trials are in
-runs/release_1.1_trials.rst; none is in the flow yet.
+repair to need. The port arrival report (`make port-arrivals`) and nine layout trials are in
+runs/release_1.1_trials.rst. The best, with delay cells for hold repair alone, repair of only the
+ends that miss and a setup margin at the clock tree stage, gave 1,049 hold buffers against 3,605
+and +96.5 ps of setup against +52.6 ps on sign-off's `--only slack,electrical`; it is not in the
+flow yet, and no whole run has judged it.
 
 Open, and weaknesses found:
 
