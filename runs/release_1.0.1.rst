@@ -17,8 +17,8 @@ No figure moved, so no whole run with ``--record`` was needed. The runs table
 The run
 -------
 
-On a 15-core, 47 GB host, with ``../shared/lock`` in place, on a clean clone with ``build/`` a
-link to an empty cache folder::
+On a 15-core, 47 GB host, with the locked limits in place beside the clone, on a clean clone
+with ``build/`` a link to an empty cache folder::
 
     git clone <repository> rel && cd rel        # at 36d7f8f
     make signoff SIGNOFF_FLAGS=--release

@@ -2,8 +2,8 @@ Release 1.0: release runs of A0 and B0
 ======================================
 
 Release 1.0 is commit 70aa5ab. Both release runs were made at that commit, on a clean clone with
-an empty ``build/`` (a link to an empty cache folder), with ``../shared/lock`` in place so that
-the lock check compared the limits::
+an empty ``build/`` (a link to an empty cache folder), with the locked limits in place beside the
+clone, so that the lock check compared them::
 
     git clone <repository> rel && cd rel        # at 70aa5ab
     make signoff SIGNOFF_FLAGS=--release

@@ -2,8 +2,8 @@ Whole sign-off of B0
 ====================
 
 The run judged B0, the metal-only respin, on B0's metal change of the A0 layout. It ran alone on
-8 jobs at commit f778cbf, from a checkout whose ``../shared/lock`` was in place so that the lock
-check compared the limits::
+8 jobs at commit f778cbf, from a checkout with the locked limits in place beside it, so that the
+lock check compared them::
 
     signoff run signoff/reedsport_qos_b0.toml -j 8 --record
 
