@@ -16,7 +16,7 @@ revisions, power and the hand-off views, are in [doc/integration.rst](doc/integr
 
 ![Floorplan of A0](doc/floorplan.png)
 
-A0's floorplan as `make final` lays it out from commit 0256990, equally from 70aa5ab, drawn by
+A0's floorplan as `make final` lays it out from commit 0256990, equally from 70aa5ab and 36d7f8f, drawn by
 `flow/floorplan_image.py`: memories, standard cells coloured by unit, and pins by edge. The routed
 layout is in [doc/routed.png](doc/routed.png).
 
