@@ -1,7 +1,7 @@
 # Reedsport-QOS functional mode
 
 # Core clock
-create_clock -name clk_core -period 1066.67 [get_ports clk_core]
+create_clock -name clk_core -period 1066.667 [get_ports clk_core]
 set_clock_uncertainty -setup 32 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

@@ -47,7 +47,7 @@ Clocks
      - Shift
      - Serves
    * - ``clk_core``
-     - 937.5 MHz (1066.67 ps)
+     - 937.5 MHz (1066.667 ps)
      - 100 MHz (10 ns)
      - NoC port, scheduler port, frame starts, scan chains 0 to 15
    * - ``clk_reg``
@@ -178,7 +178,7 @@ Scan
    * - Functional
      - 0
      - 0
-     - ``clk_core`` 1066.67 ps, ``clk_reg`` 10 ns
+     - ``clk_core`` 1066.667 ps, ``clk_reg`` 10 ns
    * - Shift
      - 1
      - 1

@@ -573,7 +573,7 @@ Clocks
      - Shift mode
      - Uncertainty (setup, hold)
    * - ``clk_core``
-     - 1066.67 ps
+     - 1066.667 ps
      - 10 ns
      - 32 ps, 8 ps
    * - ``clk_reg``

@@ -93,7 +93,7 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stamps/routed_image
 	FLOW_OUT=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/routed_image.tcl > $(FLOW_DIR)/logs/routed_image.log 2>&1
 
 # Measure skew and insertion at the port registers and memories of the routed layout
-CLOCK_PERIODS = --period clk_core=1066.67 --period clk_reg=10000
+CLOCK_PERIODS = --period clk_core=1066.667 --period clk_reg=10000
 clock-skew: $(FLOW_DIR)/final.odb
 	$(PYTHON) scripts/clock_skew.py $(FLOW_DIR)/reports/13_clock_arrivals.txt $(CLOCK_PERIODS)
 
