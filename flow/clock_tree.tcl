@@ -40,7 +40,30 @@ set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrival
 set memory_target [expr {$core_mean - $memory_clock_lead}]
 puts "clock: clk_core mean register arrival [format %.1f $core_mean] ps, memories aimed at [format %.1f $memory_target] ps"
 
-# List the core tree's buffers with their output arrival
+# Whether a clock buffer's input comes through a clock gate, going up the tree
+proc behind_clock_gate {inst} {
+    while 1 {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {![string match $::clock_buffer [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set inst $driver
+    }
+}
+
+# List the core tree's buffers that no clock gate is ahead of, with their output arrival
 set tree_buffers {}
 foreach inst [$block getInsts] {
     if {![string match $clock_buffer [[$inst getMaster] getName]]} continue
@@ -49,13 +72,15 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     set pin [get_pins [$inst getName]/Y]
     if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    if {[behind_clock_gate $inst]} continue
     lassign [$inst getLocation] x y
     lappend tree_buffers [list $net [get_property $pin arrival_max_rise] $x $y]
 }
 
-# Try a buffer input on the nearby tree nets whose arrival fits the aim best, and keep the one that measures closest
-proc hang_on_tree {input aim measure} {
-    global tree_buffers memory_clock_reach clock_hang_trials dbu
+# Try a buffer input on the nearby tree nets whose arrival fits the aim best, and keep the one that measures
+# closest, which may be the net it is on
+proc hang_on_tree {input aim measure reach} {
+    global tree_buffers clock_hang_trials dbu
     set driver [lindex [get_pins -of_objects [get_nets [[$input getNet] getName]] -filter "direction == output"] 0]
     set late [expr {[eval $measure] - [get_property $driver arrival_max_rise]}]
     lassign [$input getAvgXY] - px py
@@ -63,19 +88,19 @@ proc hang_on_tree {input aim measure} {
     foreach buffer $tree_buffers {
         lassign $buffer net arrival x y
         set distance [expr {double(abs($x - $px) + abs($y - $py)) / $dbu}]
-        if {$distance > $memory_clock_reach} continue
+        if {$distance > $reach} continue
         lappend ranked [list [expr {abs($arrival + $late - $aim) + 0.2 * $distance}] $net]
     }
     if {![llength $ranked]} {
-        flow_fail "no clk_core tree net within $memory_clock_reach um of [[$input getInst] getName]"
+        flow_fail "no clk_core tree net within $reach um of [[$input getInst] getName]"
     }
-    set best ""
+    set best [list [expr {abs([eval $measure] - $aim)}] [$input getNet]]
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$clock_hang_trials - 1}]] {
         $input disconnect
         $input connect [lindex $candidate 1]
         estimate_parasitics -placement
         set error [expr {abs([eval $measure] - $aim)}]
-        if {$best eq "" || $error < [lindex $best 0]} {
+        if {$error < [lindex $best 0]} {
             set best [list $error [lindex $candidate 1]]
         }
     }
@@ -116,8 +141,15 @@ estimate_parasitics -placement
 foreach round {1 2} {
     foreach entry $memory_buffers {
         lassign $entry input iterm
-        hang_on_tree $input $memory_target [list pin_arrival $iterm]
+        hang_on_tree $input $memory_target [list pin_arrival $iterm] $memory_clock_reach
     }
+}
+
+# A memory still further than the tolerance from its aim tries the tree nets within a wider reach
+foreach entry $memory_buffers {
+    lassign $entry input iterm
+    if {abs([pin_arrival $iterm] - $memory_target) <= $memory_clock_tolerance} continue
+    hang_on_tree $input $memory_target [list pin_arrival $iterm] $memory_clock_far_reach
 }
 foreach entry $memory_buffers {
     lassign $entry input iterm
@@ -132,10 +164,43 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency > $reports/10_clock_latency_tree.txt
 
-# Repair limits, then setup, then hold at both corners
+# Make an input port's buffer a delay cell where the port's paths miss the hold margin and keep setup to
+# spare. One cell at the port, ahead of the fan-out, then serves what hold repair would put at each load.
+proc port_buffers_for_hold {margin reserve cells} {
+    set swapped 0
+    set missed 0
+    foreach port [all_inputs -no_clocks] {
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+        if {[llength $loads] != 1} continue
+        set inst [get_property [lindex $loads 0] instance]
+        set original [get_property $inst ref_name]
+        if {![string match BUF* $original]} continue
+        set output [get_pins [get_full_name $inst]/Y]
+        if {[get_property $output slack_min] >= $margin} continue
+        incr missed
+        set kept $original
+        foreach cell $cells {
+            replace_cell $inst $cell
+            if {[get_property $output slack_max] < $reserve} break
+            set kept $cell
+            if {[get_property $output slack_min] >= $margin} break
+        }
+        if {$kept ne [get_property $inst ref_name]} {
+            replace_cell $inst $kept
+        }
+        if {$kept ne $original} {
+            incr swapped
+        }
+    }
+    puts "hold: $missed input port buffers below the margin, $swapped of them made delay cells"
+}
+
+# Repair limits, then setup, then hold at both corners: first at the input ports' own buffers, then at
+# the loads
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin_tree
+port_buffers_for_hold $port_hold_margin $port_hold_setup_reserve $port_hold_cells
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -115,3 +115,10 @@ proc write_clock_arrivals {file} {
     }
     close $channel
 }
+
+# Repair hold at the ends that miss the margin, with the delay cells that the other repairs leave alone
+proc repair_hold {margin} {
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    set_dont_use [get_lib_cells $::hold_delay_cells]
+}

@@ -19,7 +19,7 @@ report_worst_slack -min >> $reports/11_worst_slack_before_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin_route
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/11_congestion_repair.rpt

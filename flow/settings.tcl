@@ -94,9 +94,24 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set memory_clock_lead 60
 set memory_clock_reach 150.0
+# A memory that ends further than the tolerance from its aim tries the tree nets within the far reach
+set memory_clock_tolerance 15.0
+set memory_clock_far_reach 300.0
 set memory_clock_buffer BUFx4_ASAP7_75t_L
 set clock_hang_trials 8
+# Hold repair: margin at the clock tree stage, on the placement estimate, and after global routing,
+# where the clock wires have moved by -8.6 +- 5.4 ps at FF since the tree was built
 set hold_margin 5
+set hold_margin_route 10
+# Setup margin of the clock tree stage's repair, so that routing finds the logic already sized
+set setup_margin_tree 20
+# The platform's delay cells, barred by the *xp* pattern above, and freed for hold repair alone
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# An input port's buffer takes the smallest delay cell that brings its paths to this hold margin, where
+# their setup slack stays above the reserve, before the repair pads the loads
+set port_hold_margin 15
+set port_hold_setup_reserve 50
+set port_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set route_layer_adjustment 0.25
