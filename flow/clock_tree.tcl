@@ -77,48 +77,65 @@ foreach inst [$block getInsts] {
     lappend tree_buffers [list $net [get_property $pin arrival_max_rise] $x $y]
 }
 
-# Try a buffer input on the nearby tree nets whose arrival fits the aim best, and keep the one that measures
-# closest, which may be the net it is on
-proc hang_on_tree {input aim measure reach} {
+# Try a tap buffer's input on the tree nets near the anchor, a place in database units, whose arrival
+# fits the aim best, and keep the one that measures closest, which may be the net it is on. The tap moves
+# beside the tree net's driver for each try, so that the tree net sees its input pin alone and the tap
+# drives the long wire.
+proc hang_on_tree {input aim measure reach anchor} {
     global tree_buffers clock_hang_trials dbu
+    set inst [$input getInst]
     set driver [lindex [get_pins -of_objects [get_nets [[$input getNet] getName]] -filter "direction == output"] 0]
     set late [expr {[eval $measure] - [get_property $driver arrival_max_rise]}]
-    lassign [$input getAvgXY] - px py
+    lassign $anchor px py
+    lassign [$inst getLocation] ix iy
+    set now [expr {double(abs($ix - $px) + abs($iy - $py)) / $dbu}]
     set ranked {}
     foreach buffer $tree_buffers {
         lassign $buffer net arrival x y
         set distance [expr {double(abs($x - $px) + abs($y - $py)) / $dbu}]
         if {$distance > $reach} continue
-        lappend ranked [list [expr {abs($arrival + $late - $aim) + 0.2 * $distance}] $net]
+        set expected [expr {$arrival + $late + $::clock_wire_delay * ($distance - $now)}]
+        lappend ranked [list [expr {abs($expected - $aim) + 0.2 * $distance}] $net $x $y]
     }
     if {![llength $ranked]} {
-        flow_fail "no clk_core tree net within $reach um of [[$input getInst] getName]"
+        flow_fail "no clk_core tree net within $reach um of [$inst getName]"
     }
-    set best [list [expr {abs([eval $measure] - $aim)}] [$input getNet]]
+    set best [list [expr {abs([eval $measure] - $aim)}] [$input getNet] $ix $iy]
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$clock_hang_trials - 1}]] {
+        lassign $candidate - net x y
         $input disconnect
-        $input connect [lindex $candidate 1]
+        $input connect $net
+        $inst setLocation $x $y
         estimate_parasitics -placement
         set error [expr {abs([eval $measure] - $aim)}]
         if {$error < [lindex $best 0]} {
-            set best [list $error [lindex $candidate 1]]
+            set best [list $error $net {*}[$inst getLocation]]
         }
     }
+    lassign $best - net x y
     $input disconnect
-    $input connect [lindex $best 1]
+    $input connect $net
+    $inst setLocation $x $y
     estimate_parasitics -placement
 }
 proc pin_arrival {iterm} {
     return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-# Give each memory clock pin a buffer of its own beside it, on the nearest tree net for a start
+# Give each memory clock pin a buffer of its own beside it, fed by a strong tap buffer that sits beside a
+# tree net's driver, the nearest for a start. The tree net then sees one input pin, and the tap drives
+# the wire to the memory, so that the memories' wires do not slow the register tree.
 set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+set memory_tap_master [[ord::get_db] findMaster $memory_clock_tap]
 set memory_buffers {}
 set index 0
 foreach entry $memory_clocks {
     set iterm [lindex $entry 0]
     lassign [$iterm getAvgXY] - px py
+    lassign [lindex [lsort -real -index 0 [lmap tree_buffer $tree_buffers {
+        lassign $tree_buffer tree_net - x y
+        list [expr {abs($x - $px) + abs($y - $py)}] $tree_net $x $y
+    }]] 0] - nearest x y
     set buffer [odb::dbInst_create $block $memory_buffer_master "memory_clock_buffer_$index"]
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
@@ -126,30 +143,52 @@ foreach entry $memory_clocks {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    set nearest [lindex [lsort -real -index 0 [lmap tree_buffer $tree_buffers {
-        lassign $tree_buffer tree_net - x y
-        list [expr {abs($x - $px) + abs($y - $py)}] $tree_net
-    }]] 0 1]
-    [$buffer findITerm A] connect $nearest
-    lappend memory_buffers [list [$buffer findITerm A] $iterm]
+    set tap [odb::dbInst_create $block $memory_tap_master "memory_clock_tap_$index"]
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "memory_clock_tap_$index"]
+    $net setSigType CLOCK
+    [$tap findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    [$tap findITerm A] connect $nearest
+    lappend memory_buffers [list [$tap findITerm A] $iterm [list $px $py]]
     incr index
 }
 estimate_parasitics -placement
 
-# Hang each memory where its measured arrival comes out the planned lead ahead of the mean, twice over,
-# because every buffer loads a tree net and moves the memories hung before it
+# Hang each memory's tap where the memory's measured arrival comes out the planned lead ahead of the
+# mean, twice over. A memory still further than the tolerance from its aim tries the tree nets within
+# a wider reach.
 foreach round {1 2} {
     foreach entry $memory_buffers {
-        lassign $entry input iterm
-        hang_on_tree $input $memory_target [list pin_arrival $iterm] $memory_clock_reach
+        lassign $entry input iterm anchor
+        hang_on_tree $input $memory_target [list pin_arrival $iterm] $memory_clock_reach $anchor
     }
 }
-
-# A memory still further than the tolerance from its aim tries the tree nets within a wider reach
+foreach entry $memory_buffers {
+    lassign $entry input iterm anchor
+    if {abs([pin_arrival $iterm] - $memory_target) <= $memory_clock_tolerance} continue
+    hang_on_tree $input $memory_target [list pin_arrival $iterm] $memory_clock_far_reach $anchor
+}
+# Trim each memory's arrival with the drive strength of its tap and of its own buffer
 foreach entry $memory_buffers {
     lassign $entry input iterm
-    if {abs([pin_arrival $iterm] - $memory_target) <= $memory_clock_tolerance} continue
-    hang_on_tree $input $memory_target [list pin_arrival $iterm] $memory_clock_far_reach
+    set tap [get_full_name [get_cells [[$input getInst] getName]]]
+    set buffer [get_full_name [get_cells [string map {_tap_ _buffer_} [[$input getInst] getName]]]]
+    set best [list [expr {abs([pin_arrival $iterm] - $memory_target)}] [get_property [get_cells $tap] ref_name] \
+        [get_property [get_cells $buffer] ref_name]]
+    foreach tap_master $memory_clock_tap_sizes {
+        replace_cell [get_cells $tap] $tap_master
+        foreach buffer_master $memory_clock_buffer_sizes {
+            replace_cell [get_cells $buffer] $buffer_master
+            set error [expr {abs([pin_arrival $iterm] - $memory_target)}]
+            if {$error < [lindex $best 0]} {
+                set best [list $error $tap_master $buffer_master]
+            }
+        }
+    }
+    replace_cell [get_cells $tap] [lindex $best 1]
+    replace_cell [get_cells $buffer] [lindex $best 2]
 }
 foreach entry $memory_buffers {
     lassign $entry input iterm

@@ -98,7 +98,15 @@ set memory_clock_reach 150.0
 set memory_clock_tolerance 15.0
 set memory_clock_far_reach 300.0
 set memory_clock_buffer BUFx4_ASAP7_75t_L
-set clock_hang_trials 8
+# The tap buffer that drives each memory's clock wire from beside a tree net's driver, and the drive
+# strengths of tap and buffer that trim each memory's arrival once the tap hangs on the tree
+set memory_clock_tap BUFx16f_ASAP7_75t_L
+set memory_clock_tap_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set memory_clock_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# Delay that a tap's wire is expected to add, in ps per um at the slow corner, to rank the tree nets
+# worth a trial, and the number of trials
+set clock_wire_delay 0.5
+set clock_hang_trials 12
 # Hold repair: margin at the clock tree stage, on the placement estimate, and after global routing,
 # where the clock wires have moved by -8.6 +- 5.4 ps at FF since the tree was built
 set hold_margin 5
