@@ -588,10 +588,21 @@ Cell and net delays are derated by 5% early and late.
 ``clk_core`` has one tree of BUFx12 cells, built for a skew of 30 ps, with the 12 regulator
 clock gates as its only gating. ``clk_reg`` has a tree of its own. The memories' clock pins are
 taken off ``clk_core`` before the tree is built, so that the tree balances the registers alone.
-Each memory then gets a BUFx4 of its own, fed from the tree net whose arrival comes closest to
-60 ps before the registers' mean, so that the memories' 50 ps hold comes from skew and not from
-thousands of delay cells. The tree's levels are 20 to 40 ps apart, so the early arrival can
-only be chosen coarsely, and hold repair covers a memory that stays behind the mean.
+Each memory then gets a BUFx4 of its own beside its clock pin, fed by a tap buffer that sits
+beside the driver of the tree net whose arrival brings the memory closest to 60 ps before the
+registers' mean at the slow corner, so that the memories' 50 ps hold comes from skew and not from
+thousands of delay cells. The tree net sees the tap's input pin alone, and the tap drives the long
+wire, so the memories do not slow the branches of the register tree. The drive strengths of the
+tap and of the memory's buffer then trim the arrival, since the tree's levels are 20 to 40 ps
+apart.
+
+The lead is planned at the slow corner, 60 +- 15 ps. The same tree is faster at the fast corner,
+where the lead scales with the insertion delay: with the core registers' reference at 319 ps at
+SS and 189 ps at FF, 60 +- 15 ps at SS is 35.6 +- 8.9 ps at FF. That fast-corner figure is
+re-derived from the memories' hold and setup, which bound the lead. At FF, with leads of 27 to
+44 ps, every memory input keeps at least 23.6 ps of hold slack with no delay cell on a memory path;
+at SS the memories' inputs and outputs keep at least 139 ps of setup slack, so neither bound is
+near (runs/release_1.1.rst). ``make port-arrivals`` checks the lead against these windows.
 
 Resets
 ------

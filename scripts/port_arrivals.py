@@ -5,7 +5,11 @@ Reads the files that flow/port_arrivals.tcl writes, one for each corner. Each re
 and the reference pin's are taken midway between early and late, so that the derates cancel.
 For each port group and corner it gives the spread of the registers' offset from their clock's
 reference, and for the memories their lead ahead of the core clock's reference. It fails when a
-group lies outside +-LIMIT ps of the reference, or a memory's lead outside LEAD +- TOLERANCE ps.
+group lies outside +-LIMIT ps of the reference, or a memory's lead outside its window.
+
+The plan sets the memories' lead at the slow corner, LEAD +- TOLERANCE ps. The same tree is faster at
+the fast corner, so there the window scales with the core clock's reference arrival, FF over SS, when
+both corners are given: 60 +- 15 ps at SS is about 35 +- 9 ps at FF.
 """
 import argparse
 import re
@@ -48,13 +52,17 @@ def main():
     parser.add_argument("--report-only", action="store_true", help="print the table and always exit 0")
     args = parser.parse_args()
 
-    findings = []
-    print(f"{'corner':<7}{'group':<10}{'registers':>10}{'min ps':>9}{'max ps':>9}{'mean ps':>9}  verdict")
+    tables = []
     for item in args.files:
         corner, _, path = item.partition("=")
         if not path:
             sys.exit(f"port arrivals: {item}: give CORNER=FILE")
-        references, registers = read(path)
+        tables.append((corner, path, *read(path)))
+    slow_reference = {corner: refs for corner, _, refs, _ in tables}.get("SS", {}).get("clk_core")
+
+    findings = []
+    print(f"{'corner':<7}{'group':<10}{'registers':>10}{'min ps':>9}{'max ps':>9}{'mean ps':>9}  verdict")
+    for corner, path, references, registers in tables:
         for clock in ("clk_core", "clk_reg"):
             if clock not in references:
                 sys.exit(f"port arrivals: {path}: no reference for {clock}")
@@ -75,11 +83,15 @@ def main():
             sys.exit(f"port arrivals: {path}: no memory clock pin")
         leads = [references["clk_core"][1] - arrival for _, _, arrival in memories]
         low, high = min(leads), max(leads)
-        bad = low < args.lead - args.tolerance or high > args.lead + args.tolerance
+        scale = 1.0
+        if corner != "SS" and slow_reference:
+            scale = references["clk_core"][1] / slow_reference[1]
+        lead, tolerance = args.lead * scale, args.tolerance * scale
+        bad = low < lead - tolerance or high > lead + tolerance
         if bad:
             findings.append(f"{corner} memories: lead {low:.1f} to {high:.1f} ps")
         print(f"{corner:<7}{'memories':<10}{len(memories):>10}{low:>9.1f}{high:>9.1f}"
-              f"{sum(leads) / len(leads):>9.1f}  lead {'outside' if bad else 'within'} {args.lead:g} +-{args.tolerance:g}")
+              f"{sum(leads) / len(leads):>9.1f}  lead {'outside' if bad else 'within'} {lead:.1f} +-{tolerance:.1f}")
         for clock, (pin, arrival) in sorted(references.items()):
             print(f"{corner:<7}reference {clock} {pin} at {arrival:.1f} ps")
 
