@@ -206,6 +206,7 @@ report_clock_latency > $reports/10_clock_latency_tree.txt
 # Make an input port's buffer a delay cell where the port's paths miss the hold margin and keep setup to
 # spare. One cell at the port, ahead of the fan-out, then serves what hold repair would put at each load.
 proc port_buffers_for_hold {margin reserve cells} {
+    unset_dont_use [get_lib_cells $cells]
     set swapped 0
     set missed 0
     foreach port [all_inputs -no_clocks] {
@@ -231,6 +232,7 @@ proc port_buffers_for_hold {margin reserve cells} {
             incr swapped
         }
     }
+    set_dont_use [get_lib_cells $cells]
     puts "hold: $missed input port buffers below the margin, $swapped of them made delay cells"
 }
 
