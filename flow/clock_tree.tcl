@@ -143,10 +143,11 @@ foreach entry $memory_clocks {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
+    # The tap's net takes a name of its own: the netlist shares one name space between cells and nets
     set tap [odb::dbInst_create $block $memory_tap_master "memory_clock_tap_$index"]
     $tap setLocation $x $y
     $tap setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "memory_clock_tap_$index"]
+    set net [odb::dbNet_create $block "memory_tap_$index"]
     $net setSigType CLOCK
     [$tap findITerm Y] connect $net
     [$buffer findITerm A] connect $net
