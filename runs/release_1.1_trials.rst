@@ -273,3 +273,131 @@ Still open:
   derates, uncertainty and hold time, even when its register is clocked at the reference. A
   delay cell shared at the port, ahead of the fan-out, is the next candidate;
 - power, and B0 cut from the new A0.
+
+Trials 10 to 20: the tree, the memories' clock and the input ports
+-------------------------------------------------------------------
+
+These trials start from trial 9's settings, which are now the flow's own (``hold_margin_route``,
+``setup_margin_tree`` and ``hold_delay_cells`` in ``flow/settings.tcl``), and from the core period
+written as 1066.667 ps, which gives a new synthesized netlist of 74,641 standard cells. Each trial
+reran the layout from the clock tree stage, or from the floorplan where the settings changed. The
+port registers' arrivals and the memories' leads in the table are those of ``scripts/clock_skew.py``
+on the flow's own extraction of the routed layout, at the slow corner (1,894 port registers); hold
+buffers are classed as above, with the chain followed through inverters and buffers to its start.
+Trials ran at 6 or 8 threads; trial 19 rebuilt at 8 threads gave the same DEF and netlist, byte for
+byte, as at 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hold buffers (input port)
+     - Port registers at SS, ps
+     - Memories' lead at SS, ps
+     - Setup, flow
+     - Kept?
+   * - 10: trial 9 in the flow's settings, period 1066.667 ps
+     - 967 (633)
+     - 311.4 to 364.3
+     - 36.6 to 87.1
+     - +35.2 ps
+     - in 17
+   * - 11: 10, with each tree buffer one level above the leaves hung again by its registers' mean
+       arrival, before the memories are hung
+     - 995 (637)
+     - 312.6 to 361.6
+     - 36.3 to 87.7
+     - +11.6 ps
+     - no: two buffers moved; at the stage the branches were within 8 ps of the mean
+   * - 12: the same after the memories are hung, on any tree net
+     - not counted
+     - not routed
+     - not routed
+     - not read
+     - no: branches were hung below other branches, and the mean arrival at the stage ran from 351
+       to 567 ps; stopped
+   * - 13: the memories' BUFx4 beside the driver of its tree net instead of beside the memory; the
+       branches then hung again on the nets above them alone; each input port's buffer made the
+       smallest delay cell that meets 15 ps of hold margin with 50 ps of setup left
+     - 864 (85)
+     - 307.4 to 327.4
+     - 3.0 to 101.3
+     - +47.3 ps
+     - no: 487 of the hold buffers pad the ROB banks' write data, whose memories now lag
+   * - 14: 13 with a BUFx12 beside the driver
+     - not counted
+     - not routed
+     - not routed
+     - not read
+     - no: the memory buffers, of the tree's own cell, joined the list of tree nets; stopped
+   * - 15: 13 with a BUFx10 beside the driver, 16 trials ranked with an expected wire delay
+     - 958 (319)
+     - 309.3 to 329.0
+     - 29.6 to 157.0
+     - +33.8 ps
+     - no: a far memory's single buffer drives up to 300 um of wire, about 1 ps a um at the stage
+   * - 16: the memories' buffers beside the memories as in release 1.0, then the branches hung
+       again on the nets above them
+     - 1,644 (814)
+     - 292.7 to 372.0
+     - 47.4 to 76.7
+     - +37.2 ps
+     - no: the skew check failed, 54.9 ps off the mean against 53.3
+   * - 17: 10 with the input ports' delay cells of 13, a reach of 300 um for a memory that ends more
+       than 15 ps from its aim, and no memory hung behind a clock gate
+     - 638 (297)
+     - 333.2 to 361.3
+     - 55.2 to 97.7
+     - +31.6 ps
+     - no: sign-off setup +42.5 ps
+   * - 18: 17 with a BUFx16f tap beside the tree net's driver feeding each memory's own BUFx4
+     - 533 (208)
+     - 317.0 to 334.8
+     - 42.6 to 87.1
+     - +35.8 ps
+     - in 19
+   * - 19: 18 with the tap's and the memory buffer's drive strengths trimmed to the aim
+     - 565 (239)
+     - 312.7 to 331.1
+     - 54.6 to 70.1
+     - +37.1 ps
+     - **yes**, commit 67139de
+   * - 20: 19 with a 40 ps setup margin in the repair after global routing
+     - 541 (236)
+     - 313.0 to 332.6
+     - 53.5 to 70.0
+     - +28.3 ps
+     - no: sign-off setup +111.5 ps but hold +2.1 ps, against +105.4 and +5.4
+
+Three trials had sign-off's ``--only`` run on their layout:
+
+- Trial 17, ``--only slack,electrical,clocks,equiv``: equiv, electrical and slack passed; the clocks
+  check was stopped in its audit, since trial 19 had overtaken it. Setup +42.5 ps at func SS, on
+  ``u_reorder.u_return.head_beat_q[3]`` into ``last_grant_q[8]``: the launching register is clocked
+  on a leaf 47 ps later than the capturing one, and its output drives 46 loads. ``make
+  port-arrivals`` put every port group within +-20 ps at SS and FF, and the memories' lead at 50.9
+  to 95.6 ps at SS.
+- Trial 19, ``--only slack,electrical``: 42 of 42 slack items, 13 of 13 electrical items,
+  ``setup_slack_ns=0.10541 hold_slack_ns=0.005408``.
+- Trial 20, ``--only slack,electrical``: ``setup_slack_ns=0.1115 hold_slack_ns=0.002123``.
+
+What the trials found:
+
+1. **The memories' wires slowed the register tree.** Each memory's BUFx4 sat beside the memory and
+   took its clock from a level-2 or level-3 tree net over up to 150 um of wire. Those wires loaded
+   the nets, and the branches below them came out 15 to 30 ps late or early at the routed layout,
+   although the tree builder had left them within 8 ps at the stage (trial 11). Moving the buffer
+   beside the tree net's driver (trials 13 and 15) brought the port registers within 10 ps of their
+   mean, but a single small buffer then drove the long wire and the far memories lagged. A strong
+   tap there, feeding the memory's own buffer (trial 18), kept both, and trimming the two drive
+   strengths (trial 19) brought every memory within 10 ps of its aim.
+2. **Hanging the tree's branches again by measured arrival did not hold up.** On any tree net the
+   branches chained under one another (trial 12); limited to the nets above them it balanced the
+   stage's estimate but not the routed layout (trial 16).
+3. **An input port's own buffer can carry its hold delay.** Every core input needs about 25 ps of
+   path at FF even when its register is clocked at the reference: the 5% derates on the reference's
+   and the register's clock paths, 8 ps of uncertainty and the hold time. The read data from the
+   scheduler fan out to two registers each, so the repair padded each load. Making the port's buffer
+   a delay cell serves both loads with no new cell: 419 of 419 ports that missed were changed in
+   trial 19, and 239 hold buffers remain on input-port paths. Those 419 delay cells are port
+   buffers, counted with the inputs' buffers and not as hold buffers.
