@@ -169,24 +169,48 @@ foreach channel {ar aw} {
     for {set entry 0} {$entry < 2} {incr entry} {
         set valid [register "u_noc_slave.u_${channel}_slice.entry_valid_q\[$entry\]"]
         set valid_net [output_net $valid]
+        # The register gives the not-valid flag (QN). Where synthesis reads it through one inverter
+        # that also feeds the slice's own state, admission's reads are that inverter's loads whose
+        # cone reaches a loss count, and they take the valid flag; the slice keeps the inverter.
         set readers {}
+        set valid_readers {}
         foreach iterm [$valid_net getITerms] {
             if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential]} continue
-            if {[reaches_loss_count $iterm]} {
-                lappend readers $iterm
+            if {![reaches_loss_count $iterm]} continue
+            set inst [$iterm getInst]
+            if {[string match INV* [[$inst getMaster] getName]]} {
+                set admission {}
+                set shared 0
+                foreach load [[output_net $inst] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    if {![[[$load getInst] getMaster] isSequential] && [reaches_loss_count $load]} {
+                        lappend admission $load
+                    } else {
+                        set shared 1
+                    }
+                }
+                if {$shared} {
+                    lappend valid_readers {*}$admission
+                    continue
+                }
             }
+            lappend readers $iterm
         }
-        if {![llength $readers]} {
+        if {![llength $readers] && ![llength $valid_readers]} {
             flow_fail "no admission reader of [$valid getName]"
         }
         set urgency {}
         for {set bit 0} {$bit < 4} {incr bit} {
             lappend urgency [output_net [register "u_noc_slave.${channel}_entry_urgency_q\[$entry\]\[$bit\]"]]
         }
-        dict set taps $channel$entry [list $valid_net $readers $urgency]
+        dict set taps $channel$entry [list $valid_net $readers $valid_readers $urgency]
         foreach iterm $readers {
             lappend tap_points [centre [$iterm getInst]]
-            puts "eco: $channel entry $entry valid flag [$valid_net getName] read by [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            puts "eco: $channel entry $entry not-valid flag [$valid_net getName] read by [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach iterm $valid_readers {
+            lappend tap_points [centre [$iterm getInst]]
+            puts "eco: $channel entry $entry valid flag, the inverse of [$valid_net getName], read by [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
 }
@@ -260,16 +284,26 @@ puts "eco: sch_pressure reaches [$pressure_flop getName] through $stage buffers,
 
 # Gate each entry's valid flag as admission reads it, ahead of the head select.
 # The flop holds the complement of pressure and of each urgency bit (QN), so a NAND2 pair
-# and a NOR3 give pressure with urgency 0, and an OR2 adds it to the entry's not-valid flag.
+# and a NOR3 give pressure with urgency 0. An OR2 adds it to the entry's not-valid flag for the
+# readers of that flag, and a NOR2 of the same two gives the gated valid flag for readers of the
+# inverse.
 foreach key [lsort [dict keys $taps]] {
-    lassign [dict get $taps $key] valid_net readers urgency
-    set point [centre [[lindex $readers 0] getInst]]
+    lassign [dict get $taps $key] valid_net readers valid_readers urgency
+    set point [centre [[lindex [concat $readers $valid_readers] 0] getInst]]
     set low [spare_gate NAND2x1 $point "$key urgency bits 0 and 1" b0_${key}_urgency_low [lrange $urgency 0 1]]
     set high [spare_gate NAND2x1 $point "$key urgency bits 2 and 3" b0_${key}_urgency_high [lrange $urgency 2 3]]
     set blocked [spare_gate NOR3x1 $point "$key held by pressure" b0_${key}_blocked [list $low $high $pressure_low]]
-    set gated [spare_gate OR2x2 $point "$key valid flag gate" b0_${key}_valid_gated [list $valid_net $blocked]]
-    foreach iterm $readers {
-        connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $gated
+    if {[llength $readers]} {
+        set gated [spare_gate OR2x2 $point "$key valid flag gate" b0_${key}_valid_gated [list $valid_net $blocked]]
+        foreach iterm $readers {
+            connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $gated
+        }
+    }
+    if {[llength $valid_readers]} {
+        set gated [spare_gate NOR2x1 $point "$key valid flag gate, inverse" b0_${key}_valid_gated_inverse [list $valid_net $blocked]]
+        foreach iterm $valid_readers {
+            connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $gated
+        }
     }
 }
 
