@@ -239,22 +239,23 @@ name; it is the metal change's own list, copied by ``make b0-spares-list``.
      - Clusters
    * - Pressure register
      - 1 SDFHx1
-     - ``spare_c57``
+     - ``spare_admit``
    * - Buffers from the ``sch_pressure`` pin
      - 2 BUFx4
      - ``spare_c11``, ``spare_c55``
    * - Urgency-zero detect of the four slice entries
      - 8 NAND2x1
-     - ``spare_c57``, ``spare_admit``, ``spare_c58``, ``spare_c56``
+     - ``spare_admit``, ``spare_c57``, ``spare_c58``, ``spare_c49``, ``spare_c56``
    * - Entry held by pressure
      - 4 NOR3x1
-     - ``spare_c57``, ``spare_admit``
-   * - Entry valid flag gate
-     - 4 OR2x2
-     - ``spare_c57``, ``spare_admit``
+     - ``spare_admit``, ``spare_c58``
+   * - Entry valid flag gate: on the not-valid flag (AR), and on the valid flag where synthesis
+       reads it through an inverter that the slice shares (AW)
+     - 2 OR2x2, 2 NOR2x1
+     - ``spare_admit``
    * - Sticky saturation register and its logic
      - 1 SDFHx1, OR2x2, AND2x2, NOR2x1, INVx1, AO21x1
-     - ``spare_c51``
+     - ``spare_c41``, ``spare_c40``
    * - Core reset to the sticky bit
      - 1 BUFx4
      - ``spare_c56``
@@ -269,13 +270,14 @@ update, are the same in both.
 Power
 -----
 
-On the workload run of the testbench, A0's whole sign-off run at commit 0256990 estimated
-114.4 mW at TT, 71.7 mW of it in the memories, and a static drop of 1.60% on VSS (11.2 mV) and
-1.28% on VDD (``runs/signoff_third.rst``). The figures are estimates, because the memories have
-typical-only views: their power is Liberty's plus the specification's per-macro planning
-figures, 2.5 mW per 64x256 and 1.0 mW per 128x64 memory (``runs/memory_power.rst``). B0's whole sign-off
-run gave the same figures to the first decimal (114.4 mW, 1.60% on VSS, ``runs/signoff_b0.rst``):
-it reconnects 26 spare cells and adds none.
+On the workload run of the testbench, A0's whole sign-off run of release 1.1 (commit 06fb5e6)
+estimated 114.0 mW at TT, 71.7 mW of it in the memories, 8.5 mW in the clock network, 22.6 mW in
+the registers and 11.3 mW in the rest of the logic, and a static drop of 1.58% on VSS (11.1 mV)
+and 1.27% on VDD (``runs/release_1.1.rst``). The figures are
+estimates, because the memories have typical-only views: their power is Liberty's plus the
+specification's per-macro planning figures, 2.5 mW per 64x256 and 1.0 mW per 128x64 memory
+(``runs/memory_power.rst``). B0 reconnects 26 spare cells and adds none; its whole run's figures
+are in the same record.
 
 The block's grid is held to a static drop of 3% per rail, fed at points that model the chip's
 bumps on a 50 um pitch per rail. The chip's own drop adds to the block's, so the chip-level limit

@@ -961,16 +961,22 @@ follows the valid flop directly, so it is not on the path from the below-limit b
    * - Logic, per slice entry
      - Two NAND2 and a NOR3 on the QN outputs of the urgency flops and the pressure flop give
        pressure with urgency 0. An OR2 adds it to the entry's QN (not valid) net and drives
-       the pins by which admission reads that net. Four gates an entry, 16 for the four
+       the pins by which admission reads that net. Where admission reads the valid flag
+       through an inverter that the slice's own logic shares, a NOR2 of the same two nets
+       drives admission's loads of the inverter instead. Four gates an entry, 16 for the four
        entries.
 
 The ECO script finds those pins by query, as the loads of the valid flop's QN net whose cone
-reaches a loss count. In A0 they are inputs of the head select of each channel's eligibility
-term (five pins in all), and the flop's other loads are the slice's own next-state logic and its
-scan successor. Because a later synthesis could share one gate between both uses, the
-equivalence check of B0's netlist against the patched RTL is what proves the choice.
+reaches a loss count. In release 1.0's A0 they were inputs of the head select of each channel's
+eligibility term (five pins in all), and the flop's other loads were the slice's own next-state
+logic and its scan successor. Release 1.1's synthesis reads each AW entry's QN net through one
+inverter whose output feeds both the head select and the slice's own valid and ready logic.
+Gating that inverter's input changed the slice's state, and B0's whole run found three registers
+unequal; the script now takes, for such an inverter, only its loads whose cone reaches a loss
+count, and drives them from a NOR2 (runs/release_1.1.rst). The equivalence check of B0's netlist
+against the patched RTL is what proves the choice.
 
-The input path has 1066.67 - 480 - 32 = 554.7 ps inside the block at the slow corner. From that
+The input path has 1066.667 - 480 - 32 = 554.7 ps inside the block at the slow corner. From that
 come the port's driver, the 5% late derate, the flop's setup and the flop's clock arrival
 against the mean arrival from which the input delay counts. The reserved cluster lies 136 um
 from the pin by Manhattan distance, which two spare buffers cover. The pressure flop therefore
