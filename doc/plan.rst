@@ -1024,10 +1024,12 @@ complement otherwise, for all eight values of the three inputs.
 Budgets and results
 -------------------
 
-The figures at 12 masters come from the layout that ``make final`` builds from commit 0256990,
-which holds the frame trackers and the outline derived at the final RTL, and from the whole
-sign-off run of that layout at the same commit (``runs/signoff_third.rst``). The placement trial (``runs/placement_trial.rst``) gave the
-first figures, with ideal clocks and placement parasitics.
+The figures at 12 masters come from release 1.1: the layout that ``make final`` builds from
+commit 06fb5e6, with the frame trackers and the outline derived at the final RTL, the whole
+sign-off run of that layout, and B0's whole run of its metal change (``runs/release_1.1.rst``).
+Release 1.0's figures are in ``runs/signoff_third.rst`` and ``runs/signoff_b0.rst``. The placement
+trial (``runs/placement_trial.rst``) gave the first figures, with ideal clocks and placement
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -1038,34 +1040,35 @@ first figures, with ideal clocks and placement parasitics.
      - Figure (run)
    * - Cells
      - nearest 50,000 within 12 to 16 masters
-     - 65,777 (first synthesis, ``runs/synthesis_count.rst``), 74,574 standard cells and 14
-       memories after synthesis of 0256990
+     - 65,777 (first synthesis, ``runs/synthesis_count.rst``), 74,641 standard cells and 14
+       memories after synthesis of 06fb5e6
    * - Utilization
      - 56%
-     - 56.23% after routing (own check, ``make checks``)
+     - 55.86% after routing (own check, ``make checks``)
    * - SLVT cells
      - at most 35%
-     - 1.7% after synthesis, 3.84% after routing (own check)
+     - 1.8% after synthesis, 4.62% after routing (own check)
    * - Admit loop slack, SS
      - at least 60 ps
-     - +152.6 ps placed, +138.1 ps routed (the flow's own extraction)
+     - +150.4 ps routed (the flow's own extraction)
    * - B0 ``sch_pressure`` input slack, SS
      - 0 ps or more, with 480 ps outside the block
-     - +319.6 ps on sign-off's extraction (``make b0-paths`` on B0's whole run,
-       ``runs/signoff_b0.rst``); +320.9 ps on the flow's own (``runs/b0_trial.rst``)
+     - +328.8 ps on sign-off's extraction (``make b0-paths`` on B0's whole run,
+       ``runs/release_1.1.rst``)
    * - Admit loop slack with the B0 gate, SS
      - at least 60 ps
-     - +98.4 ps on sign-off's extraction (``make b0-paths``); +73.8 ps on the flow's own
+     - +203.0 ps through the pressure gate, +144.1 ps on the loop's worst path, on sign-off's
+       extraction (``make b0-paths``)
    * - Hold on the new B0 paths, FF
      - 0 ps or more
-     - +33.2 ps at the pressure flop and +54.0 ps into the sticky bit on sign-off's extraction
-       (``make b0-paths``); +30.8, +106.5 inside the block, and +56.8 ps on the flow's own
+     - +28.4 ps at the pressure flop and +55.9 ps into the sticky bit on sign-off's extraction
+       (``make b0-paths``)
    * - Worst setup slack of ``clk_core`` at placement, SS
      - no worse than -53 ps
-     - +39.7 ps, total negative slack 0
+     - +53.5 ps, total negative slack 0
    * - Spare cells
      - at least 2%, every point within 30 um
-     - 2,580 cells in 86 clusters, 2.69% of the instances, every point within 29.1 um of the
+     - 2,580 cells in 86 clusters, 2.76% of the instances, every point within 29.1 um of the
        farthest cell of a cluster (own check, ``runs/spare_clusters.rst``). The layout of
        03efef6 missed with 37.5 um.
    * - Scan chains
@@ -1077,11 +1080,11 @@ first figures, with ideal clocks and placement parasitics.
      - none unknown, on the RTL and on the routed netlist (own check)
    * - Setup and hold sign-off, every mode and corner, extracted parasitics
      - 0 ps
-     - A0: setup +52.6 ps (func, SS), hold +7.3 ps (FF), shift setup +155.4 ps (whole sign-off);
-       B0: +51.3 ps, +7.3 ps and +155.4 ps (whole sign-off, ``runs/signoff_b0.rst``)
+     - A0: setup +110.9 ps (func, SS), hold +5.4 ps (FF), shift setup +154.6 ps (whole sign-off);
+       B0: the same (whole sign-off, ``runs/release_1.1.rst``)
    * - Static IR drop per rail
      - 3%
-     - 1.60% on the worst rail (VSS), an estimate on typical-only memory views (whole sign-off
+     - 1.58% on the worst rail (VSS), an estimate on typical-only memory views (whole sign-off
        of A0 and of B0)
    * - Requests, write beats and read beats per 1000 cycles
      - at least 999 each

@@ -364,3 +364,35 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - not run
      - 1,049 hold buffers
      - release_1.1_trials.rst
+   * - Release 1.1 layout trials 10 to 20 from the scan-stitched database at 1066.667 ps, trial 19
+       kept
+     - 5681f65 to 67139de
+     - routed; ``--only slack,electrical`` on trials 17, 19 and 20
+     - +105.4 (sign-off, trial 19)
+     - 0
+     - +5.4 (sign-off, trial 19)
+     - 
+     - not run
+     - 565 hold buffers
+     - release_1.1_trials.rst
+   * - Whole run of A0 for release 1.1, SIGNOFF PASS, ``--record``
+     - 06fb5e6
+     - sign-off, every check
+     - +110.9
+     - 0
+     - +5.4
+     - 0 router violations
+     - 0
+     - 13,230 (sign-off's figure)
+     - release_1.1.rst
+   * - Whole run of B0 for release 1.1, SIGNOFF PASS, ``--record``, after two runs stopped on
+       equivalence and on the frozen check
+     - e654269
+     - sign-off, every check
+     - +110.9
+     - 0
+     - +5.4
+     - 0 router violations
+     - 0
+     - 13,230 (sign-off's figure)
+     - release_1.1.rst

@@ -16,7 +16,7 @@ revisions, power and the hand-off views, are in [doc/integration.rst](doc/integr
 
 ![Floorplan of A0](doc/floorplan.png)
 
-A0's floorplan as `make final` lays it out from commit 0256990, equally from 70aa5ab and 36d7f8f, drawn by
+A0's floorplan as `make final` lays it out from commit 06fb5e6, drawn by
 `flow/floorplan_image.py`: memories, standard cells coloured by unit, and pins by edge. The routed
 layout is in [doc/routed.png](doc/routed.png).
 
@@ -24,24 +24,24 @@ layout is in [doc/routed.png](doc/routed.png).
 
 **Signed off: release 1.0.1, commit 36d7f8f.** On a clean clone with an empty `build/`, `make
 signoff SIGNOFF_FLAGS=--release` ended in `SIGNOFF PASS` for A0 (30 checks) and for B0 (31
-checks), with every figure within its record, then passed the project's own checks 4 of 4 on each
-revision, the layer comparison and B0's path report, and exited 0 after 3 h 2 min on 15 cores
-(runs/release_1.0.1.rst). It rebuilt release 1.0's layout (commit 70aa5ab) byte for byte, so the
-figures below are those of the whole runs of release 1.0: A0's at 0256990 and B0's at f778cbf.
-Release 1.0.1 adds sign-off time-outs measured on the timing audit (runs/audit_time.rst), the
-project's checks in `make signoff`, and stages that restart on a change of content; it changes no
-RTL, testbench, constraint or layout step. `.ci/run` passed 6 of 6 in 892 s on a clean clone of
-b283d59.
+checks) and passed the project's own checks, 6 of 6, in 3 h 2 min on 15 cores
+(runs/release_1.0.1.rst). Its layout is release 1.0's (commit 70aa5ab).
 
-**In progress: release 1.1.** Port registers clocked at the constraints' reference and hold
-repair to need. The port arrival report (`make port-arrivals`) and nine layout trials are in
-runs/release_1.1_trials.rst. The best, with delay cells for hold repair alone, repair of only the
-ends that miss and a setup margin at the clock tree stage, gave 1,049 hold buffers against 3,605
-and +96.5 ps of setup against +52.6 ps on sign-off's `--only slack,electrical`; it is not in the
-flow yet, and no whole run has judged it.
+**Release 1.1: whole runs passed, release run not yet made.** Release 1.1 clocks the port
+registers at the port budgets' reference, hangs each memory's clock on a tap buffer beside the
+tree, repairs hold to need with delay cells, and writes the core period exactly. A0's whole
+sign-off run at 06fb5e6 ended in `SIGNOFF PASS` (29 checks), and B0's, on the metal change cut
+from it, ended in `SIGNOFF PASS` (30 checks, frozen 10 of 10) at e654269. Against release 1.0: every port group within -7.1 to +13.1 ps of the reference
+(was up to +29.6 ps), the memories' lead 51.3 to 70.7 ps at SS (was 5.8 to 74.6 ps), 565 hold
+buffers (was 3,605), 239 of them on input-port paths (was 2,131), setup +110.9 ps (was +52.6 ps),
+114.0 mW (was 114.4 mW) and 13,230 um2 of cells (was 13,446 um2). The record, with both releases
+side by side, is runs/release_1.1.rst; the trials are in runs/release_1.1_trials.rst. The figures
+below are those of release 1.1's whole runs. `.ci/run` passed 6 of 6 in 892 s on a clean clone of
+b283d59 (release 1.0.1's scripts).
 
 Open, and weaknesses found:
 
+* release 1.1 has had no release run (`make signoff SIGNOFF_FLAGS=--release` on a clean clone);
 * CI judges B0's testbench, but not B0's coverage and mutants, which only the whole and release
   runs check;
 * untested behaviour: the 176-cycle per-beat term of the due-read bound (derived; doc/interface.rst,
@@ -50,48 +50,50 @@ Open, and weaknesses found:
   cycle; in `test=frame_deficit` the display falls behind by issuing fewer requests, not by
   losing the channel to higher urgency;
 * the Murphi model of admission has both counts for master 0 only, at a limit of 1;
-* the memories' clock lead is 6 to 75 ps at SS against the planned 60 ps, and the R output
-  register sits up to 30 ps after the port budgets' reference (`make port-arrivals`,
-  runs/release_1.1_trials.rst);
-* hold repair stacks small buffers and pads ends that already meet its margin: the routed A0 has
-  3,605 hold buffers, 2,131 of them on input-port paths (runs/release_1.1_trials.rst);
+* 301 hold buffers pad scan-shift links; ordering the chains by clock leaf was not tried, and hold
+  at FF is +5.4 ps against release 1.0's +7.3 ps (runs/release_1.1.rst);
+* the memories' lead at FF is judged on the plan's lead scaled by the tree's insertion, 35.6 +-
+  8.9 ps, and the memory paths' slacks that bound it were read with the project's own timer
+  session, not by sign-off (doc/plan.rst, Clocks);
+* the registers' power rose by 0.53 mW with the same flops, a cause not traced;
 * memory power is Liberty's plus the specification's per-macro figures (runs/memory_power.rst);
 * in B0, a pressure level held high without end stops an urgency-0 master's channel without
-  bound, as the interface specification states;
-* the core clock is written as 1066.67 ps, so the timer finds no common period with the
-  register clock and repeats warning STA-1010. Every crossing has its own bound, so no path is
-  timed from that relation; writing the period exactly changes synthesis (74,641 standard cells
-  against 74,574), so it waits for the next layout (runs/audit_time.rst).
+  bound, as the interface specification states.
 
 ## Targets and results
 
-Figures are from the runs named; each run's record is in [runs/](runs/README.rst). The A0 layout
-is that of commit 0256990, rebuilt equal at 70aa5ab and at 36d7f8f (releases 1.0 and 1.0.1); B0
-is its metal change.
+Figures are from the runs named; each run's record is in [runs/](runs/README.rst). A0's are from
+release 1.1's whole run of the layout of commit 06fb5e6 and the project's checks on it; B0's from
+B0's whole run of its metal change at e654269. Release 1.0's figures stand beside them in
+runs/release_1.1.rst.
 
 | Target | A0 | B0 | Run |
 |---|---|---|---|
-| Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | setup slack +52.6 ps (func, SS) | +51.3 ps | whole runs; release runs (same figures) |
-| Hold with 8 ps uncertainty at SS and FF, both modes | +7.3 ps worst (FF) | +7.3 ps | whole runs; release runs |
-| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +155.4 ps (SS), hold +7.3 ps (FF) | +155.4 ps, +7.3 ps | whole runs; release runs |
-| Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc 21/21, constrained 19/19, exceptions 3/3 | the same | whole runs; release runs |
-| `sch_pressure` within the 480 ps scheduler budget | not read | setup +319.6 ps (SS), hold +33.2 ps (FF) | `make b0-paths` on B0's whole run (runs/signoff_b0.rst) |
-| Admit loop reserve of 60 ps | +138.1 ps routed (the flow's own extraction) | +98.4 ps with B0's gate (73.8 ps on the flow's own extraction) | A0: flow (0256990); B0: `make b0-paths` on B0's whole run |
-| Hold on every new B0 path at FF | not applicable | +33.2 ps; the sticky bit +54.0 ps, setup +196.5 ps | `make b0-paths` on B0's whole run |
+| Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | setup slack +110.9 ps (func, SS) | +110.9 ps | whole runs |
+| Hold with 8 ps uncertainty at SS and FF, both modes | +5.4 ps worst (FF) | +5.4 ps | whole runs |
+| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +154.6 ps (SS), hold +5.4 ps (FF) | +154.6 ps, +5.4 ps | whole runs |
+| Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc 21/21, constrained 19/19, exceptions 3/3 | the same | whole runs |
+| Port registers clocked within +-20 ps of the port budgets' reference, SS and FF | -7.1 to +13.1 ps (SS), -5.1 to +10.8 ps (FF); sign-off's port skew 13.1 ps | the same tree | `make port-arrivals` on A0's whole run; clocks check |
+| Memories' clock lead 60 +- 15 ps at SS, the same scaled by the tree's insertion at FF (35.6 +- 8.9 ps) | 51.3 to 70.7 ps (SS), 27.1 to 44.1 ps (FF) | the same tree | `make port-arrivals` on A0's whole run |
+| Hold buffers at most 1,000, at most 300 of them on input-port paths | 565, 239 (and 419 input ports' buffers that are delay cells) | A0's, with no cell added | routed netlist, runs/release_1.1.rst |
+| Power and cell area below release 1.0's (114.4 mW, 13,445.9 um2) | 114.0 mW, 13,230.3 um2 | 114.0 mW, 13,230 um2 | whole runs |
+| `sch_pressure` within the 480 ps scheduler budget | not read | setup +328.8 ps (SS), hold +28.4 ps (FF) | `make b0-paths` on B0's whole run |
+| Admit loop reserve of 60 ps | +150.4 ps routed (the flow's own extraction) | +144.1 ps, +203.0 ps through the pressure gate | A0: flow (06fb5e6); B0: `make b0-paths` on B0's whole run |
+| Hold on every new B0 path at FF | not applicable | +28.4 ps; the sticky bit +55.9 ps, setup +193.3 ps | `make b0-paths` on B0's whole run |
 | One request, one write beat and one read beat per cycle | 1000, 999 and 999 per 1000 cycles | the same | testbench, workload run, in the whole runs |
 | Next-in-order read beat on noc_r within 5 cycles | 3 cycles (workload), 5 (reorder stress) | the same | whole runs |
-| About 50,000 cells | 74,574 standard cells, 14 memories at 12 masters | 74,895 from B0's RTL; the layout keeps A0's cells | synthesis in the whole runs |
+| About 50,000 cells | 74,641 standard cells, 14 memories at 12 masters | 74,990 from B0's RTL; the layout keeps A0's cells | synthesis in the whole runs |
 | Rectangle 3:2, wider than tall | die 300.618 x 201.960 um (1.4885) | the same outline | own checks on both layouts |
-| Utilization 56% with spares | 56.23% routed | 56.23% | own checks |
-| Signals on M1 to M7, M8 and M9 power | 0 router violations, routing check passed | the same | whole runs; release runs |
-| Static IR drop at most 3% per rail | 1.60% worst rail (VSS, 11.2 mV), 1.28% on VDD (estimate) | the same | whole runs; release runs |
-| SLVT at most 35% of cells | 3.84% | 3.84% | own checks |
-| Spares at least 2% of instances, a cluster within 30 um | 2.69%, 29.1 um to the farthest cell of the nearest cluster | 2,554 left unused, 2.66% | own checks; runs/b0_spares_used.txt |
-| DRC and LVS | both pass | both pass | whole runs; release runs |
-| Coverage of lines and branches | 100% and 99.55% | 100% and 99.55% | whole runs; release runs |
-| Mutants caught, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | whole runs; release runs |
-| Layers below V1 unchanged from A0 | not applicable | 0 differences on all 20 layers below V1 | `make xor` on the release layouts |
-| Frozen against A0's routed database | not applicable | 10 of 10 | B0 whole run; release run |
+| Utilization 56% with spares | 55.86% routed | 55.86% | own checks |
+| Signals on M1 to M7, M8 and M9 power | 0 router violations, routing check passed | 0 router violations, routing check passed | whole runs |
+| Static IR drop at most 3% per rail | 1.58% worst rail (VSS, 11.1 mV), 1.27% on VDD (estimate) | 1.58% (VSS), 1.27% (VDD) | whole runs |
+| SLVT at most 35% of cells | 4.62% | 4.62% | own checks |
+| Spares at least 2% of instances, a cluster within 30 um | 2.76%, 29.1 um to the farthest cell of the nearest cluster | 2,554 left unused, 2.73% | own checks; runs/b0_spares_used.txt |
+| DRC and LVS | both pass | both pass | whole runs |
+| Coverage of lines and branches | 100% and 99.55% | 100% and 99.55% | whole runs |
+| Mutants caught, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | whole runs |
+| Layers below V1 unchanged from A0 | not applicable | 0 differences on all 20 layers below V1 | `make xor` on both layouts |
+| Frozen against A0's routed database | not applicable | 10 of 10 | B0 whole run |
 
 ## Building and testing
 
