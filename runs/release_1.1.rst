@@ -353,8 +353,9 @@ Release 1.0's were: ``sch_pressure`` setup +319.6 ps and hold +33.2 ps, the admi
 through the pressure gate, the sticky bit setup +196.5 ps and hold +54.0 ps.
 
 The project's checks on B0: ``make checks-b0`` 4 of 4, and ``make xor`` with no difference below V1
-(M2 875, M3 994, M4 395 differences above it). ``make equiv-b0`` was not run; sign-off's equiv and
-rtl checks in B0's whole run proved B0's routed netlist against its synthesized netlist and its RTL.
+(M2 875, M3 994, M4 395 differences above it). ``make equiv-b0`` on the same layout, after the
+whole runs, proved B0's routed netlist equal to B0's RTL (``equivalence: PASS``, scan_en held at
+0), as sign-off's equiv and rtl checks had in B0's whole run.
 
 What failed or went unchecked
 -----------------------------
@@ -372,5 +373,4 @@ What failed or went unchecked
   says; trial 20's setup margin after global routing was not taken.
 - B0's first two whole runs of release 1.1 failed, on equivalence and on the frozen check, as *B0*
   says.
-- ``make equiv-b0`` was not run.
 - No release run of 1.1 has been made.
