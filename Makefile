@@ -53,6 +53,7 @@ include mk/respin.mk
 include mk/b0.mk
 include mk/views.mk
 include mk/ports.mk
+include mk/power.mk
 FLOW_PLACED_DEF ?= $(FLOW_DIR)/8_detail_place.def
 FLOW_LAST_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
 FLOW_CHECK ?= check-targets

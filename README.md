@@ -126,6 +126,7 @@ and about 28 GB at its peak.
 | `make xor` | every layer of A0 against B0, failing on any difference below V1 |
 | `make b0-paths`, `make worst-paths` | B0's new paths, and the ten worst paths, on a sign-off run's own extraction |
 | `make port-arrivals` | the port registers' and memories' clock arrival against the port budgets' reference, on a sign-off run |
+| `make power-trace` | the registers' power one flop at a time under a sign-off run's workload activity, against a base layout's table with `POWER_TRACE_BASE=` |
 | `make views` | hand-off views of both revisions in `build/views/` |
 | `make model` | the Murphi models of the return path and the admission loop |
 
