@@ -188,7 +188,84 @@ From the power check's own figures (workload run, TT):
      - -215.6 um2
 
 Leakage is 1.90 mW against 1.89 mW. The sequential share rose by 0.53 mW with the same 17,831 flops
-in both netlists; its cause was not traced.
+in both netlists; the next section traces it.
+
+The registers' power, traced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-trace`` (commit de0a956) extracts a routed layout with the platform's rules and
+applies the activity file that a sign-off run's power check wrote, then gives each register's
+power at TT. It was run on 2026-12-21 on release 1.1's layout (the clean release build of a1f93ef,
+whose DEF is that of 06fb5e6) and on release 1.0's layout (rebuilt by ``make final`` from 36d7f8f; its
+synthesized netlist, routed DEF and routed netlist have release 1.0's SHA-256 digests), both under
+the activity of the release run's A0 power check. The registers keep their RTL names, so each
+register's pins take the same activity in both netlists. The trace's sums, 22.06 and 22.59 mW, are
+within 0.02 mW of the power check's sequential figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Internal
+     - Switching
+   * - Same cell in both layouts
+     - 15,728
+     - -0.001 mW
+     - -0.006 mW
+   * - Another cell (drive strength or flavour)
+     - 2,287
+     - +0.348 mW
+     - +0.189 mW
+
+So the rise lies wholly in the registers whose drive strength changed; a register with the same
+cell draws the same power in both. The scan flops at x4 went from 427 to 698 and those at x2 from
+1,018 to 605. Two groups of the read data path carry most of it:
+
+- ``u_sched_master.rbeat_data_q``, the 256 scheduler read-data registers: x4 111 -> 255,
+  +0.146 mW internal;
+- ``u_reorder.u_tag_table.beat_data_q`` and the tag table's other registers: x4 85 -> 253,
+  +0.172 mW internal and +0.029 mW switching.
+
+The return path's 6,823 registers add +0.149 mW of switching with nearly the same sizes.
+
+Where the sizes are set, by counting each stage's netlist (``grep -c SDFHx4_`` in
+``build/flow/*.v``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - x4 in release 1.0
+     - x4 in release 1.1
+   * - After scan insertion
+     - 0
+     - 0
+   * - Global placement (timing-driven)
+     - 1,934
+     - 1,292
+   * - Repair
+     - 1,935
+     - 1,295
+   * - Clock tree stage
+     - 430
+     - 727
+   * - Routed
+     - 427
+     - 698
+
+The timing-driven global placement sizes the flops up, and the clock tree stage's repair sizes
+most of them down again where slack allows. In release 1.1 every ``rbeat_data_q`` and nearly every
+``beat_data_q`` flop is x4 from global placement on, and the clock tree stage leaves them so,
+though after that stage (SS, placement estimate, an own timer session on the stage's DEF) they keep
+at least 250.8 ps of setup slack at their data pins and 526.8 ps at their outputs. The size is
+therefore not needed for timing. The clock tree stage's 20 ps setup margin, new in release 1.1, is
+not the cause: the clock tree stage run again by hand from the release build's stage 9 with a
+margin of 0 left 749 x4 flops, not fewer. The different start comes from the new synthesized
+netlist (the exact period) and its placement.
+
+A repair that sizes flops down by slack after routing might recover up to about 0.5 mW; it was
+not tried, since it changes the layout and would need new whole runs of both revisions.
 
 Hold buffers by stage and class
 -------------------------------

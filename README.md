@@ -55,7 +55,10 @@ Open, and weaknesses found:
 * the memories' lead at FF is judged on the plan's lead scaled by the tree's insertion, 35.6 +-
   8.9 ps, and the memory paths' slacks that bound it were read with the project's own timer
   session, not by sign-off (doc/plan.rst, Clocks);
-* the registers' power rose by 0.53 mW with the same flops, a cause not traced;
+* the registers' power rose by 0.53 mW, all of it in the 2,287 flops whose drive strength changed
+  (x4 flops 427 to 698, most in the read-data registers), sized up by the timing-driven placement
+  with over 250 ps of setup slack to spare; no repair sizes them down after routing
+  (`make power-trace`, runs/release_1.1.rst);
 * memory power is Liberty's plus the specification's per-macro figures (runs/memory_power.rst);
 * in B0, a pressure level held high without end stops an urgency-0 master's channel without
   bound, as the interface specification states.
