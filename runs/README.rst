@@ -396,3 +396,35 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 0
      - 13,230 (sign-off's figure)
      - release_1.1.rst
+   * - Release run of A0 for release 1.1, SIGNOFF PASS, from a clean clone by make signoff, on a
+       15-core host
+     - a1f93ef
+     - sign-off, every check, release bars
+     - +110.9
+     - 0
+     - +5.4
+     - 0 router violations
+     - 0
+     - 13,230 (sign-off's figure)
+     - release_1.1.rst
+   * - Release run of B0 for release 1.1, SIGNOFF PASS, from the same clone
+     - a1f93ef
+     - sign-off, every check, release bars
+     - +110.9
+     - 0
+     - +5.4
+     - 0 router violations
+     - 0
+     - 13,230 (sign-off's figure)
+     - release_1.1.rst
+   * - Register power of release 1.0's and 1.1's layouts, one flop at a time, under the release
+       run's workload activity
+     - 36d7f8f and a1f93ef layouts, de0a956's trace
+     - ``make power-trace``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_1.1.rst

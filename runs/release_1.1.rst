@@ -17,9 +17,137 @@ What was run
   commit e654269. It took 5,118 s and ended in ``SIGNOFF PASS reedsport_qos_b0: 30 passed``.
 - The project's checks on both layouts, ``make port-arrivals`` and ``make worst-paths`` on A0's
   run, and ``make b0-paths`` on B0's run.
+- The release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of a1f93ef, which
+  passed (*The release run* below).
 
-No release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone) has been made of release
-1.1 yet.
+The release run
+---------------
+
+On a 15-core, 47 GB host, with the locked limits in place beside the clone, on a clean clone
+with ``build/`` a link to an empty cache folder::
+
+    git clone <repository> rel && cd rel        # at a1f93ef
+    make signoff SIGNOFF_FLAGS=--release
+
+Commit a1f93ef holds the layout scripts of 06fb5e6 and B0's scripts of e654269; the commits
+between them change only B0's scripts and the records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - UTC, 2026-12-21
+     - Time
+   * - Synthesis, A0's layout and GDS
+     - 11:44:27 to 11:51:04
+     - 6 min 37 s
+   * - A0's release run
+     - 11:51:31 to 13:49:04
+     - 7,053 s
+   * - ``make b0``: B0's RTL, synthesis, metal change and GDS
+     - 13:49:04 to 13:52:48
+     - 3 min 44 s
+   * - B0's release run
+     - 13:52:49 to 15:40:09
+     - 6,440 s
+   * - The project's checks
+     - 15:40:09 to 15:55:08
+     - 14 min 59 s
+   * - Whole ``make signoff``
+     - 11:44:27 to 15:55:08
+     - 4 h 10 min 41 s, exit 0
+
+Other jobs shared the host, which is why both sign-off runs took longer than the whole runs
+(4,396 s and 5,118 s): release 1.0's layout rebuilt by ``make final`` at 4 threads (11:47 to
+about 12:00), the register power traces and one clock tree stage trial at 4 threads (12:40 to
+13:38), and a clean-clone CI run (13:38 to 14:02).
+
+The last stage of ``make signoff`` printed (``build/signoff-logs/summary.txt``):
+
+.. code-block:: text
+
+   item         result  time    last line
+   A0 sign-off  PASS            SIGNOFF PASS reedsport_qos: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   B0 sign-off  PASS            SIGNOFF PASS reedsport_qos_b0: 31 passed; not applicable: antenna, rebuilt, levels
+   checks       PASS      19 s  checks: 4 passed, 0 failed
+   checks-b0    PASS      21 s  checks: 4 passed, 0 failed
+   xor          PASS     763 s  xor: pass, no difference below V1
+   b0-paths     PASS      15 s  b0 paths: wrote build/worst/b0_paths_FF.rpt
+   signoff: 6 of 6 passed
+
+Both runs had the release bars (``"release": true`` in each ``report.json``). A0's record check
+passed 36 of 36 figures and its goals 5 of 5; B0's record check passed 37 of 37 figures and its
+frozen check 10 of 10. Each figure that ``runs/signoff.csv`` holds from the whole runs (34 for A0,
+35 for B0) equals the release run's, in its ``report.json``, to the precision that the file
+holds: among them setup +110.94 ps (func, SS), hold +5.41 ps (FF), 113.98 mW, 13,230.3 um2 of
+cells, and 74,641 (A0) and 74,990 (B0) synthesized cells. The release run's IR drop is 1.58% and
+its port skew 13.1 ps, as in the whole run.
+``make b0-paths`` printed the whole run's figures:
+``sch_pressure`` +328.8 ps setup and +28.4 ps hold, the admit loop +144.1 ps (+203.0 ps through
+the pressure gate) against its 60 ps reserve, the sticky bit +193.3 ps setup and +55.9 ps hold.
+``make port-arrivals``, run on the release run's A0 folder after the run, printed the whole run's
+table and ``port arrivals: PASS``: port groups -7.1 to +13.1 ps (SS) and -5.1 to +10.8 ps (FF),
+memories' lead 51.3 to 70.7 ps (SS) and 27.1 to 44.1 ps (FF).
+
+The whole runs' layout digests were not recorded, and their build was lost with the host, so the
+release build was not compared with them byte for byte. The release build's SHA-256 digests, by
+their first eight bytes, for the next comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - A0
+     - B0
+   * - Synthesized netlist
+     - ``90eae0a4...``
+     - ``05b94b2a...``
+   * - Routed DEF
+     - ``0c8dd771...``
+     - ``c68ccb7a...``
+   * - Routed netlist
+     - ``adf9b2d7...``
+     - ``4384a724...``
+   * - GDS
+     - ``cfd5bee2...``
+     - ``1625359a...``
+
+Each check's finishing time in seconds from its run's start, as sign-off reports it (checks run
+side by side at ``-j 8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - A0
+     - B0
+   * - lock, design, size, structure
+     - 0, 109, 77, 86
+     - 0, 121, 147, 206
+   * - bench, coverage, mutants, faults
+     - 274, 455, 2,922, 262
+     - 321, 445, 3,085, 402
+   * - gatesim, equiv, rtl, crossings
+     - 1,606, 449, 1,811, 377
+     - 1,637, 661, 2,460, 466
+   * - frozen
+     - not applicable
+     - 740
+   * - placement, macros, grid, routing
+     - 264, 2,580, 1,441, 6,789
+     - 1,100, 5,136, 1,508, 6,034
+   * - antenna (not applicable), power, ir, drc, lvs
+     - 132, 1,927, 5,848, 2,916, 1,074
+     - 246, 2,601, 5,416, 3,113, 2,304
+   * - corners, parasitics, slack, electrical
+     - 2,539, 2,530, 2,538, 2,525
+     - 2,104, 2,087, 2,101, 2,088
+   * - clocks, sdc, constrained, exceptions
+     - 5,647, 5,650, 5,648, 5,647
+     - 5,123, 5,124, 5,123, 5,123
+   * - goals, record
+     - 0, 0
+     - 0, 0
 
 The cause
 ---------
@@ -450,4 +578,8 @@ What failed or went unchecked
   says; trial 20's setup margin after global routing was not taken.
 - B0's first two whole runs of release 1.1 failed, on equivalence and on the frozen check, as *B0*
   says.
-- No release run of 1.1 has been made.
+- The release run's sign-off runs took 7,053 s and 6,440 s with other jobs beside them, against
+  4,396 s and 5,118 s for the whole runs; the timing audits (clocks, sdc, constrained,
+  exceptions) ended at 5,650 s and 5,124 s, inside the 180-minute time-out.
+- The release build was not compared byte for byte with the whole runs' layouts, whose digests
+  were not recorded.

@@ -22,26 +22,24 @@ layout is in [doc/routed.png](doc/routed.png).
 
 ## Status
 
-**Signed off: release 1.0.1, commit 36d7f8f.** On a clean clone with an empty `build/`, `make
+**Signed off: release 1.1, commit a1f93ef.** On a clean clone with an empty `build/`, `make
 signoff SIGNOFF_FLAGS=--release` ended in `SIGNOFF PASS` for A0 (30 checks) and for B0 (31
-checks) and passed the project's own checks, 6 of 6, in 3 h 2 min on 15 cores
-(runs/release_1.0.1.rst). Its layout is release 1.0's (commit 70aa5ab).
-
-**Release 1.1: whole runs passed, release run not yet made.** Release 1.1 clocks the port
-registers at the port budgets' reference, hangs each memory's clock on a tap buffer beside the
-tree, repairs hold to need with delay cells, and writes the core period exactly. A0's whole
-sign-off run at 06fb5e6 ended in `SIGNOFF PASS` (29 checks), and B0's, on the metal change cut
-from it, ended in `SIGNOFF PASS` (30 checks, frozen 10 of 10) at e654269. Against release 1.0: every port group within -7.1 to +13.1 ps of the reference
-(was up to +29.6 ps), the memories' lead 51.3 to 70.7 ps at SS (was 5.8 to 74.6 ps), 565 hold
-buffers (was 3,605), 239 of them on input-port paths (was 2,131), setup +110.9 ps (was +52.6 ps),
-114.0 mW (was 114.4 mW) and 13,230 um2 of cells (was 13,446 um2). The record, with both releases
-side by side, is runs/release_1.1.rst; the trials are in runs/release_1.1_trials.rst. The figures
-below are those of release 1.1's whole runs. `.ci/run` passed 6 of 6 in 892 s on a clean clone of
-b283d59 (release 1.0.1's scripts).
+checks, frozen 10 of 10) and passed the project's own checks, 6 of 6, in 4 h 11 min on 15 cores
+with other jobs beside it (runs/release_1.1.rst). Release 1.1 clocks the port registers at the
+port budgets' reference, hangs each memory's clock on a tap buffer beside the tree, repairs hold
+to need with delay cells, and writes the core period exactly; its layout scripts are those of the
+whole runs of 06fb5e6 (A0) and e654269 (B0), and every figure that those runs recorded came out
+the same. Against release 1.0 (signed off again as release 1.0.1, commit
+36d7f8f): every port group within -7.1 to +13.1 ps of the reference (was up to +29.6 ps), the
+memories' lead 51.3 to 70.7 ps at SS (was 5.8 to 74.6 ps), 565 hold buffers (was 3,605), 239 of
+them on input-port paths (was 2,131), setup +110.9 ps (was +52.6 ps), 114.0 mW (was 114.4 mW) and
+13,230 um2 of cells (was 13,446 um2). The record, with both releases side by side, is
+runs/release_1.1.rst; the trials are in runs/release_1.1_trials.rst. The figures below are those of
+release 1.1's whole runs, which its release run repeated. `.ci/run` passed 6 of 6 in 1,426 s on a
+clean clone of df128f5, with the release run beside it; later commits change only the records.
 
 Open, and weaknesses found:
 
-* release 1.1 has had no release run (`make signoff SIGNOFF_FLAGS=--release` on a clean clone);
 * CI judges B0's testbench, but not B0's coverage and mutants, which only the whole and release
   runs check;
 * untested behaviour: the 176-cycle per-beat term of the due-read bound (derived; doc/interface.rst,
@@ -59,6 +57,8 @@ Open, and weaknesses found:
   (x4 flops 427 to 698, most in the read-data registers), sized up by the timing-driven placement
   with over 250 ps of setup slack to spare; no repair sizes them down after routing
   (`make power-trace`, runs/release_1.1.rst);
+* the release build was not compared byte for byte with the whole runs' layouts, whose digests
+  were not recorded; its own digests are in runs/release_1.1.rst;
 * memory power is Liberty's plus the specification's per-macro figures (runs/memory_power.rst);
 * in B0, a pressure level held high without end stops an urgency-0 master's channel without
   bound, as the interface specification states.
