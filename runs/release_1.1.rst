@@ -392,8 +392,15 @@ not the cause: the clock tree stage run again by hand from the release build's s
 margin of 0 left 749 x4 flops, not fewer. The different start comes from the new synthesized
 netlist (the exact period) and its placement.
 
-A repair that sizes flops down by slack after routing might recover up to about 0.5 mW; it was
-not tried, since it changes the layout and would need new whole runs of both revisions.
+A repair that sizes flops down by slack might recover up to about 0.5 mW. Two hand trials on
+copies of the release build's stages, outside the flow, used the repair's own power recovery
+(``repair_timing -recover_power 100``): once in the clock tree stage after its setup repair, with a
+60 ps setup margin, and once after global routing's setup repair, with a 40 ps margin. Neither
+resized a cell; the routed x4 count stayed at 727 and 698. At both points the flow's worst setup
+path runs from ``scan_en`` into the register port's SE pins (-22.1 ps and +8.1 ps on the flow's
+estimate), a path that the flow's SDC leaves free and sign-off's func mode holds by case analysis.
+That the recovery stops on that path's slack is likely but was not examined further. A size-down
+that the flow keeps, with new whole runs of both revisions, is left for a later release.
 
 Hold buffers by stage and class
 -------------------------------

@@ -55,8 +55,9 @@ Open, and weaknesses found:
   session, not by sign-off (doc/plan.rst, Clocks);
 * the registers' power rose by 0.53 mW, all of it in the 2,287 flops whose drive strength changed
   (x4 flops 427 to 698, most in the read-data registers), sized up by the timing-driven placement
-  with over 250 ps of setup slack to spare; no repair sizes them down after routing
-  (`make power-trace`, runs/release_1.1.rst);
+  with over 250 ps of setup slack to spare; the repair's power recovery, tried by hand at the
+  clock tree stage and after global routing, resized none of them (`make power-trace`,
+  runs/release_1.1.rst);
 * the release build was not compared byte for byte with the whole runs' layouts, whose digests
   were not recorded; its own digests are in runs/release_1.1.rst;
 * memory power is Liberty's plus the specification's per-macro figures (runs/memory_power.rst);
