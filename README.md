@@ -35,8 +35,8 @@ memories' lead 51.3 to 70.7 ps at SS (was 5.8 to 74.6 ps), 565 hold buffers (was
 them on input-port paths (was 2,131), setup +110.9 ps (was +52.6 ps), 114.0 mW (was 114.4 mW) and
 13,230 um2 of cells (was 13,446 um2). The record, with both releases side by side, is
 runs/release_1.1.rst; the trials are in runs/release_1.1_trials.rst. The figures below are those of
-release 1.1's whole runs, which its release run repeated. `.ci/run` passed 6 of 6 in 1,426 s on a
-clean clone of df128f5, with the release run beside it; later commits change only the records.
+release 1.1's whole runs, which its release run repeated. `.ci/run` passed 6 of 6 in 1,131 s on a
+clean clone of 2f14ae9 with an empty HOME; later commits change only the records.
 
 Open, and weaknesses found:
 
