@@ -66,11 +66,11 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted at any time. Hold each low
-for at least one rising edge of its clock, with the clock running, so that every register is
-reset. Each passes a two-flop synchronizer and two retiming flops in its own domain, so it takes
-effect at the third edge of its clock after the pin falls, and the domain leaves reset at the
-fourth edge after the pin rises, or one edge later when the release falls close to an edge.
-Each reset can be used alone:
+for at least three rising edges of its clock, with the clock running, so that the reset acts
+before the pin rises. Each passes a two-flop synchronizer and two retiming flops in its own
+domain, so it takes effect at the third edge of its clock after the pin falls, and the domain
+leaves reset at the fourth edge after the pin rises, or one edge later when the release falls
+close to an edge. Each reset can be used alone:
 
 - A core reset drops every NoC and scheduler valid and ready output and loses the requests in
   flight. Reset the NoC and the scheduler together with it.
@@ -160,10 +160,11 @@ high after a read. An access takes about five ``clk_reg`` cycles. The steps, the
 reset on an access in progress and the registers are given in *Reedsport-QOS interface*,
 Register port and Registers.
 
-Firmware should note two points. A register reset abandons an access that may already have
-taken effect in the core, so a write may have been performed and a STATUS read may have been
-seen. While the core is in reset, ``reg_ack`` stays low and the access waits until the core
-reset ends.
+Firmware should note two points. A register reset abandons an access that may already have taken
+effect in the core, so a write may have been performed and a STATUS read may have been seen.
+While the core is in reset, ``reg_ack`` stays low and the access waits until the core reset
+ends. An access that the core performed just before the reset can still raise ``reg_ack`` up to
+three ``clk_reg`` edges after the reset acts.
 
 Scan
 ----
@@ -218,7 +219,7 @@ floorplan, its pins or its power grid. Both revisions build from one source tree
    * - STATUS bit 16
      - Reads 0.
      - Sticky saturation: set in the cycle after any master's integrator saturates, cleared by
-       a read of STATUS, and returned as 0 by a write to STATUS. A saturation in the read's
+       a read of STATUS, and left unchanged by a write to STATUS. A saturation in the read's
        access cycle is returned by the next read.
    * - Power-up order
      - As in Resets.

@@ -278,10 +278,12 @@ Admission
 Each master has two counts of outstanding lines, one for its reads and one for its writes, and
 each is compared with the master's limit (1 to 32). A read adds one to the read count when it is
 admitted and releases it when its last beat is delivered on ``noc_r``. A write adds one to the
-write count when its AW is admitted and releases it at its handshake on ``sch_b``. A read is
-admitted only while its master's read count is below the limit, and a write only while the
-write count is. A read also needs a free tag (128 tags) and a free entry in the south AR queue,
-and a write a free entry in the south AW queue.
+write count when its AW is admitted and releases it at its handshake on ``sch_b``. After a
+read's last beat is delivered at edge *D*, its master's next read can be admitted at edge
+*D* + 2 at the earliest, and after a write's handshake on ``sch_b`` at edge *E*, its master's
+next write at edge *E* + 3. A read is admitted only while its master's read count is below the
+limit, and a write only while the write count is. A read also needs a free tag (128 tags) and a
+free entry in the south AR queue, and a write a free entry in the south AW queue.
 
 The outstanding count that the limit applies to is therefore the count of the request's own
 direction, as AXI counts outstanding reads and writes apart. The counts are kept apart because
@@ -309,20 +311,22 @@ scheduler port at most 12 cycles after its handshake on the NoC port, while the 
 empty and its ready is high. The testbench run ``test=arbitration`` checks these figures, and
 ``test=copy`` the copying master.
 
-AxQOS is the urgency of the request's master in the cycle before it is admitted, not its
-urgency when it arrived. A request that waits at the head therefore takes up any change of
-urgency while it waits. At the ports, a request whose handshake on ``noc_ar`` or ``noc_aw``
-follows the rise of ``reg_ack`` for a write that changes its master's urgency in use carries
-the new urgency on ``sch_arqos`` or ``sch_awqos``, as long as nothing else changes that urgency.
-A request admitted before the core performs the write carries the old one.
+AxQOS of a request admitted at edge *A* is its master's urgency in use in cycle *A* - 2, not its
+urgency when it arrived, and the request is admitted only if its count is below the limit in use
+in cycle *A* - 2. The arbiter compares the same urgencies. A request that waits at the head
+therefore takes up any change of urgency while it waits. At the ports, a request whose handshake
+on ``noc_ar`` or ``noc_aw`` follows the rise of ``reg_ack`` for a write that changes its
+master's urgency in use carries the new urgency on ``sch_arqos`` or ``sch_awqos``, as long as
+nothing else changes that urgency. A request admitted before the core performs the write carries
+the old one.
 
 You can check both counts at the ports. For each master, the read figure is the handshakes on
 ``sch_ar`` less the last beats delivered on ``noc_r``, and the write figure is the handshakes on
-``sch_aw`` less the handshakes on ``sch_b``. While the master's limit is constant, neither figure
-exceeds the limit, because every request is admitted before its handshake on the scheduler port
-and released after its completion there. When a limit is lowered below a count, nothing
-outstanding is cancelled and the master is not admitted again in that direction until the count
-falls below the new limit.
+``sch_aw`` less the handshakes on ``sch_b``. While the master's limit is constant, neither
+figure exceeds the limit, because every request is admitted before its handshake on the
+scheduler port and released after its completion there. When a limit in use is lowered below a
+count in cycle *L*, nothing outstanding is cancelled, and from edge *L* + 2 the master is not
+admitted in that direction until the count falls below the new limit.
 
 Writes and write responses
 --------------------------
@@ -335,8 +339,8 @@ waits for its data.
 
 Responses from ``sch_b`` are passed to ``noc_b`` in the order in which the scheduler returns
 them, with ``noc_bid`` = ``sch_bid`` and ``noc_bresp`` = ``sch_bresp``. An 8-entry queue with
-eight credits holds them. ``sch_bready`` stays high while ``noc_bready`` is high, and falls while
-all eight credits are in use.
+eight credits holds them. ``sch_bready`` stays high while ``noc_bready`` is high. It is
+registered, so it falls when at most one credit is free and rises again when one is free.
 
 Reads and read data
 -------------------
@@ -438,13 +442,14 @@ Where requests meet
    * - Register access during core reset
      - ``reg_ack`` stays low and the access waits. It completes after the core reset ends while
        ``reg_req`` is held high. An access that the core had already performed before the reset
-       is not performed again, and its ``reg_ack`` may rise after the reset ends. A write
-       performed before the reset is cleared by it like any register.
+       is not performed again, and its ``reg_ack`` may rise up to three ``clk_reg`` edges after
+       the reset acts, or after the reset ends. A write performed before the reset is cleared by
+       it like any register.
    * - Register access while traffic flows
      - Allowed. A write takes effect in the core before ``reg_ack`` rises.
    * - Limit lowered below the count
-     - Nothing is cancelled. The master's requests in that direction wait until its count is
-       below the new limit.
+     - Nothing is cancelled. From the second edge after the new limit comes into use, the
+       master's requests in that direction wait until its count is below it (see Admission).
 
 Resets
 ------
@@ -452,9 +457,10 @@ Resets
 The two resets are independent, and each can be asserted alone at any time. A pin clears its
 domain's synchronizer at once, and two more flops retime that level to the clock, so that every
 register of the domain takes the reset at the same edge. A reset therefore acts at the third
-rising edge of its clock after the pin falls, and the clock must run during reset. The release
-passes the same four flops, so the domain leaves reset at the fourth edge after the pin rises
-(release the pin away from a rising edge).
+rising edge of its clock after the pin falls. Hold the pin low for at least three rising edges
+of its clock, and keep the clock running during reset. The release passes the same four flops,
+so the domain leaves reset at the fourth edge after the pin rises (release the pin away from a
+rising edge).
 
 .. list-table::
    :header-rows: 1
@@ -467,8 +473,10 @@ passes the same four flops, so the domain leaves reset at the fourth edge after 
      - Every NoC and scheduler valid and ready output is low. Counts, tags, the reorder state,
        the regulators, the loop filter and every register return to their reset values. Requests
        in flight are lost, so you must reset the NoC and the scheduler with the core.
-     - ``reg_ack`` is not raised while the core is in reset. An access in progress waits and
-       completes after the core reset ends.
+     - ``reg_ack`` is not raised while the core is in reset, except for an access that the
+       core performed before the reset, whose ``reg_ack`` can rise up to three ``clk_reg``
+       edges after the reset acts. An access in progress waits and completes after the core
+       reset ends.
    * - ``rst_reg_n`` alone
      - Nothing changes but the abandoned access. The core performs it once, with the
        ``reg_we``, ``reg_addr`` and ``reg_wdata`` that came with ``reg_req``, or not at all.
@@ -551,8 +559,8 @@ bits read 0. Every register is reset by ``rst_core_n`` and not by ``rst_reg_n``.
      - 0
      - RW, self-clearing
      - Write 1 to arm every master at the next phase 255, so that its next close (phase
-       *C_m* of the following round) is a restart close. Reads 1 while pending. Writing 0 does
-       not cancel a pending restart.
+       *C_m* of the following round) is a restart close. Reads 1 until the phase 255 at which
+       it arms. Writing 0 does not cancel a pending restart.
    * - 0x002
      - STATUS
      - [15:0] saturated
@@ -732,9 +740,11 @@ runs from one close cycle (included) to the next (excluded), and a window is the
 sub-windows.
 
 The first close of every master after a core reset, and after an armed restart, is a restart
-close. The filter state of master *m* (window sums, fill, integrator, flags and filter outputs)
-changes at the end of cycle *C_m* + 14, and its urgency and limit in use at the end of
-*C_m* + 15. Values read between *C_m* + 16 and the next close are stable.
+close. After a core reset the first phase 0 carries no close, so master 0's first close, a
+restart close, is at the next phase 0. The filter state of master *m* (window sums, fill,
+integrator, flags and filter outputs) changes at the end of cycle *C_m* + 14, and its urgency
+and limit in use at the end of *C_m* + 15. Values read between *C_m* + 16 and the next close are
+stable.
 
 Admission and latency events reach the regulator one cycle after they leave their source, and
 an event seen in the close cycle belongs to the new sub-window. At the ports, a request counts
@@ -841,13 +851,17 @@ up to 32 MB and 35.7 ms.
        above a new FRAME_TARGET stays as it is and stops growing.
    * - Two enabled trackers name one master
      - The tracker with the lower *k* feeds the filter. Both count.
+   * - CONTROL.restart
+     - The trackers keep counting.
 
 Filter arithmetic
 ~~~~~~~~~~~~~~~~~
 
-The filter runs once at each close of master *m*. ``>>>`` is an arithmetic shift right (toward
-minus infinity), ``sat_s16(x)`` clips to -32768 to 32767 and ``clamp(x, a, b)`` clips to *a* to
-*b*. The widths given never overflow.
+The filter runs once at each close of master *m*. It uses the master's TARGET, LATENCY, GAIN,
+QUANT and MODE.latency_enable as they stand in its close cycle *C_m*. A write performed later
+acts from its next close. ``>>>`` is an arithmetic shift right (toward minus infinity),
+``sat_s16(x)`` clips to -32768 to 32767 and ``clamp(x, a, b)`` clips to *a* to *b*. The widths
+given never overflow.
 
 .. list-table::
    :header-rows: 1
@@ -937,8 +951,9 @@ restart round (round 0), the round that follows the arming phase 255.
        REQUESTS COMPLETIONS LATENCY``
      - State of master *M* after its close in round *R*, as OUTPUT, INTEGRATOR (signed) and the
        WINDOW registers show it from phase *C_m* + 16 of round *R* to phase *C_m* of round
-       *R* + 1. Requests of that master admitted in that interval carry URGENCY on AxQOS, and its
-       read and write counts never exceed LIMIT.
+       *R* + 1. Requests of that master admitted from edge *C_m* + 18 of round *R* to edge
+       *C_m* + 17 of round *R* + 1 carry URGENCY on AxQOS, and its read and write counts never
+       exceed LIMIT.
    * - ``tracker R K EXPECTED SERVED``
      - FRAME_EXPECTED and FRAME_SERVED of tracker *K* in the close cycle of its master in round
        *R*, for the tracker that feeds that master's filter
@@ -967,7 +982,7 @@ Queue pressure
 While ``sch_pressure`` is high, a request whose master is at urgency 0 is not admitted. The pin
 is registered at every edge, with no reset. A request at the head of its channel is held at
 edge *N* + 1 if ``sch_pressure`` was high at edge *N* and the urgency that it would carry on
-AxQOS is 0, which is its master's urgency in use in the cycle before (see Admission). A
+AxQOS is 0, which is its master's urgency in use in cycle *N* - 1 (see Admission). A
 pressure level that falls at edge *N* lets the head be admitted at edge *N* + 1.
 
 A held head is treated as if its channel were empty:

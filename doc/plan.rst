@@ -106,10 +106,11 @@ direction, computed at each edge from the next count. The AR head reads only the
 the AW head only the write bits. The loop is then the below-limit bits ANDed with the entry
 one-hots, a 2:1 select by the slice head pointer, the AND of the eligibility terms, the two-way
 arbiter, the admitted term of the master and direction, and a 2:1 select into the flop. The
-limit compare and the decrement for a completed read or write lie outside it. A new limit acts
-on the decision in the cycle after it appears. Splitting the count shortens the loop a little,
-because each admitted term is now one AND of an admit with a one-hot bit, where it was an OR
-of two, and each count releases at most one line a cycle.
+limit compare and the decrement for a completed read or write lie outside it. The below-limit
+bits are computed from the registered limit in use, so a request admitted at edge *A* is held to
+the limit in use in cycle *A* - 2. Splitting the count shortens the loop a little, because each
+admitted term is now one AND of an admit with a one-hot bit, where it was an OR of two, and each
+count releases at most one line a cycle.
 
 The read count keeps each master's reads within the 32 lines of its reorder buffer, and the
 128 tags bound the reads of all masters together, as before. Writes hold neither. The write
@@ -127,9 +128,10 @@ an admission of the other head, which clears the other count. A bound of 8 leave
 of higher urgency 8 admissions in 9 while both channels are full and admits a waiting head
 within 9 cycles, and bit 3 of a 4-bit count needs no compare.
 
-The AR and AW entry urgency flops are reloaded every cycle from the master's current urgency,
-and AxQOS is taken from the same flops. Because the slice entries never move, the flops stay out
-of the loop.
+The AR and AW entry urgency flops are reloaded every cycle from the master's registered urgency
+in use, and AxQOS and the arbiter read the same flops, so a request admitted at edge *A* carries
+the urgency in use in cycle *A* - 2. Because the slice entries never move, the flops stay out of
+the loop.
 
 B0 adds one gate to each slice entry's valid flag as admission reads it (see B0 revision). The
 gate and its detour to a spare cluster must fit in the slack that A0 leaves, so A0 keeps at
@@ -620,12 +622,14 @@ the next. The retiming delays assertion and release by two edges each. The memor
 
 A core reset alone clears the request path, the tags, the reorder state, the regulators and the
 filter, and every register. The NoC and scheduler ready and valid outputs are low from the third
-edge, and ``reg_ack`` is held low through the synchronized copy of the core reset. The system
-must reset the NoC and the scheduler with the core, since requests in flight are lost. A register
-reset alone returns the port's ``clk_reg`` side to idle and leaves the core running with its
-registers. An access abandoned by it may already have taken effect in the core, and a STATUS read
-may already have sent its read strobe. The outcomes at the ports are listed in
-*Reedsport-QOS interface*, Resets.
+edge, and ``reg_ack`` is held low through the synchronized copy of the core reset. That copy and
+the copy of the core's acknowledge both pass two ``clk_reg`` flops, so an access that the core
+performed just before the reset can raise ``reg_ack`` up to three ``clk_reg`` edges after the
+reset acts. The system must reset the NoC and the scheduler with the core, since requests in
+flight are lost. A register reset alone returns the port's ``clk_reg`` side to idle and leaves
+the core running with its registers. An access abandoned by it may already have taken effect in
+the core, and a STATUS read may already have sent its read strobe. The outcomes at the ports are
+listed in *Reedsport-QOS interface*, Resets.
 
 Modes and scan
 --------------
