@@ -6,9 +6,9 @@ import re
 import sys
 
 
-def m1_shapes(def_path, wanted):
-    """Return {net: set of M1 segments and V1 cuts} of the wanted nets' routing in a DEF"""
-    shapes = {}
+def read_nets(def_path):
+    """Return {net: (use, routing text, set of M1 segments and V1 cuts)} of a DEF's NETS section"""
+    nets = {}
     in_nets = False
     name = None
     text = []
@@ -21,31 +21,36 @@ def m1_shapes(def_path, wanted):
                 break
             header = re.match(r"\s*- (\S+)", line)
             if header:
-                name = header.group(1) if wanted is None or header.group(1) in wanted else None
+                name = header.group(1)
                 text = []
             if name is None:
+                sys.exit(f"frozen except: a line outside any net in {def_path}: {line.strip()}")
+            text.append(line.strip())
+            if not line.rstrip().endswith(";"):
                 continue
-            text.append(line)
-            if line.rstrip().endswith(";"):
-                found = set()
-                for statement in re.split(r"\+ ROUTED|\bNEW\b", " ".join(text))[1:]:
-                    words = statement.replace("(", " ( ").replace(")", " ) ").split()
-                    if not words:
-                        continue
-                    layer = words[0]
-                    points = []
-                    for index, word in enumerate(words):
-                        if word == "(":
-                            points.append((words[index + 1], words[index + 2]))
-                        elif word.startswith("VIA12"):
-                            found.add(("V1", points[-1] if points else None, word))
-                    if layer == "M1":
-                        found.add(("M1", tuple(points)))
-                shapes[name] = found
-                name = None
+            entry = " ".join(text)
+            use = re.search(r"\+ USE (\S+)", entry)
+            routing = re.split(r"(?=\+ ROUTED)", entry, maxsplit=1)
+            shapes = set()
+            for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+                words = statement.replace("(", " ( ").replace(")", " ) ").split()
+                if not words:
+                    continue
+                points = []
+                for index, word in enumerate(words):
+                    if word == "(":
+                        points.append((words[index + 1], words[index + 2]))
+                    elif word.startswith("VIA12"):
+                        shapes.add(("V1", points[-1] if points else None, word))
+                if words[0] == "M1":
+                    shapes.add(("M1", tuple(points)))
+            nets[name] = (use.group(1) if use else "SIGNAL", routing[1] if len(routing) > 1 else "", shapes)
+            name = None
     if not in_nets:
         sys.exit(f"frozen except: no NETS section in {def_path}")
-    return shapes
+    if name is not None:
+        sys.exit(f"frozen except: net {name} has no end in {def_path}")
+    return nets
 
 
 def main():
@@ -59,29 +64,47 @@ def main():
     changed = [line.strip() for line in open(args.nets) if line.strip() and not line.startswith("#")]
     if not changed:
         sys.exit(f"frozen except: no nets in {args.nets}")
+    base = read_nets(args.base)
+    respin = read_nets(args.respin)
 
-    # Keep the changed nets whose M1 shapes or V1 cuts differ, since the table lists only those.
-    # Every net is read, because the router also moves the neighbours of the nets it reroutes.
-    base = m1_shapes(args.base, None)
-    respin = m1_shapes(args.respin, None)
-    # A cut that stays in place and only changes its net is no change of the layer
-    base_all = set().union(*base.values()) if base else set()
-    respin_all = set().union(*respin.values()) if respin else set()
+    # Fail on a clock net that the change reconnects, or on any other net whose wiring differs
+    clocks = sorted(name for name in set(base) | set(respin)
+                    if "CLOCK" in (base.get(name, ("",))[0], respin.get(name, ("",))[0]))
+    print(f"frozen except: {len(clocks)} clock nets")
+    failed = False
+    changed_clocks = sorted(set(changed) & set(clocks))
+    if changed_clocks:
+        print(f"frozen except: FAIL: the change reconnects clock nets: {', '.join(changed_clocks)}")
+        failed = True
+    moved = sorted(name for name in set(base) | set(respin)
+                   if name not in changed and base.get(name, (None, None))[1] != respin.get(name, (None, None))[1])
+    moved_clocks = [name for name in moved if name in clocks]
+    if moved_clocks:
+        print(f"frozen except: FAIL: {len(moved_clocks)} clock nets differ in their wiring: {', '.join(moved_clocks)}")
+        failed = True
+    moved_other = [name for name in moved if name not in clocks]
+    if moved_other:
+        print(f"frozen except: FAIL: {len(moved_other)} other nets that the change does not reconnect differ in their "
+              f"wiring: {', '.join(moved_other[:20])}")
+        failed = True
+    if failed:
+        sys.exit(1)
+    print("frozen except: no net outside the change differs, clock nets included")
+
+    # List the changed nets whose M1 segments or V1 cuts differ. A cut that stays in place and only
+    # changes its net is no change of the layer.
+    base_all = set().union(*(shapes for _, _, shapes in base.values()))
+    respin_all = set().union(*(shapes for _, _, shapes in respin.values()))
     names = [name for name in changed if name.startswith("b0_")
-             or (base.get(name, set()) - respin_all) or (respin.get(name, set()) - base_all)]
+             or (base.get(name, ("", "", set()))[2] - respin_all) or (respin.get(name, ("", "", set()))[2] - base_all)]
     print(f"frozen except: {len(names)} of {len(changed)} changed nets differ on M1 or V1")
-    moved = sorted(name for name in set(base) | set(respin) if name not in set(changed)
-                   and ((base.get(name, set()) - respin_all) or (respin.get(name, set()) - base_all)))
-    print(f"frozen except: {len(moved)} other nets that the router moved differ on M1 or V1"
-          + (f": {', '.join(moved)}" if moved else ""))
 
     # New nets of the change share a prefix, and the rest are named one by one
-    listed = ["b0_*"] + [name for name in names if not name.startswith("b0_")] + moved
+    listed = ["b0_*"] + [name for name in names if not name.startswith("b0_")]
     rows = []
     for start in range(0, len(listed), 6):
         rows.append("    " + ", ".join(f'"{name}"' for name in listed[start:start + 6]) + ",")
-    block = ("# generated by scripts/frozen_except.py from the nets that flow/eco_b0.tcl reconnects and the\n"
-             "# nets that the router moved with them\n"
+    block = ("# generated by scripts/frozen_except.py from the nets that flow/eco_b0.tcl reconnects\n"
              "except = [\n" + "\n".join(rows) + "\n]")
 
     text = open(args.config).read()
