@@ -218,11 +218,6 @@ set admit_point [list [expr {round([::tcl::mathop::+ {*}[lmap point $tap_points 
     [expr {round([::tcl::mathop::+ {*}[lmap point $tap_points {lindex $point 1}]] / double([llength $tap_points]))}]]
 puts "eco: admission readers centred at [micron [lindex $admit_point 0]] [micron [lindex $admit_point 1]] um"
 
-# Let the global router follow the changed nets from here on
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $route_layer_adjustment
-global_route -start_incremental
-
 # Take a spare flop and check that its leaf hangs from clk_core through buffers alone
 proc core_flop {point function} {
     set flop [take_spare SDFHx1 $point $function]
@@ -411,7 +406,7 @@ foreach entry $used {
 close $channel
 puts "eco: [llength $used] spare cells taken, listed in $flow_out/spares_used.txt"
 
-# Drop the old wires of every changed net and route them again
+# Drop the old wires of every changed net, which the next step routes again
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -427,20 +422,8 @@ foreach name [lsort [dict keys $touched]] {
     puts $channel $name
 }
 close $channel
-global_route -end_incremental -congestion_report_file $flow_out/reports/eco_congestion.rpt
-detailed_route -output_drc $flow_out/reports/eco_route_drc.rpt -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
 
-# Count what the router left
-set antennas [check_antennas -report_file $flow_out/reports/eco_antenna.rpt]
-detailed_route -check_only -output_drc $flow_out/reports/eco_route_drc_final.rpt -verbose 0
-set report [open $flow_out/reports/eco_route_drc_final.rpt]
-set markers [regexp -all {violation type:} [read $report]]
-close $report
-set wiring [check_wiring]
-puts "route: $markers router violations, $wiring wiring faults, $antennas antenna violations"
-
-# Hold the change to wiring alone
-write_db $flow_out/eco_last.odb
+# Hold the change to connections alone
 set cells_after [cell_record]
 set changed 0
 dict for {name place} $cells_before {
@@ -454,13 +437,5 @@ if {$changed} {
     flow_fail "$changed cells added, moved or resized"
 }
 puts "eco: no cell added, moved or resized"
-check_supplies
-check_endpoints
-if {$markers > 0 || $antennas > 0} {
-    flow_fail "$markers router violations and $antennas antenna violations after the change"
-}
-
-write_db $flow_out/final.odb
-write_def $flow_out/final.def
-write_verilog $flow_out/final.v
-puts "stage eco_b0: saved $flow_out/final.odb"
+write_def $flow_out/reconnected.def
+puts "stage eco_b0: saved $flow_out/reconnected.def"

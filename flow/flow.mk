@@ -41,6 +41,9 @@ $(eval $(call script_stamp,macro_views,flow/macro_views.py))
 $(eval $(call script_stamp,merge_gds,scripts/merge_gds.py))
 $(eval $(call script_stamp,routed_image,flow/routed_image.tcl))
 $(eval $(call script_stamp,eco_b0,flow/eco_b0.tcl $(FLOW_COMMON)))
+$(eval $(call script_stamp,eco_b0_route,flow/eco_b0_route.tcl $(FLOW_COMMON)))
+$(eval $(call script_stamp,eco_b0_final,flow/eco_b0_final.tcl $(FLOW_COMMON)))
+$(eval $(call script_stamp,splice_routes,scripts/splice_routes.py))
 
 $(FLOW_DIR)/plan.tcl: $(FLOW_DIR)/stamps/plan $(FLOW_DIR)/inputs.stamp
 	@mkdir -p $(FLOW_DIR)/logs
@@ -142,14 +145,37 @@ ECO_PROGRESS = '^(eco|check|stage|route|timing|FLOW FAIL)'
 
 .PHONY: eco-b0 eco-b0-timing eco-b0-timing-bad
 eco-b0: $(ECO_DIR)/final.odb
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/spares_used.txt: $(ECO_DIR)/final.odb
+$(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
+$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/spares_used.txt: $(ECO_DIR)/reconnected.def
 
-$(ECO_DIR)/final.odb: $(FLOW_DIR)/stamps/eco_b0 $(FLOW_DIR)/final.odb
+# Reconnect the spare cells on A0's routed database
+$(ECO_DIR)/reconnected.def: $(FLOW_DIR)/stamps/eco_b0 $(FLOW_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "layout: B0 change"
 	@$(ECO_ENV) FLOW_OUT=$(ECO_DIR) $(PNR_RUN) flow/eco_b0.tcl > $(ECO_DIR)/logs/eco_b0.log 2>&1; \
 	status=$$?; grep -E $(ECO_PROGRESS) $(ECO_DIR)/logs/eco_b0.log; \
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_DIR)/logs/eco_b0.log; echo "layout: B0 change failed, see $(ECO_DIR)/logs/eco_b0.log"; fi; \
+	exit $$status
+
+# Route the changed nets with every other net held
+$(ECO_DIR)/held_route.def: $(FLOW_DIR)/stamps/eco_b0_route $(ECO_DIR)/reconnected.def
+	@echo "layout: B0 routing"
+	@$(ECO_ENV) FLOW_OUT=$(ECO_DIR) $(PNR_RUN) flow/eco_b0_route.tcl > $(ECO_DIR)/logs/eco_b0_route.log 2>&1; \
+	status=$$?; grep -E $(ECO_PROGRESS) $(ECO_DIR)/logs/eco_b0_route.log; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_DIR)/logs/eco_b0_route.log; echo "layout: B0 routing failed, see $(ECO_DIR)/logs/eco_b0_route.log"; fi; \
+	exit $$status
+
+# Put the new wires into the reconnected DEF, whose other nets keep A0's wiring as written
+$(ECO_DIR)/final.def: $(ECO_DIR)/held_route.def $(FLOW_DIR)/stamps/splice_routes
+	$(PYTHON) scripts/splice_routes.py --base $(ECO_DIR)/reconnected.def --routed $(ECO_DIR)/held_route.def \
+	    --nets $(ECO_DIR)/changed_nets.txt --out $@
+
+# Check the routed B0 layout and save its database and netlist
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.def $(FLOW_DIR)/stamps/eco_b0_final
+	@echo "layout: B0 checks"
+	@$(ECO_ENV) FLOW_OUT=$(ECO_DIR) $(PNR_RUN) flow/eco_b0_final.tcl > $(ECO_DIR)/logs/eco_b0_final.log 2>&1; \
+	status=$$?; grep -E $(ECO_PROGRESS) $(ECO_DIR)/logs/eco_b0_final.log; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_DIR)/logs/eco_b0_final.log; echo "layout: B0 checks failed, see $(ECO_DIR)/logs/eco_b0_final.log"; fi; \
 	exit $$status
 
 eco-b0-timing: $(ECO_DIR)/final.odb
