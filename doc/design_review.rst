@@ -60,8 +60,9 @@ make target. A B0 test is open until the B0 work begins.
        to urgency 4. A copy taken on arrival still reads 0, so the request and the urgent reads
        behind it wait while pressure lasts.
      - Serious
-     - Each slice entry's urgency flop is reloaded every cycle from the master's current
-       urgency, and AxQOS comes from the same flops.
+     - Each slice entry's urgency flop is reloaded every cycle from the master's registered
+       urgency in use, and AxQOS comes from the same flops, so it follows an urgency change
+       two cycles later.
      - ``test=urgency,seed=4`` (A0: AxQOS follows an urgency change under a waiting
        request). B0 pressure gate with an urgency change under pressure: open.
    * - DR-6
