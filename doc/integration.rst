@@ -199,8 +199,9 @@ Revisions
 
 The block comes in two revisions with one outline, one pin list and one LEF abstract. B0 is a
 metal-only respin of A0: it reconnects spare cells that A0 placed, in V1 and the layers above,
-and adds, moves or resizes no cell. A chip built for A0 takes B0 without a change to its
-floorplan, its pins or its power grid. Both revisions build from one source tree: A0 from
+and adds, moves or resizes no cell. Every net that it does not reconnect keeps A0's wiring, so
+B0's clock tree, its cells and its wires, is A0's. A chip built for A0 takes B0 without a change
+to its floorplan, its pins or its power grid. Both revisions build from one source tree: A0 from
 ``rtl/``, B0 from a copy with ``eco/b0_rtl.patch`` applied (``make rtl-b0``).
 
 .. list-table::
@@ -277,8 +278,8 @@ the registers and 11.3 mW in the rest of the logic, and a static drop of 1.58% o
 and 1.27% on VDD (``runs/release_1.1.rst``). The figures are
 estimates, because the memories have typical-only views: their power is Liberty's plus the
 specification's per-macro planning figures, 2.5 mW per 64x256 and 1.0 mW per 128x64 memory
-(``runs/memory_power.rst``). B0 reconnects 26 spare cells and adds none; its whole run's figures
-are in the same record.
+(``runs/memory_power.rst``). B0 reconnects 26 spare cells and adds none. Its whole run gives
+113.99 mW and the same drop (``runs/b0_held_route.rst``).
 
 The block's grid is held to a static drop of 3% per rail, fed at points that model the chip's
 bumps on a 50 um pitch per rail. The chip's own drop adds to the block's, so the chip-level limit

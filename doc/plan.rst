@@ -916,12 +916,16 @@ through buffers and inverters alone.
 B0 revision
 -----------
 
-B0 is a metal-only respin of A0 with two changes. No cell is added, moved or resized, the clock
-tree is frozen, and only V1 and above change. A script reconnects spare cells on A0's routed
-database, and its netlist is proved equal to the patched RTL. Synthesis keeps the registers that
-B0 taps by name. The equivalence checker pairs a spare flop with a new register of the patched
-RTL only by name, so the proof runs on a copy of B0's netlist in which each spare flop that B0
-uses carries the name of its register.
+B0 is a metal-only respin of A0 with two changes. No cell is added, moved or resized, the clock tree
+is frozen, and only V1 and above change. A script reconnects spare cells on A0's routed database,
+and its netlist is proved equal to the patched RTL. Only the nets that the script reconnects are
+routed again. The router rips up and reroutes any regular net beside a new wire, clock nets
+included, so the new wires are routed in a session of their own in which every other net is a
+special net that carries A0's wiring, and they are then put into the reconnected DEF. Every other
+net, the clock tree's among them, keeps A0's wiring exactly. Synthesis keeps the registers that B0
+taps by name. The equivalence checker pairs a spare flop with a new register of the patched RTL only
+by name, so the proof runs on a copy of B0's netlist in which each spare flop that B0 uses carries
+the name of its register.
 
 Pressure gate
 ~~~~~~~~~~~~~
@@ -1030,7 +1034,8 @@ Budgets and results
 
 The figures at 12 masters come from release 1.1: the layout that ``make final`` builds from
 commit 06fb5e6, with the frame trackers and the outline derived at the final RTL, the whole
-sign-off run of that layout, and B0's whole run of its metal change (``runs/release_1.1.rst``).
+sign-off run of that layout (``runs/release_1.1.rst``), and B0's whole run of its metal change
+at commit 60cbb76 (``runs/b0_held_route.rst``).
 Release 1.0's figures are in ``runs/signoff_third.rst`` and ``runs/signoff_b0.rst``. The placement
 trial (``runs/placement_trial.rst``) gave the first figures, with ideal clocks and placement
 parasitics.
@@ -1057,15 +1062,15 @@ parasitics.
      - +150.4 ps routed (the flow's own extraction)
    * - B0 ``sch_pressure`` input slack, SS
      - 0 ps or more, with 480 ps outside the block
-     - +328.8 ps on sign-off's extraction (``make b0-paths`` on B0's whole run,
-       ``runs/release_1.1.rst``)
+     - +315.8 ps on sign-off's extraction (``make b0-paths`` on B0's whole run,
+       ``runs/b0_held_route.rst``)
    * - Admit loop slack with the B0 gate, SS
      - at least 60 ps
-     - +203.0 ps through the pressure gate, +144.1 ps on the loop's worst path, on sign-off's
+     - +191.3 ps through the pressure gate, +99.6 ps on the loop's worst path, on sign-off's
        extraction (``make b0-paths``)
    * - Hold on the new B0 paths, FF
      - 0 ps or more
-     - +28.4 ps at the pressure flop and +55.9 ps into the sticky bit on sign-off's extraction
+     - +30.8 ps at the pressure flop and +57.2 ps into the sticky bit on sign-off's extraction
        (``make b0-paths``)
    * - Worst setup slack of ``clk_core`` at placement, SS
      - no worse than -53 ps
@@ -1085,7 +1090,7 @@ parasitics.
    * - Setup and hold sign-off, every mode and corner, extracted parasitics
      - 0 ps
      - A0: setup +110.9 ps (func, SS), hold +5.4 ps (FF), shift setup +154.6 ps (whole sign-off);
-       B0: the same (whole sign-off, ``runs/release_1.1.rst``)
+       B0: the same, with shift setup +153.8 ps (whole sign-off, ``runs/b0_held_route.rst``)
    * - Static IR drop per rail
      - 3%
      - 1.58% on the worst rail (VSS), an estimate on typical-only memory views (whole sign-off

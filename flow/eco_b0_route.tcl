@@ -24,9 +24,9 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# Hold every other net as it is. The router rips up and reroutes any regular net near a new wire,
-# clock nets included, and keeps none fixed for its wire type or a dont_touch mark, so each held
-# net becomes a special net whose shapes are special wires, which it only routes around.
+# Hold every other net as it is. The router rips up and reroutes regular nets near a new wire,
+# clock nets included, but routes no special net, so each held net becomes a special net whose
+# shapes are special wires.
 set shape [odb::new_dbShape]
 set shapes [odb::new_dbWireShapeItr]
 set held 0

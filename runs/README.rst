@@ -428,3 +428,24 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 
      - 
      - release_1.1.rst
+   * - B0 cut again by the old metal change, with the exception generator that fails on a moved
+       clock net: it failed on ``clknet_leaf_103_clk_core`` and three signal nets
+     - 11a5b02 layout, 4d485e9's generator
+     - metal change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b0_held_route.rst
+   * - Whole run of B0 routed with every other net held, SIGNOFF PASS, no clock net excused
+     - 60cbb76
+     - sign-off, every check
+     - +110.9
+     - 0
+     - +5.4
+     - 0 router violations
+     - 0
+     - 13,230 (sign-off's figure)
+     - b0_held_route.rst

@@ -34,12 +34,21 @@ the same. Against release 1.0 (signed off again as release 1.0.1, commit
 memories' lead 51.3 to 70.7 ps at SS (was 5.8 to 74.6 ps), 565 hold buffers (was 3,605), 239 of
 them on input-port paths (was 2,131), setup +110.9 ps (was +52.6 ps), 114.0 mW (was 114.4 mW) and
 13,230 um2 of cells (was 13,446 um2). The record, with both releases side by side, is
-runs/release_1.1.rst; the trials are in runs/release_1.1_trials.rst. The figures below are those of
-release 1.1's whole runs, which its release run repeated. `.ci/run` passed 6 of 6 in 1,131 s on a
-clean clone of 2f14ae9 with an empty HOME; later commits change only the records.
+runs/release_1.1.rst; the trials are in runs/release_1.1_trials.rst.
+
+Since release 1.1, B0 is cut again from the same A0 with only the nets that it reconnects routed
+again, so that every other net, its clock tree included, keeps A0's wiring. Release 1.1's B0 had
+excused one moved clock leaf net in its frozen check. B0's whole run at 60cbb76 ended in `SIGNOFF
+PASS` (31 checks, frozen 10 of 10 with no clock net among the exceptions), and `make xor` found
+no difference below V1 (runs/b0_held_route.rst). That B0 has had no release run. The earlier
+metal change, whose router also moved other nets, runs at commit 11a5b02. A0 is release 1.1's,
+with the same routed DEF and netlist. `.ci/run` passed 6 of 6 in 669 s on a clean clone of
+4ec00ba with an empty HOME.
 
 Open, and weaknesses found:
 
+* B0 at 60cbb76 has not had a release run, and the held nets' wiring is compared in the DEF, while
+  the GDS comparison covers the layers below V1 only;
 * CI judges B0's testbench, but not B0's coverage and mutants, which only the whole and release
   runs check;
 * untested behaviour: the 176-cycle per-beat term of the due-read bound (derived; doc/interface.rst,
@@ -68,22 +77,22 @@ Open, and weaknesses found:
 
 Figures are from the runs named; each run's record is in [runs/](runs/README.rst). A0's are from
 release 1.1's whole run of the layout of commit 06fb5e6 and the project's checks on it; B0's from
-B0's whole run of its metal change at e654269. Release 1.0's figures stand beside them in
-runs/release_1.1.rst.
+B0's whole run of its metal change at 60cbb76 (runs/b0_held_route.rst). Release 1.0's figures
+stand beside them in runs/release_1.1.rst.
 
 | Target | A0 | B0 | Run |
 |---|---|---|---|
 | Core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | setup slack +110.9 ps (func, SS) | +110.9 ps | whole runs |
 | Hold with 8 ps uncertainty at SS and FF, both modes | +5.4 ps worst (FF) | +5.4 ps | whole runs |
-| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +154.6 ps (SS), hold +5.4 ps (FF) | +154.6 ps, +5.4 ps | whole runs |
+| clk_reg 100 MHz, scan shift 100 MHz | shift mode: setup +154.6 ps (SS), hold +5.4 ps (FF) | +153.8 ps, +5.4 ps | whole runs |
 | Port budgets: NoC 430 ps, scheduler 480 ps, frame starts 590 ps, register port 5.0 ns | sdc 21/21, constrained 19/19, exceptions 3/3 | the same | whole runs |
 | Port registers clocked within +-20 ps of the port budgets' reference, SS and FF | -7.1 to +13.1 ps (SS), -5.1 to +10.8 ps (FF); sign-off's port skew 13.1 ps | the same tree | `make port-arrivals` on A0's whole run; clocks check |
 | Memories' clock lead 60 +- 15 ps at SS, the same scaled by the tree's insertion at FF (35.6 +- 8.9 ps) | 51.3 to 70.7 ps (SS), 27.1 to 44.1 ps (FF) | the same tree | `make port-arrivals` on A0's whole run |
 | Hold buffers at most 1,000, at most 300 of them on input-port paths | 565, 239 (and 419 input ports' buffers that are delay cells) | A0's, with no cell added | routed netlist, runs/release_1.1.rst |
 | Power and cell area below release 1.0's (114.4 mW, 13,445.9 um2) | 114.0 mW, 13,230.3 um2 | 114.0 mW, 13,230 um2 | whole runs |
-| `sch_pressure` within the 480 ps scheduler budget | not read | setup +328.8 ps (SS), hold +28.4 ps (FF) | `make b0-paths` on B0's whole run |
-| Admit loop reserve of 60 ps | +150.4 ps routed (the flow's own extraction) | +144.1 ps, +203.0 ps through the pressure gate | A0: flow (06fb5e6); B0: `make b0-paths` on B0's whole run |
-| Hold on every new B0 path at FF | not applicable | +28.4 ps; the sticky bit +55.9 ps, setup +193.3 ps | `make b0-paths` on B0's whole run |
+| `sch_pressure` within the 480 ps scheduler budget | not read | setup +315.8 ps (SS), hold +30.8 ps (FF) | `make b0-paths` on B0's whole run |
+| Admit loop reserve of 60 ps | +150.4 ps routed (the flow's own extraction) | +99.6 ps, +191.3 ps through the pressure gate | A0: flow (06fb5e6); B0: `make b0-paths` on B0's whole run |
+| Hold on every new B0 path at FF | not applicable | +30.8 ps; the sticky bit +57.2 ps, setup +194.1 ps | `make b0-paths` on B0's whole run |
 | One request, one write beat and one read beat per cycle | 1000, 999 and 999 per 1000 cycles | the same | testbench, workload run, in the whole runs |
 | Next-in-order read beat on noc_r within 5 cycles | 3 cycles (workload), 5 (reorder stress) | the same | whole runs |
 | About 50,000 cells | 74,641 standard cells, 14 memories at 12 masters | 74,990 from B0's RTL; the layout keeps A0's cells | synthesis in the whole runs |
@@ -97,7 +106,7 @@ runs/release_1.1.rst.
 | Coverage of lines and branches | 100% and 99.55% | 100% and 99.55% | whole runs |
 | Mutants caught, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | whole runs |
 | Layers below V1 unchanged from A0 | not applicable | 0 differences on all 20 layers below V1 | `make xor` on both layouts |
-| Frozen against A0's routed database | not applicable | 10 of 10 | B0 whole run |
+| Frozen against A0's routed database, no clock net excused | not applicable | 10 of 10; exceptions are the 35 reconnected nets and the new `b0_*` nets, and no other net's wiring differs from A0's | B0 whole run; `make frozen-except` |
 
 ## Building and testing
 
