@@ -67,6 +67,19 @@ frozen-except: $(ECO_DIR)/final.odb
 	python3 scripts/frozen_except.py --nets $(ECO_DIR)/changed_nets.txt --base $(FLOW_DIR)/final.def --respin $(ECO_DIR)/final.def \
 	    --config signoff/reedsport_qos_b0.toml
 
+# Show the exception generator failing on B0's layout with one VIA12 of a clock net moved
+.PHONY: frozen-except-bad
+frozen-except-bad: $(ECO_DIR)/final.odb
+	@mkdir -p build/frozen-except-bad
+	$(PYTHON) scripts/move_clock_via.py --def $(ECO_DIR)/final.def --out build/frozen-except-bad/final.def
+	@cp signoff/reedsport_qos_b0.toml build/frozen-except-bad/config.toml
+	@if python3 scripts/frozen_except.py --nets $(ECO_DIR)/changed_nets.txt --base $(FLOW_DIR)/final.def \
+	    --respin build/frozen-except-bad/final.def --config build/frozen-except-bad/config.toml; then \
+	    echo "frozen-except-bad: the moved via was not found"; exit 1; \
+	else \
+	    echo "frozen-except-bad: failed as expected"; \
+	fi
+
 # The project's own checks on B0's routed netlist and layout: scan shift through A0's chain order,
 # which the used spare flops keep, the four-state reset of B0's RTL and routed netlist, and the
 # layout targets

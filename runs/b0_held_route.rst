@@ -34,6 +34,9 @@ Fix
      frozen except: FAIL: 1 clock nets differ in their wiring: clknet_leaf_103_clk_core
      frozen except: FAIL: 3 other nets that the change does not reconnect differ in their wiring: net11106, net11110, net2003
 
+  ``make frozen-except-bad`` shows the same failure on the new B0's DEF with one VIA12 of a clock
+  net moved by 144 database units (``_021032_``).
+
 - The metal change (60cbb76) runs in three steps. ``flow/eco_b0.tcl`` reconnects the spares on
   A0's routed database, destroys the changed nets' wires and writes ``reconnected.def``.
   ``flow/eco_b0_route.tcl`` reads that DEF in a new session and makes every other net a special
