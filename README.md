@@ -42,8 +42,8 @@ excused one moved clock leaf net in its frozen check. B0's whole run at 60cbb76 
 PASS` (31 checks, frozen 10 of 10 with no clock net among the exceptions), and `make xor` found
 no difference below V1 (runs/b0_held_route.rst). That B0 has had no release run. The earlier
 metal change, whose router also moved other nets, runs at commit 11a5b02. A0 is release 1.1's,
-with the same routed DEF and netlist. `.ci/run` passed 6 of 6 in 669 s on a clean clone of
-4ec00ba with an empty HOME.
+with the same routed DEF and netlist. `.ci/run` passed 6 of 6 in 604 s on a clean clone of
+df9a0ee with an empty HOME.
 
 Open, and weaknesses found:
 
