@@ -449,3 +449,14 @@ the sign-off deck's markers; area is the standard-cell area in um2.
      - 0
      - 13,230 (sign-off's figure)
      - b0_held_route.rst
+   * - B0's sign-off with the release bars on a clean clone, SIGNOFF PASS, figures equal to the
+       whole run's
+     - df9a0ee
+     - sign-off, every check, release bars
+     - +110.9
+     - 0
+     - +5.4
+     - 0 router violations
+     - 0
+     - 13,230 (sign-off's figure)
+     - b0_held_route.rst

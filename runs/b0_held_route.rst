@@ -64,10 +64,9 @@ What was run
 On a 15-core, 47 GB host, at commit 60cbb76:
 
 - ``make final`` at 11a5b02, whose A0 layout scripts 60cbb76 keeps: A0's layout, rebuilt from the
-  committed files. Its synthesized netlist, routed
-  DEF and routed netlist have release 1.1's digests (``90eae0a4...``, ``0c8dd771...``,
-  ``adf9b2d7...``). Its GDS does not (``d55e193f...``, against ``cfd5bee2...``), and it was not
-  compared further.
+  committed files. Its synthesized netlist, routed DEF and routed netlist have release 1.1's
+  digests (``90eae0a4...``, ``0c8dd771...``, ``adf9b2d7...``). Its GDS digest (``d55e193f...``,
+  against ``cfd5bee2...``) was not compared further.
 - ``make b0``, ``make eco-b0-timing``, ``make checks-b0`` (4 of 4 passed), ``make xor``,
   ``make views-b0`` and ``make frozen-except``.
 - ``signoff run signoff/reedsport_qos_b0.toml -j 8``: 3,399 s, with the GDS comparison, B0's checks
@@ -75,10 +74,18 @@ On a 15-core, 47 GB host, at commit 60cbb76:
   reedsport_qos_b0: 31 passed; not applicable: antenna, rebuilt, levels``, with record 37 of 37.
 - ``make b0-paths`` on that run.
 
+On a clean clone of df9a0ee, with ``build/`` a link to an empty folder, ``make final``, ``make
+b0`` and ``signoff run signoff/reedsport_qos_b0.toml -j 8 --release`` took 53 min 37 s (04:45 to
+05:39 UTC, 2026-12-22) and ended in ``SIGNOFF PASS reedsport_qos_b0: 31 passed; not applicable:
+antenna, rebuilt, levels`` with the release bars. Every figure of its report.json equals the whole
+run's. The clone's A0 and B0 synthesized netlists, routed DEFs and routed netlists have the same
+digests as this checkout's. The GDS files differ only in the date fields of their library and
+structure records.
+
 A0's sign-off was not run again, since its layout files are those of release 1.1. B0's routed DEF,
-netlist and GDS have the SHA-256 digests ``f46a8aef...``, ``9eed6f9e...`` and ``26d8236b...``. A
-later commit changes only a comment in ``flow/eco_b0_route.tcl``, and ``make b0`` then wrote the
-same DEF and netlist.
+netlist and GDS have the SHA-256 digests ``f46a8aef...``, ``9eed6f9e...`` and ``26d8236b...`` (the
+GDS's with this build's dates). A later commit changes only a comment in ``flow/eco_b0_route.tcl``,
+and ``make b0`` then wrote the same DEF and netlist.
 
 The run's lines for the checks that the change touches::
 
@@ -153,6 +160,6 @@ unchanged.
 Unchecked
 ---------
 
-- The release bars were not run on this B0. Release 1.1's release run judged the old cut.
+- A0 was not judged again, with or without the release bars. Its layout files are release 1.1's.
 - The held nets' wiring is compared in the DEF. The GDS comparison covers the layers below V1
   only, as before.

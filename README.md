@@ -39,16 +39,17 @@ runs/release_1.1.rst; the trials are in runs/release_1.1_trials.rst.
 Since release 1.1, B0 is cut again from the same A0 with only the nets that it reconnects routed
 again, so that every other net, its clock tree included, keeps A0's wiring. Release 1.1's B0 had
 excused one moved clock leaf net in its frozen check. B0's whole run at 60cbb76 ended in `SIGNOFF
-PASS` (31 checks, frozen 10 of 10 with no clock net among the exceptions), and `make xor` found
-no difference below V1 (runs/b0_held_route.rst). That B0 has had no release run. The earlier
-metal change, whose router also moved other nets, runs at commit 11a5b02. A0 is release 1.1's,
-with the same routed DEF and netlist. `.ci/run` passed 6 of 6 in 604 s on a clean clone of
-df9a0ee with an empty HOME.
+PASS` (31 checks, frozen 10 of 10 with no clock net among the exceptions), and `make xor` found no
+difference below V1 (runs/b0_held_route.rst). B0's sign-off with the release bars, on a clean
+clone of df9a0ee, passed too, with the same figures. The earlier metal change, whose router also
+moved other nets, runs at commit 11a5b02. A0 is release 1.1's, with the same routed DEF and
+netlist. `.ci/run` passed 6 of 6 in 604 s on a clean clone of df9a0ee with an empty HOME.
 
 Open, and weaknesses found:
 
-* B0 at 60cbb76 has not had a release run, and the held nets' wiring is compared in the DEF, while
-  the GDS comparison covers the layers below V1 only;
+* the B0 held routing was judged with the release bars for B0 alone, not by a release run of both
+  revisions, and the held nets' wiring is compared in the DEF, while the GDS comparison covers the
+  layers below V1 only;
 * CI judges B0's testbench, but not B0's coverage and mutants, which only the whole and release
   runs check;
 * untested behaviour: the 176-cycle per-beat term of the due-read bound (derived; doc/interface.rst,
